@@ -191,7 +191,7 @@ written again at the end of cycle c+2, so the loop is exactly two cycles:
   lane's compression to carry-save form, a 4:2 level that joins neighbouring
   lanes, the wire to the tree root and the product registers at the root.
 - Cycle B: the four carry-save pair sums and the accumulator (9 operands)
-  through four compressor levels, the 40-bit carry-propagate add, shift,
+  through four compressor levels, the 40-bit carry-select add, shift,
   saturation and the broadcast registers.
 
 Cycle B keeps about 0.4 ns of setup slack at the slow corner for the later
@@ -268,7 +268,7 @@ qp_mac_engine                  broadcast registers, lanes, reduction tree, accum
 qp_mac_lane                    one lane: operand select and 16x16 Booth multiplier to carry-save form
 qp_booth_multiplier            radix-4 Booth partial products compressed to carry-save form
 qp_compress_3to2, _4to2        carry-save adder rows of the lanes and the tree
-qp_prefix_adder                the 40-bit carry-propagate adder of cycle B
+qp_prefix_adder                the carry-propagate adders of cycle B (27 low bits, 13 high bits twice)
 qp_vector_unit                 4 lanes: clamps, dual updates, weighting, residual maxima
 qp_vector_lane                 one vector lane with its multiplier
 qp_matrix_mem                  the four 512x64 wrappers and their read-capture registers
@@ -372,6 +372,14 @@ The loop is split as above so that cycle B holds 9 operands instead of 17. At
 the slow corner a 4:2 level costs about 0.6 ns, the 40-bit carry-propagate adder
 about 2.5 ns and the saturation mux and broadcast write about 1 ns, which
 leaves the planned 0.4 ns reserve for the rounding change after four levels.
+
+The 40-bit add is split at bit 27. A prefix adder sums bits 26:0, and two more
+sum bits 39:27 for a carry in of 0 and of 1. The saturation test needs to know
+whether bits 39:27 of the sum are all equal. That is decided for each carry in
+straight from the operands' propagate bits, without a carry chain, so the
+carry out of bit 26 only selects the upper sum and the saturation selects. The
+split gains about 0.3 ns on cycle B at the slow corner after the clock tree
+(trial in runs/03) and gives the same sums as the single adder.
 
 Every output port comes straight from a flop, and every input reaches its first
 flop through a few gates at most. An input with 3.9 ns of outside delay leaves

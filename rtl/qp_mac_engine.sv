@@ -94,6 +94,16 @@ module qp_mac_engine #(
   logic [39:0]  level3_carry;
   logic [39:0]  level4_sum;
   logic [39:0]  level4_carry;
+  logic [27:0]  lower_sum;
+  logic [12:0]  upper_a;
+  logic [12:0]  upper_b;
+  logic [12:0]  upper_propagate;
+  logic         upper_zero;
+  logic         upper_ones;
+  logic [13:0]  upper_sum [2];
+  logic [1:0]   in_range;
+  logic [1:0]   high_for_carry;
+  logic [1:0]   low_for_carry;
   logic [39:0]  total;
   logic         saturate_high;
   logic         saturate_low;
@@ -259,15 +269,43 @@ module qp_mac_engine #(
     .carry (level4_carry)
   );
 
-  qp_prefix_adder #(.WIDTH(40)) u_adder (
-    .in_a (level4_sum),
-    .in_b (level4_carry),
-    .sum  (total)
+  // Adder, lower bits
+  // The extra top bit of this adder is the carry into bit 27.
+  qp_prefix_adder #(.WIDTH(28)) u_adder (
+    .in_a ({1'b0, level4_sum[26:0]}),
+    .in_b ({1'b0, level4_carry[26:0]}),
+    .sum  (lower_sum)
   );
 
+  // Adder, upper bits and saturation
+  // We add bits 39:27 for both values of the carry into bit 27 and let that carry pick the upper sum and
+  // the saturation selects, so the selects are ready with the lower sum bits. Bits 39:27 of a sum are all
+  // zero exactly when each bit's propagate equals the OR of the operand bits below it, and all one when it
+  // differs from their AND, so the range test needs no carry chain.
+  assign upper_a = level4_sum[39:27];
+  assign upper_b = level4_carry[39:27];
+  assign upper_propagate = upper_a ^ upper_b;
+  assign upper_zero = &(upper_propagate[12:1] ~^ (upper_a[11:0] | upper_b[11:0]));
+  assign upper_ones = &(upper_propagate[12:1] ^ (upper_a[11:0] & upper_b[11:0]));
+  assign in_range[0] = upper_propagate[0] ? upper_ones : upper_zero;
+  assign in_range[1] = upper_propagate[0] ? upper_zero : upper_ones;
+
+  for (genvar c = 0; c < 2; c++) begin : g_upper
+    qp_prefix_adder #(.WIDTH(14)) u_adder (
+      .in_a ({upper_a, c[0]}),
+      .in_b ({upper_b, c[0]}),
+      .sum  (upper_sum[c])
+    );
+
+    assign high_for_carry[c] = !in_range[c] && !upper_sum[c][13];
+    assign low_for_carry[c] = !in_range[c] && upper_sum[c][13];
+  end
+
+  assign total = {upper_sum[lower_sum[27]][13:1], lower_sum[26:0]};
+
   // Shift and saturation
-  assign saturate_high = !total[39] && (total[38:27] != 12'h000);
-  assign saturate_low = total[39] && (total[38:27] != 12'hfff);
+  assign saturate_high = high_for_carry[lower_sum[27]];
+  assign saturate_low = low_for_carry[lower_sum[27]];
   assign result = saturate_high ? 16'h7fff
                 : saturate_low  ? 16'h8000
                 : total[27:12];
