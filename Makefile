@@ -26,7 +26,7 @@ signoff-early: $(FLOW_BUILD)/5_place.odb
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command, and the project's own checks
 # on the final database
 .PHONY: signoff signoff-run own-checks
-signoff: final
+signoff: final handoff
 	$(MAKE) signoff-run own-checks
 
 signoff-run:

@@ -264,6 +264,15 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -351,6 +360,51 @@ proc report_reserved_leaf {file} {
     puts $file [format "reserved leaf      %s (%s), %d sinks, %.1f um from the saturation logic" [$net getName] \
         [$driver getName] $sinks $distance]
     return $chosen
+}
+
+# Weak drivers on long wires
+# The resizer buffers a long net from a Steiner point of its own choosing, which on a net that runs around a
+# macro row can lie hundreds of um from the driver, and after detailed routing it has no estimate for the
+# wire of a buffer that it would add (EST-0027). The driver of a net with a pin that slews over slew ns or
+# over its own limit (0.6 ns at the SRAM inputs), or that is over its capacitance limit, therefore gets a
+# buffer beside its pin, which takes over its wire. The slew limit holds in the calling session only.
+proc buffer_weak_drivers {slew buffer_cell prefix report_file} {
+    global strong_drivers
+    set_max_transition $slew [current_design]
+    report_check_types -max_slew -max_capacitance -violators > $report_file
+    set text [read [set channel [open $report_file]]]
+    close $channel
+    set done [dict create]
+    set buffered 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set pin [sta::find_pin $inst_name/$pin_name]
+        if {$pin eq "" || [$pin net] eq "NULL"} {
+            continue
+        }
+        set net [sta::sta_to_db_net [$pin net]]
+        set iterm [net_driver_pin $net]
+        if {$iterm eq "NULL" || [dict exists $done [$net getName]] || [$net getSigType] eq "CLOCK" ||
+            [[[$iterm getInst] getMaster] getName] in $strong_drivers} {
+            continue
+        }
+        dict set done [$net getName] 1
+        set driver [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        if {$found} {
+            set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        } else {
+            set location [inst_centre $driver]
+        }
+        insert_buffer -buffer_cell $buffer_cell -net [get_full_name [$pin net]] -location $location \
+            -buffer_name ${prefix}_$buffered
+        incr buffered
+    }
+    set_max_transition 100.0 [current_design]
+    return $buffered
 }
 
 # Stage figures

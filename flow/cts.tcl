@@ -97,6 +97,42 @@ foreach gate [$block getInsts] {
     }
 }
 utl::info FLW 76 "$gates_split clock gates split, $gates_added copies added"
+
+# Clock gate drivers
+# The kit's clock gates come in one size only, and a gate that drove its eight registers itself slewed
+# 263 ps at their clock pins at the typical corner, against the 150 ps allowed (runs/04). Each gate
+# therefore drives one leaf buffer beside it, which drives the registers. The axil_clk gate keeps its tree.
+set gate_buffers 0
+set gate_buffer_master [[ord::get_db] findMaster $leaf_buffer]
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate_cell || [string match $axil_gate_pattern [$gate getName]]} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $gate_buffer_master "clkbuf_gate_$gate_buffers"]
+    set net [odb::dbNet_create $block "clknet_gate_$gate_buffers"]
+    $net setSigType CLOCK
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+}
+utl::info FLW 98 "$gate_buffers clock gates drive a leaf buffer"
 global_connect
 detailed_placement
 estimate_parasitics -placement

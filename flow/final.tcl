@@ -1,6 +1,6 @@
 # Mooring-QP final database, DEF, netlist and parasitics
 source flow/common.tcl
-read_stage 9_route_repair
+read_stage 10_repair_eco
 
 # Checks
 check_placement
@@ -30,7 +30,7 @@ adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
 write_spef $build/final_fast.spef
 
 # Figures
-puts $report [string trim [read [open $build/9_route_repair_report.txt]]]
+puts $report [string trim [read [open $build/10_repair_eco_report.txt]]]
 write_stage_summary $report
 close $report
 puts [read [open $build/final_report.txt]]

@@ -23,7 +23,7 @@ SETTINGS_9 := $(SETTINGS_8) flow/settings/final.tcl
 FLOW_SDC := constraints/mooring_qp_func.sdc constraints/mooring_qp_shift.sdc
 RTL_FILES = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST) 2>/dev/null)
 
-.PHONY: synth scan floorplan pdn place cts global-route detail-route route-repair final flow flow-ci check-targets \
+.PHONY: synth scan floorplan pdn place cts global-route detail-route route-repair repair-eco final flow flow-ci check-targets \
 	check-targets-fails FORCE
 
 synth: $(B)/1_synth.v
@@ -35,6 +35,7 @@ cts: $(B)/6_cts.odb
 global-route: $(B)/7_global_route.odb
 detail-route: $(B)/8_detail_route.odb
 route-repair: $(B)/9_route_repair.odb
+repair-eco: $(B)/10_repair_eco.odb
 final: $(B)/final.gds
 flow: final
 flow-ci: place check-targets
@@ -135,12 +136,23 @@ $(B)/9_route_repair.odb: $(B)/9_route_repair.stamp
 	$(call run_stage,FLOW_STAGE=8_detail_route $(OPENROAD_RUN) flow/extract.tcl,8_detail_route_extract)
 	$(call timing_reports,8_detail_route)
 	@cat $(B)/8_detail_route_timing.txt
-	$(call run_stage,$(OPENROAD_RUN) flow/route_repair.tcl,9_route_repair)
+	$(call run_stage,REPAIR_FROM=8_detail_route FLOW_STAGE=9_route_repair $(OPENROAD_RUN) flow/route_repair.tcl,9_route_repair)
 	@cat $(B)/9_route_repair_report.txt
+
+# The same repair once more on the repaired database, whose new nets the first pass timed on estimates
+$(B)/10_repair_eco.stamp: flow/route_repair.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+		$(FLOW_SDC) $(B)/9_route_repair.odb FORCE
+	$(stamp)
+$(B)/10_repair_eco.odb: $(B)/10_repair_eco.stamp
+	$(call run_stage,FLOW_STAGE=9_route_repair $(OPENROAD_RUN) flow/extract.tcl,9_route_repair_extract)
+	$(call timing_reports,9_route_repair)
+	@cat $(B)/9_route_repair_timing.txt
+	$(call run_stage,REPAIR_FROM=9_route_repair FLOW_STAGE=10_repair_eco $(OPENROAD_RUN) flow/route_repair.tcl,10_repair_eco)
+	@cat $(B)/10_repair_eco_report.txt
 
 # The final stage writes the database, DEF, netlist and parasitics, and KLayout streams the GDS from the DEF.
 $(B)/final.stamp: flow/final.tcl flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
-		$(B)/9_route_repair.odb FORCE
+		$(B)/10_repair_eco.odb FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,$(OPENROAD_RUN) flow/final.tcl,final)
@@ -169,3 +181,6 @@ check-targets-fails: $(B)/5_place.odb
 	@echo "flow: check_targets failed on the bad case, as it must"
 
 FORCE:
+
+# Hand-off views from the final database
+include flow/handoff.mk

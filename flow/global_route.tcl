@@ -52,6 +52,10 @@ route_changes
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 route_changes
+estimate_parasitics -global_routing
+set buffered [buffer_weak_drivers $route_weak_slew $weak_driver_buffer route_weak $build/7_global_route_slew.rpt]
+utl::info FLW 99 "$buffered weak drivers buffered"
+route_changes
 
 # Antennas
 # A diode or a jumper can push a long net over its slew limit, and the buffers that repair_design and

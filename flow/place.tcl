@@ -4,8 +4,28 @@ read_stage 4_pdn
 read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Band above the upper macro row
+# The global placer pulled the MAC reduction tree and its product registers across the m0 and m1 row into
+# the band under R (runs/06), where every net to the lanes runs round the row through g. During global
+# placement that band is therefore blocked, apart from a strip along R's pins for its read capture. The
+# blockages go again before legalization, so repair buffers and fill can use the band.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set r_box [[$block findInst $r_macro] getBBox]
+set upper_top [[[$block findInst $upper_row_macro] getBBox] yMax]
+set band_bottom [expr {$upper_top + round($macro_halo * $dbu)}]
+set strip_bottom [expr {[$r_box yMin] - round(($macro_halo + $r_capture_strip) * $dbu)}]
+set band_blockages [list \
+    [odb::dbBlockage_create $block [$core xMin] $band_bottom [$r_box xMax] $strip_bottom] \
+    [odb::dbBlockage_create $block [$r_box xMax] $band_bottom [$core xMax] [$core yMax]]]
+utl::info FLW 61 "band under R blocked from [format %.1f [expr {double($band_bottom) / $dbu}]] um during global placement"
+
 # Global placement
 global_placement -timing_driven -density $place_density
+foreach blockage $band_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains
 source flow/scan_chains.tcl

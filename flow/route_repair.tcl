@@ -3,9 +3,11 @@
 # estimated them, from detours and coupling in g. They are repaired here on the extracted parasitics, and
 # only the nets that the repair touched are routed again.
 source flow/common.tcl
-read_stage 8_detail_route
+set source_stage $::env(REPAIR_FROM)
+set stage $::env(FLOW_STAGE)
+read_stage $source_stage
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/8_detail_route_$corner.spef
+    read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -24,8 +26,10 @@ foreach inst [$block getInsts] {
 # Buffer removal is left out: a net that loses its buffer keeps a wire that no longer reaches its loads.
 remove_fillers
 global_route -start_incremental
-report_stage_timing 9_route_repair_before
+report_stage_timing ${stage}_before
 repair_design
+set buffered [buffer_weak_drivers $route_repair_slew $route_repair_buffer ${stage}_weak $build/${stage}_slew.rpt]
+utl::info FLW 97 "$buffered weak drivers buffered"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 detailed_placement
@@ -59,13 +63,13 @@ filler_placement $filler_cells
 global_connect
 check_placement
 proc route {} {
-    global build route_iterations
-    detailed_route -output_drc $build/9_route_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    global build route_iterations stage
+    detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 
 proc antenna_nets {} {
     utl::teeStringBegin
-    check_antennas -report_file $::build/9_route_repair_antennas.rpt
+    check_antennas -report_file $::build/${::stage}_antennas.rpt
     set text [utl::teeStringEnd]
     if {![regexp {Found (\d+) net violations} $text -> count]} {
         utl::error FLW 92 "check_antennas gave no count"
@@ -84,21 +88,21 @@ for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
     set antennas [antenna_nets]
 }
 set violations 0
-if {[file exists $build/9_route_repair_drc.rpt]} {
-    set violations [regexp -all -line {^violation type:} [read [open $build/9_route_repair_drc.rpt]]]
+if {[file exists $build/${stage}_drc.rpt]} {
+    set violations [regexp -all -line {^violation type:} [read [open $build/${stage}_drc.rpt]]]
 }
 check_supplies
 check_constraints
-set report [open $build/9_route_repair_report.txt w]
+set report [open $build/${stage}_report.txt w]
 puts $report "nets routed again  [dict size $changed_nets]"
 puts $report "router violations  $violations"
 puts $report "antenna nets       $antennas"
 write_stage_summary $report
 close $report
-puts [read [open $build/9_route_repair_report.txt]]
-write_scan_chains 9_route_repair
+puts [read [open $build/${stage}_report.txt]]
+write_scan_chains $stage
 if {$violations > 0 || $antennas > 0} {
-    save_stage 9_route_repair_violations
+    save_stage ${stage}_violations
     utl::error FLW 96 "$violations routing violations and $antennas antenna nets after the repair"
 }
-save_stage 9_route_repair
+save_stage $stage

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_constraints shift
 set_dont_use $repair_dont_use
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $shift_hold_margin -verbose
 detailed_placement
 check_placement
 global_connect

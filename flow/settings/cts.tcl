@@ -36,3 +36,8 @@ set reserved_sinks 4
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set setup_margin 0.0
 set hold_margin 0.03
+
+# Shift mode hold
+# With 0.03 ns at the clock tree, routing left an AXI4-Lite output at -0.9 ps in shift mode at the fast
+# corner (runs/05), so shift mode keeps a wider margin; the stages after the tree repair only func.
+set shift_hold_margin 0.08

@@ -18,3 +18,10 @@ set antenna_rounds 4
 set route_slew_margin 30
 set route_cap_margin 30
 set route_setup_margin 0.3
+
+# Weak drivers
+# Detailed routing made some nets twice as heavy as global route estimated them, so a driver that slews over
+# route_weak_slew ns here gets a strong buffer beside it.
+set route_weak_slew 1.2
+set weak_driver_buffer sg13g2_buf_8
+set strong_drivers {sg13g2_buf_8 sg13g2_buf_16}
