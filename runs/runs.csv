@@ -7,3 +7,4 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 04c,global route (g = 160 um),+0.179,0.000,+0.030,0,,45751,720856,04_first_pass_to_route.rst
 04d,detailed route and sign-off (DRC and LVS clean),-2.173,-307.4,-0.047,0,0,45808,721166,04_first_pass_to_route.rst
 05,route repair and whole sign-off (26 pass; slack electrical clocks open),-0.594,-2.669,-0.0009 (shift),0,0,46364,731408,05_route_repair_and_whole_signoff.rst
+06,second pass: clock-gate leaves, weak drivers, second repair,-0.185,-0.465,-0.013,0,0,49000,769157,06_second_pass_clock_gates_and_weak_drivers.rst

@@ -1,0 +1,263 @@
+Mooring-QP integration notes
+============================
+
+Mooring-QP is one flat hard block, `mooring_qp`, of 1900.8 x 1519.56 um in
+IHP SG13G2, with its seven SRAM macros inside. The chip top places it as a
+macro, connects its supply on TopMetal2 and times it with the Liberty models or
+with its netlist and parasitics. The views below are written from the final
+routed database. That database is not signed off. Read back through these
+views, functional mode has a setup WNS of -0.569 ns at the slow corner.
+
+Views
+-----
+
+`make handoff` builds every view from the final database into
+`build/flow/handoff/` (the folder follows `FLOW_BUILD`), and runs the final
+stage first if its inputs have changed. Every OpenROAD step is rebuilt only
+when the content of its inputs changes. Stamps, logs and intermediate files are
+kept in `handoff/work/`.
+
+=================================== ==========================================================
+file                                contents
+=================================== ==========================================================
+mooring_qp.gds                      layout, as streamed by the final stage
+mooring_qp.lef                      abstract with outline, pins and obstructions
+mooring_qp.v                        netlist (no supply ports)
+mooring_qp_slow_1p08V_125C.lib      timing model, functional mode, one file for each corner
+mooring_qp_typ_1p20V_25C.lib
+mooring_qp_fast_1p32V_m40C.lib
+mooring_qp_slow_1p08V_125C.spef     parasitics for each corner
+mooring_qp_typ_1p20V_25C.spef
+mooring_qp_fast_1p32V_m40C.spef
+mooring_qp_func.sdc                 constraints of each mode, as read on the final database
+mooring_qp_shift.sdc
+mooring_qp_pins.txt                 pin order and supply straps
+check.txt                           the checks listed at the end
+=================================== ==========================================================
+
+The slow and fast parasitics are the kit's nominal extraction scaled by 1.11
+and 0.89, as sign-off uses them, and the typical file is the nominal
+extraction. The SDC files are written by OpenSTA after reading the block's own
+constraints, so the reference pins of the port budgets are resolved to
+register pins of the netlist and the files need nothing outside themselves.
+The reasons for the exceptions are given in the block's constraint files and
+under Port budgets below.
+
+Timing models
+^^^^^^^^^^^^^
+
+Each model is written from the routed netlist with its corner's parasitics, in
+an OpenROAD session that holds that corner only. The models cover functional
+mode. They contain no derate, so the top applies its own OCV. Each has 754 arcs
+in 377 arc sets: 131 setup and 129 hold checks, 115 clock-to-output arcs and
+the clock insertion delay of clk.
+
+Some pins have no arc, for these reasons:
+
+- test_mode and scan_en are held at 0 in functional mode.
+- s_axil_awaddr[1:0] and s_axil_araddr[1:0] are not used.
+- s_axil_bresp[0] and s_axil_rresp[0] are constant 0.
+- rst_n and axil_rst_n have setup arcs only (see Resets).
+
+The models were made without driving cells on the input ports, because
+OpenSTA adds a port's driver into every arc from it and the top adds its own
+driver again. The AXI4-Lite arcs are related to clk, because a model keeps only
+clocks whose pin is a port (see Clocks). The clock-to-output arcs give the
+late arrival only, so hold at the top on block outputs should be confirmed with
+the netlist and the fast parasitics.
+
+====================== ==================== ==================== =========================
+corner                 clk insertion, min   clk insertion, max   clk to m_axis_tdata[0]
+====================== ==================== ==================== =========================
+slow_1p08V_125C        1.597 ns             2.665 ns             2.797 ns
+typ_1p20V_25C          1.030 ns             1.770 ns             1.787 ns
+fast_1p32V_m40C        0.682 ns             1.123 ns             1.141 ns
+====================== ==================== ==================== =========================
+
+Insertion delays are for a rising clk. The clock-to-output figure is for a
+rising output into 0.010 pF. Note that the kit's fast SRAM views are
+characterized at -55 C, while the standard cells of the fast corner are at
+-40 C.
+
+Pins
+----
+
+Every signal pin is 0.2 um wide and reaches 0.72 um in from the die edge, on
+Metal2 on the south edge and on Metal3 on the west and east edges. The north
+edge has no pin. `mooring_qp_pins.txt` lists every pin with its centre, edge by
+edge, south and north from west to east, west and east from south to north.
+The order within a group was chosen by the pin placer, so the top must take it
+from that file.
+
+========= ========================================== ======= ==========================
+edge      pins                                       count   position (um)
+========= ========================================== ======= ==========================
+west      s_axis_tdata, tvalid, tlast, tready        67      y = 750.96 to 806.40
+east      m_axis_tdata, tvalid, tlast, tready        67      y = 423.36 to 478.80
+south     scan_in[i] and scan_out[i], in pairs        16      x = 109.44 to 1773.12
+south     AXI4-Lite and irq                          95      x = 864.96 to 955.20
+south     s_axil_awaddr[1:0], s_axil_araddr[1:0]      4       x = 380.16 to 383.04
+south     rst_n, scan_en, axil_rst_n, test_mode,      6       x = 956.16 to 960.96
+          axil_clken, clk
+========= ========================================== ======= ==========================
+
+The eight scan pairs sit about 237 um apart along the south edge, and clk is
+the last pin of the centre group at x = 960.96 um. The abstract marks clk as
+USE CLOCK.
+
+Clocks
+------
+
+clk is the only clock pin. Inside the block it reaches the registers through a
+trunk and a balanced tree in each cell band, with the insertion delays in the
+table above. The AXI4-Lite clock axil_clk (57.5 MHz) is made inside from clk
+by a clock gate that axil_clken opens in every second clk cycle, so it rises
+with clk. axil_clken must come from a register on clk near the block and be
+high in every second clk cycle. In the block's constraints, axil_clk is a
+generated clock and the AXI4-Lite ports have 17.39 ns. In the models these arcs
+are related to clk, so the top gives the AXI4-Lite paths two clk cycles for
+setup, in step with axil_clken.
+
+Every port budget in the SDC counts from the clock's arrival at one reference
+register, the register nearest the mean arrival of its clock. The written SDC
+names it with `-reference_pin`. Its late arrival, read back from the netlist
+and parasitics, is:
+
+====== ======== ===================================================== =========== ===========
+mode   clock    reference pin                                         slow        fast
+====== ======== ===================================================== =========== ===========
+func   clk      u_mac_engine.control_delay[0][12]$_DFF_P_/CLK         2.405 ns    1.026 ns
+func   axil_clk s_axil_rdata[12]$_DFF_PN0_/CLK                        1.984 ns    0.842 ns
+shift  clk      matrix_read[0]$_DFF_PN0_/CLK                          2.389 ns    1.018 ns
+====== ======== ===================================================== =========== ===========
+
+The top must therefore deliver clk to the block's pin earlier than to its own
+registers that exchange data with the block, by about these figures, so that
+both sides see the same edge. Without that lead, the block's edge falls later
+than the top's by the same amount, which the top must take out of its budget
+for the block's outputs and out of the hold margin at the block's inputs.
+
+Resets
+------
+
+rst_n and axil_rst_n are active low and asynchronous. Each is asserted at once
+and released through a two-flop synchronizer in its own clock domain, so the
+top can release it at any time. Each pin also feeds the D input of a two-flop
+stage that makes the synchronously asserted copy for the other domain, which
+gives it a setup arc in the models (rst_n -0.78 ns and axil_rst_n -0.61 ns for
+a rising pin at the slow corner). The block's SDC bounds the path from each
+reset pin to these flops at one clk period (8.695 ns) without clock latency
+and drops its hold check, which the synchronizers make unnecessary. In shift
+mode test_mode holds both synchronized resets inactive.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps. They run north to south,
+4.00 um wide, with a pitch of 50.40 um for each net and VSS 25.20 um west of
+each VDD strap.
+
+====== ========= ======= ======================= ===========================
+net    layer     straps  strap centres x (um)    extent y (um)
+====== ========= ======= ======================= ===========================
+VDD    TopMetal1 37      53.16 to 1867.56        14.90 to 1504.66
+VSS    TopMetal1 37      27.96 to 1842.36        14.49 to 1505.07
+====== ========= ======= ======================= ===========================
+
+The three straps of each net west of x = 160 um stop at y = 1357.92 um, below
+the keep-out. Inside the block, TopMetal1 feeds Metal5 straps and Metal1
+rails, and denser Metal5 straps over the SRAMs. The block has no shape on
+TopMetal2 or TopVia2, and its abstract leaves TopMetal2 free. The top connects
+the block with horizontal TopMetal2 straps and TopVia2 where they cross these
+straps. The specification's static IR-drop limit (2.5% per rail) covers the
+top's drop to these straps and the block's own drop below them together.
+
+Keep-out
+--------
+
+The keep-out is the 160 x 160 um square at the northwest corner of the block
+(x = 0 to 160 um, y = 1359.56 to 1519.56 um in block coordinates). It is left
+for the eFuse bank, which sits by the die edge at its programming supply. The
+block has no cell, wire, pin or supply strap there, only its boundary outline.
+The abstract cuts the square out of its obstructions on Metal1 to TopMetal1 and
+gives the block an L-shaped outline on the OVERLAP layer, so the top can place
+the fuse bank in the corner and route to it on any layer.
+
+Port budgets
+------------
+
+The budgets below are the external delays in the SDC, counted from the
+reference arrival above. Each minimum is 0.0 ns.
+
+====================================== ======== ========== =============== ================
+ports                                  mode     clock      input max (ns)  output max (ns)
+====================================== ======== ========== =============== ================
+s_axis_tdata, tvalid, tlast            func     clk        3.9
+s_axis_tready                          func     clk                        3.9
+m_axis_tdata, tvalid, tlast            func     clk                        3.5
+m_axis_tready                          func     clk        3.5
+s_axil_* inputs                        func     axil_clk   9.6
+s_axil_* outputs, irq                  func     axil_clk                   9.6
+axil_clken                             func     clk        3.9
+scan_in, scan_out                      func     clk        2.17            2.17
+every port except clk and the resets   shift    clk        10.0            10.0
+rst_n, axil_rst_n                      both     clk        0.0
+====================================== ======== ========== =============== ================
+
+The reset paths are bounded at 8.695 ns and have no hold check (see Resets).
+
+clk has a period of 8.695 ns in functional mode and 40 ns in shift mode. Setup
+uncertainty is 0.261 ns on clk and 0.522 ns on axil_clk in functional mode,
+and 1.2 ns in shift mode, and hold uncertainty is 0.05 ns throughout. Cell and
+net delays are derated by 0.95 (early) and 1.05 (late). The SDC drives the
+inputs with sg13g2_buf_2 and clk with sg13g2_buf_8, and loads every output with
+0.010 pF.
+test_mode and scan_en are 0 in functional mode and 1 in shift mode.
+
+Checks
+------
+
+`make handoff` reads every view back and writes `check.txt`. The check fails
+on any mismatch below, and it was seen to fail on a copy of the views with
+one pin taken out of the abstract and the slow model renamed as the fast one.
+
+The abstract is read into a database that holds only the kit's technology LEF,
+and the models with read_liberty.
+
+=========================== ===================================================================
+check                       result on the final database
+=========================== ===================================================================
+pin order                   255 signal pins (121 south, 67 west, 67 east), none north
+abstract size               1900.8 x 1519.56 um, equal to the database's die
+abstract pins               the 255 pins of the pin order, 121 on Metal2 and 134 on Metal3
+abstract supplies           VDD and VSS, 37 TopMetal1 straps each, as in the pin order file
+abstract obstructions       Metal1 to TopMetal1, none on TopMetal2, none in the keep-out
+models                      257 pins (the supplies as pg_pins) and 754 arcs at every corner
+model arcs                  the same arcs at every corner
+clock to output             m_axis_tdata[0] 2.797, 1.787 and 1.141 ns (slow, typ, fast)
+clock insertion             clk, late, 2.665, 1.770 and 1.123 ns (slow, typ, fast)
+netlist, SPEF and SDC       link, and constrain every endpoint in both modes at slow and fast
+=========================== ===================================================================
+
+Read back through the netlist, SPEF and SDC views, the block gives these
+figures. They agree with the flow's own timing of the final database to within
+0.015 ns (setup at the fast corner in functional mode).
+
+====== ====== ================ ================ ===============
+mode   corner setup WNS (ns)   setup TNS (ns)   hold WNS (ns)
+====== ====== ================ ================ ===============
+func   slow   -0.569           -2.474           0.110
+func   fast   2.896            0.000            0.031
+shift  slow   7.628            0.000            0.110
+shift  fast   8.339            0.000            0.032
+====== ====== ================ ================ ===============
+
+The GDS was checked by hand in KLayout: its top cell is `mooring_qp` with the
+same outline, it has no TopMetal2 or TopVia2 shape, and nothing but the
+boundary lies in the keep-out. `make handoff` does not repeat that check.
+
+The following were not checked. No top-level design has placed, routed or
+timed the abstract and the models, so the models have not been compared with
+the netlist in a top-level path. There is no timing model for shift mode, no
+SDF and no power data in the models. DRC and LVS of the block at the top
+level, and the IR drop of the top grid into these straps, were not run.
