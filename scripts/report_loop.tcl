@@ -7,7 +7,11 @@ read_constraints func
 if {[info exists ::env(LOOP_PROPAGATED)]} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[file exists $build/${stage}_slow.spef]} {
+    read_spef -corner slow $build/${stage}_slow.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set broadcast [get_cells -hierarchical u_mac_engine.broadcast*]
 set products [get_cells -hierarchical u_mac_engine.product*]

@@ -5,5 +5,7 @@ set rc_spread(slow) 1.11
 set rc_spread(fast) 0.89
 
 # Route repair
-set route_repair_slew 1.2
+# At 1.2 ns the repair buffered 912 drivers, and the incremental global route of the 8,699 nets that
+# they touched had not converged after 30 minutes (runs/07).
+set route_repair_slew 1.6
 set route_repair_buffer sg13g2_buf_8
