@@ -56,7 +56,9 @@ foreach net [dict values $changed_nets] {
     }
 }
 utl::info FLW 95 "[dict size $changed_nets] nets to route again"
-global_route -end_incremental
+# The routed wires leave little room for the nets routed again, and at 3,429 nets the incremental route
+# was still resolving congestion after 10 minutes. The detailed router clears what a few rounds leave.
+global_route -end_incremental -congestion_iterations $repair_congestion_iterations -allow_congestion
 
 # Route
 filler_placement $filler_cells

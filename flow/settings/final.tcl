@@ -9,3 +9,4 @@ set rc_spread(fast) 0.89
 # they touched had not converged after 30 minutes (runs/07).
 set route_repair_slew 1.6
 set route_repair_buffer sg13g2_buf_8
+set repair_congestion_iterations 5
