@@ -5,8 +5,8 @@ set rc_spread(slow) 1.11
 set rc_spread(fast) 0.89
 
 # Route repair
-# At 1.2 ns the repair buffered 912 drivers, and the incremental global route of the 8,699 nets that
-# they touched had not converged after 30 minutes (runs/07).
-set route_repair_slew 1.6
+# At 1.2 ns the repair buffered 912 drivers and at 1.6 ns 233, and in both runs routing the nets that they
+# touched had not converged after 20 minutes (runs/07). At 2.2 ns only the worst drivers get a buffer.
+set route_repair_slew 2.2
 set route_repair_buffer sg13g2_buf_8
 set repair_congestion_iterations 5
