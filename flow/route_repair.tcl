@@ -83,7 +83,11 @@ route
 set antennas [antenna_nets]
 for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
     remove_fillers
+    # The global route that the diodes update is the congested one from above, which stops
+    # repair_antennas with GRT-0232 unless the incremental route allows congestion.
+    global_route -start_incremental -allow_congestion
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin
+    global_route -end_incremental -congestion_iterations $repair_congestion_iterations -allow_congestion
     filler_placement $filler_cells
     global_connect
     route
