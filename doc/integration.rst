@@ -5,8 +5,9 @@ Mooring-QP is one flat hard block, `mooring_qp`, of 1900.8 x 1519.56 um in
 IHP SG13G2, with its seven SRAM macros inside. The chip top places it as a
 macro, connects its supply on TopMetal2 and times it with the Liberty models or
 with its netlist and parasitics. The views below are written from the final
-routed database. That database is not signed off. Read back through these
-views, functional mode has a setup WNS of -0.569 ns at the slow corner.
+routed database, and the figures in this document come from the database of
+run 05. That database is not signed off. Read back through these views,
+functional mode has a setup WNS of -0.569 ns at the slow corner.
 
 Views
 -----

@@ -392,9 +392,9 @@ Floorplan
 
 The die is a rectangle 1.25 times as wide as it is high, sized so that the
 standard cells (scan included) and the macros fill 54% of the core at the first
-floorplan. Synthesis with scan gives 0.625 mm2 of cells and the macros take
-0.880 mm2, so the core is 1.505 / 0.54 = 2.79 mm2, 1870.08 x 1489.32 um, in a
-die of 1900.80 x 1519.56 um (2.89 mm2). The margins are whole sites and rows.
+floorplan. Synthesis with scan gives 0.628 mm2 of cells and the macros take
+0.880 mm2, so the core is 1.508 / 0.54 = 2.80 mm2, 1872.00 x 1493.10 um, in a
+die of 1902.72 x 1523.34 um (2.90 mm2). The margins are whole sites and rows.
 
 ::
 
@@ -432,6 +432,13 @@ and g take 1729 um, and a strip of about 140 um stays free for cells along the
 east edge. The four macro rows and their halos take 900 um of the core height,
 and the remaining 590 um is shared among the bands as 15% (R band), 40% (MAC
 band), 30% (vector band) and 15% (south band).
+
+During global placement the R band is blocked apart from a 35 um strip along
+R's pins, and so is the area east of R above the M1 row. Without that, the
+placer pushed the MAC reduction tree and its product registers across the M0
+and M1 row into that empty band, and every lane's product then ran round the
+row through g. The blockage is removed before legalization, so repair buffers
+and fill can use the band.
 
 Stream-in pins sit on the west edge at the MAC band and stream-out pins on the
 east edge at the vector band. The AXI4-Lite port, irq, clocks, resets and scan

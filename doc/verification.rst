@@ -52,7 +52,7 @@ Coverage and mutants
 
 The runs reach 99.7% of the RTL's lines and 98.9% of its branches. The
 sign-off mutant check was run with three draws. Five survivors got new steps
-in reset_core. Seven survivors are left, and the RTL shows that none of them
+in reset_core. Eight survivors are left, and the RTL shows that none of them
 can change a port:
 
 - u_clock_reset.u_core_copy.stage1 stuck at 1. The copy only clears
@@ -72,6 +72,14 @@ can change a port:
   edges, and the flop loads 0 at the first.
 - vector_start stuck at 0 for vector_block. Each vector pass starts at the block
   where the previous one ended, so the load rewrites the value already held.
+- Bit 4 of upper_a & upper_b stuck at 0 in upper_ones. That bit is the
+  generate of bit 31 of the final carry-save pair (level4_sum, level4_carry),
+  and it can change upper_ones only when bits 27 to 31 of both words are all
+  ones. The reduction tree never sets bits 27 to 30 of both words, nor bits 28
+  to 31. A bit-level solver query (z3) of one cycle B beat, with every
+  element, operand and accumulator value free, found no input that does, so
+  no test can reach this mutant. In the beats of the ten runs the two words
+  share ones in at most two adjacent bits.
 
 Two cases cannot be seen at the ports and are not checked. Payload written
 before a frame error is overwritten by the reload that makes the problem valid

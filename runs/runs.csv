@@ -8,3 +8,5 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 04d,detailed route and sign-off (DRC and LVS clean),-2.173,-307.4,-0.047,0,0,45808,721166,04_first_pass_to_route.rst
 05,route repair and whole sign-off (26 pass; slack electrical clocks open),-0.594,-2.669,-0.0009 (shift),0,0,46364,731408,05_route_repair_and_whole_signoff.rst
 06,second pass: clock-gate leaves, weak drivers, second repair,-0.185,-0.465,-0.013,0,0,49000,769157,06_second_pass_clock_gates_and_weak_drivers.rst
+07a,band blockage; route repair stopped (incremental route not converging),-0.687,-69.3,-0.007,0,0,46930,739214,07_band_blockage.rst
+07b,band blockage; route repair at 2.2 ns (second repair not converged),-1.081,-74.6,+0.036,0,0,47139,741346,07_band_blockage.rst
