@@ -17,6 +17,7 @@ proc read_kit {} {
         set corners $::env(FLOW_CORNERS)
     }
     define_corners {*}$corners
+    set ::flow_corners $corners
     foreach corner $corners {
         foreach lib $corner_libs($corner) {
             read_liberty -corner $corner [fixed_macro_lib $lib]
@@ -71,7 +72,7 @@ proc read_constraints {mode} {
     if {$unmatched} {
         utl::error FLW 2 "$sdc_files($mode): $unmatched constraints match nothing"
     }
-    source $::platform_dir/setRC.tcl
+    read_wire_rc
 
     # Test inputs
     # Signoff holds scan_en and test_mode by case analysis in each mode. The flow times them as clk inputs
@@ -82,6 +83,50 @@ proc read_constraints {mode} {
         unset_case_analysis $test_inputs
         set_input_delay 0.0 {*}[at_mean_arrival clk] $test_inputs
         set_max_delay [expr {4 * $::clock_period}] -from $test_inputs
+    }
+}
+
+# Wire estimates
+# The kit's per-unit wire values are nominal, while the extracted parasitics of each corner are rc_spread
+# from nominal, as sign-off's are. Estimated at nominal, the slow corner read 0.50 ns better at global route
+# than with the spread applied (runs/08), so every estimate takes its corner's spread. Each line of the
+# kit's file is read again for each corner with its values scaled; a line of another form stops the flow.
+proc read_wire_rc {} {
+    global platform_dir rc_spread
+    set lines [split [read [open $platform_dir/setRC.tcl]] "\n"]
+    foreach corner $::flow_corners {
+        set factor $rc_spread($corner)
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            set words [split [regsub -all {\s+} $line " "] " "]
+            set command [lindex $words 0]
+            if {$command ni {set_layer_rc set_wire_rc}} {
+                utl::error FLW 110 "setRC.tcl: unexpected line: $line"
+            }
+            set args {}
+            for {set index 1} {$index < [llength $words]} {incr index} {
+                set word [lindex $words $index]
+                if {$word in {-resistance -capacitance}} {
+                    incr index
+                    set value [lindex $words $index]
+                    if {![string is double -strict $value]} {
+                        utl::error FLW 111 "setRC.tcl: no number after $word: $line"
+                    }
+                    lappend args $word [expr {$value * $factor}]
+                } elseif {$word in {-layer -via}} {
+                    incr index
+                    lappend args $word [lindex $words $index]
+                } elseif {$word in {-signal -clock}} {
+                    lappend args $word
+                } else {
+                    utl::error FLW 112 "setRC.tcl: unexpected word $word: $line"
+                }
+            }
+            $command {*}$args -corner $corner
+        }
     }
 }
 

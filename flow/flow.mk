@@ -2,7 +2,7 @@
 
 FLOW_BUILD ?= build/flow
 RTL_FILE_LIST ?= rtl/files.f
-FLOW_THREADS := 8
+FLOW_THREADS := 7
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout

@@ -1,7 +1,7 @@
 # Mooring-QP global route
 source flow/common.tcl
 read_stage 6_cts
-source $platform_dir/setRC.tcl
+read_wire_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func

@@ -10,7 +10,7 @@ read_stage $stage
 # Parasitics
 # The routed design is read with the parasitics that its stage extracted, the globally routed one with
 # those that global route estimated, and the others are estimated from placement.
-source $platform_dir/setRC.tcl
+read_wire_rc
 if {[file exists $build/${stage}_$corner.spef]} {
     read_spef $build/${stage}_$corner.spef
 } elseif {[file exists $build/$stage.spef]} {

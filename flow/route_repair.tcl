@@ -9,7 +9,7 @@ read_stage $source_stage
 foreach corner {slow fast} {
     read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
-source $platform_dir/setRC.tcl
+read_wire_rc
 set ::clock_tree_built 1
 read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers

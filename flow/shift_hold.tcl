@@ -4,7 +4,7 @@
 source flow/common.tcl
 set stage $::env(FLOW_STAGE)
 read_stage $stage
-source $platform_dir/setRC.tcl
+read_wire_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints shift

@@ -1,8 +1,6 @@
 # Mooring-QP final stage settings
 
 set rcx_rules $platform_dir/rcx_patterns.rules
-set rc_spread(slow) 1.11
-set rc_spread(fast) 0.89
 
 # Route repair
 # At 1.2 ns the repair buffered 912 drivers and at 1.6 ns 233, and in both runs routing the nets that they

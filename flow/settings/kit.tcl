@@ -11,7 +11,12 @@ foreach master $macro_masters {
     lappend corner_libs(slow) $platform_dir/lib/${master}_slow_1p08V_125C.lib
     lappend corner_libs(fast) $platform_dir/lib/${master}_fast_1p32V_m55C.lib
 }
-set thread_count 8
+set thread_count 7
+# Parasitics
+# Sign-off's slow and fast corners take wires about 11% above and below nominal. The flow's extraction and
+# its wire estimates take the same spread.
+set rc_spread(slow) 1.11
+set rc_spread(fast) 0.89
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Design
