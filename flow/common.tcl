@@ -89,16 +89,13 @@ proc read_constraints {mode} {
 # Wire estimates
 # The kit's per-unit wire values are nominal, while the extracted parasitics of each corner are rc_spread
 # from nominal, as sign-off's are. Estimated at nominal, the slow corner read 0.50 ns better at global route
-# than with the spread applied (runs/08), so every estimate takes its corner's spread, and the capacitance
-# per unit length fitted to extraction (kit.tcl) where the kit's estimate is far off. Each line of the kit's
-# file is read again for each corner with its values replaced and scaled; a line of another form stops the
-# flow.
+# than with the spread applied (runs/08), so every estimate takes its corner's spread. Each line of the
+# kit's file is read again for each corner with its values scaled; a line of another form stops the flow.
 proc read_wire_rc {} {
     global platform_dir rc_spread
     set lines [split [read [open $platform_dir/setRC.tcl]] "\n"]
     foreach corner $::flow_corners {
         set factor $rc_spread($corner)
-        set replaced {}
         foreach line $lines {
             set line [string trim $line]
             if {$line eq "" || [string index $line 0] eq "#"} {
@@ -109,12 +106,6 @@ proc read_wire_rc {} {
             if {$command ni {set_layer_rc set_wire_rc}} {
                 utl::error FLW 110 "setRC.tcl: unexpected line: $line"
             }
-            # The layer, via or wire kind that the line sets comes first.
-            set target [lindex $words 1]
-            if {$target in {-layer -via}} {
-                set target [lindex $words 2]
-            }
-            set target [string trimleft $target -]
             set args {}
             for {set index 1} {$index < [llength $words]} {incr index} {
                 set word [lindex $words $index]
@@ -123,10 +114,6 @@ proc read_wire_rc {} {
                     set value [lindex $words $index]
                     if {![string is double -strict $value]} {
                         utl::error FLW 111 "setRC.tcl: no number after $word: $line"
-                    }
-                    if {$word eq "-capacitance" && [dict exists $::wire_capacitance $target]} {
-                        set value [dict get $::wire_capacitance $target]
-                        lappend replaced $target
                     }
                     lappend args $word [expr {$value * $factor}]
                 } elseif {$word in {-layer -via}} {
@@ -139,11 +126,6 @@ proc read_wire_rc {} {
                 }
             }
             $command {*}$args -corner $corner
-        }
-        foreach target [dict keys $::wire_capacitance] {
-            if {$target ni $replaced} {
-                utl::error FLW 113 "setRC.tcl sets no capacitance for $target"
-            }
         }
     }
 }

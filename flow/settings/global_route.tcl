@@ -17,9 +17,7 @@ set antenna_rounds 4
 # route estimated, so repair at global route keeps slew, capacitance and setup margins for them.
 set route_slew_margin 30
 set route_cap_margin 30
-# With the fitted wire capacitance (kit.tcl) the estimate at global route reads 0.29 to 0.44 ns worse than
-# the same database after detailed routing and extraction (runs/08), so setup keeps only a small margin.
-set route_setup_margin 0.1
+set route_setup_margin 0.3
 
 # Weak drivers
 # Detailed routing made some nets twice as heavy as global route estimated them, so a driver that slews over

@@ -17,11 +17,6 @@ set thread_count 7
 # its wire estimates take the same spread.
 set rc_spread(slow) 1.11
 set rc_spread(fast) 0.89
-# Nominal wire capacitance in pF/um, fitted by least squares to the extracted capacitance of the 4,697 signal
-# nets over 150 um after detailed routing in runs/08. The kit's estimate gives Metal5 0.86e-4, under half
-# the extracted 2.06e-4, and Metal5 carries 40% of those nets' length. The signal figure is the fit's
-# layers weighted by that length (Metal2 to Metal5: 11, 30, 19, 40%).
-set wire_capacitance {Metal2 1.58e-4 Metal3 1.83e-4 Metal4 1.77e-4 Metal5 2.06e-4 signal 1.88e-4}
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Design
