@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 report_stage_timing ${stage}_before
-repair_design
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 set buffered [buffer_weak_drivers $route_repair_slew $route_repair_buffer ${stage}_weak $build/${stage}_slew.rpt]
 utl::info FLW 97 "$buffered weak drivers buffered"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
