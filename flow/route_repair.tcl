@@ -30,6 +30,53 @@ report_stage_timing ${stage}_before
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 set buffered [buffer_weak_drivers $route_repair_slew $route_repair_buffer ${stage}_weak $build/${stage}_slew.rpt]
 utl::info FLW 97 "$buffered weak drivers buffered"
+
+# Far macro inputs
+# The write data of R are registered in the MAC band, 535 um below R's pins. A buf_8 beside the register
+# drove 0.35 pF of wire, and the wire's own resistance left 0.61 to 0.65 ns of slew at A_DIN, over the
+# SRAM's 0.595 ns, which no driver can mend and repair_design did not (runs/08). A macro input that slews
+# over macro_input_slew gets a buffer beside the pin, and the driver then drives the long wire into it.
+proc buffer_far_macro_inputs {buffer_cell prefix report_file} {
+    global macro_input_slew
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set report [open $report_file w]
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew <= $macro_input_slew} {
+                continue
+            }
+            set driver [net_driver_pin $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set master [[$driver getInst] getMaster]
+            puts $report [format "%-40s %6.3f ns  driver %s (%s)" $name $slew [[$driver getInst] getName] \
+                [$master getName]]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                utl::error FLW 115 "$name has no pin shape"
+            }
+            insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${prefix}_$buffered
+            incr buffered
+        }
+    }
+    close $report
+    return $buffered
+}
+set buffered [buffer_far_macro_inputs $route_repair_buffer ${stage}_far $build/${stage}_macro_slew.rpt]
+utl::info FLW 114 "$buffered far macro inputs buffered"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 detailed_placement

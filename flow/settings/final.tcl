@@ -11,3 +11,5 @@ set repair_congestion_iterations 5
 # Slew and capacitance margin in percent. The sign-off command's extraction read up to 7% over the flow's on
 # the final database of runs/08 (wire14948/X 320.7 fF against a limit of 300 fF that the flow saw met).
 set route_repair_margin 10
+# The SRAM inputs' limit is 0.595 ns in their slow views; route repair keeps the same margin below it.
+set macro_input_slew 0.535
