@@ -28,7 +28,12 @@ remove_fillers
 global_route -start_incremental
 report_stage_timing ${stage}_before
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+# repair_design left a size-1 flop driving 0.295 pF in the flow's extraction, which the sign-off command's
+# read as 302.7 fF against the cell's 300 fF (runs/08). While the weak drivers are sought, every pin's
+# capacitance limit is therefore at most route_repair_cap; the strong drivers stay out as before.
+set_max_capacitance $route_repair_cap [current_design]
 set buffered [buffer_weak_drivers $route_repair_slew $route_repair_buffer ${stage}_weak $build/${stage}_slew.rpt]
+set_max_capacitance 100.0 [current_design]
 utl::info FLW 97 "$buffered weak drivers buffered"
 
 # Far macro inputs
