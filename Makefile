@@ -29,8 +29,11 @@ signoff-early: $(FLOW_BUILD)/5_place.odb
 signoff: final handoff
 	$(MAKE) signoff-run own-checks
 
+# SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv; without it the record check
+# compares them with the committed file.
+SIGNOFF_RECORD ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/mooring_qp
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out build/signoff/mooring_qp
 
 own-checks:
 	$(MAKE) scan-flush SCAN_FLUSH_DB=$(FLOW_BUILD)/final.odb SCAN_FLUSH_CHAINS=$(FLOW_BUILD)/final_scan_chains.txt

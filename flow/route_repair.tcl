@@ -28,13 +28,46 @@ remove_fillers
 global_route -start_incremental
 report_stage_timing ${stage}_before
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-# repair_design left a size-1 flop driving 0.295 pF in the flow's extraction, which the sign-off command's
-# read as 302.7 fF against the cell's 300 fF (runs/08). While the weak drivers are sought, every pin's
-# capacitance limit is therefore at most route_repair_cap; the strong drivers stay out as before.
-set_max_capacitance $route_repair_cap [current_design]
 set buffered [buffer_weak_drivers $route_repair_slew $route_repair_buffer ${stage}_weak $build/${stage}_slew.rpt]
-set_max_capacitance 100.0 [current_design]
 utl::info FLW 97 "$buffered weak drivers buffered"
+
+# Size-1 drivers near their limit
+# repair_design, even with its margin, left a size-1 flop driving 0.295 pF in the flow's extraction, which
+# the sign-off command's read as 302.7 fF against the cell's 300 fF (runs/08). Buffering every driver over
+# 0.27 pF instead rerouted 1,033 nets, and the next repair's buffers came out of routing at 0.40 pF. A
+# size-1 cell whose output net is over route_repair_cap is therefore given its size-2 twin in place, which
+# doubles the limit and moves no other cell.
+proc size_up_loaded_drivers {cap report_file} {
+    set_max_capacitance $cap [current_design]
+    report_check_types -max_capacitance -violators > $report_file
+    set_max_capacitance 100.0 [current_design]
+    set text [read [set channel [open $report_file]]]
+    close $channel
+    set block [ord::get_db_block]
+    set sized 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set pin [sta::find_pin $inst_name/$pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![regexp {^(.*)_1$} [[$inst getMaster] getName] -> base]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster ${base}_2]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $twin
+        incr sized
+    }
+    return $sized
+}
+set sized [size_up_loaded_drivers $route_repair_cap $build/${stage}_cap.rpt]
+utl::info FLW 116 "$sized size-1 drivers over $route_repair_cap pF sized up"
 
 # Far macro inputs
 # The write data of R are registered in the MAC band, 535 um below R's pins. A buf_8 beside the register
