@@ -12,6 +12,26 @@ if {[report_reserved_leaf $report] eq ""} {
 }
 write_scan_chains final
 
+# Names
+# write_verilog escapes a name with brackets or dots, but not one that starts with a digit, such as the
+# route repair's buffers (9_route_repair_far_014943), which left the netlist unreadable. Such instances and
+# nets take the prefix i_ or n_ here, in the database too, so that every view names them alike.
+set block [ord::get_db_block]
+set renamed 0
+foreach {objects prefix find} [list [$block getInsts] i_ findInst [$block getNets] n_ findNet] {
+    foreach object $objects {
+        set name [$object getName]
+        if {![string is digit [string index $name 0]]} {
+            continue
+        }
+        if {[$block $find $prefix$name] ne "NULL" || ![$object rename $prefix$name]} {
+            utl::error FLW 117 "cannot rename $name to $prefix$name"
+        }
+        incr renamed
+    }
+}
+utl::info FLW 118 "$renamed names that start with a digit renamed"
+
 # Outputs
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_stage final
