@@ -1,13 +1,14 @@
 Mooring-QP integration notes
 ============================
 
-Mooring-QP is one flat hard block, `mooring_qp`, of 1900.8 x 1519.56 um in
+Mooring-QP is one flat hard block, `mooring_qp`, of 1902.72 x 1523.34 um in
 IHP SG13G2, with its seven SRAM macros inside. The chip top places it as a
 macro, connects its supply on TopMetal2 and times it with the Liberty models or
 with its netlist and parasitics. The views below are written from the final
 routed database, and the figures in this document come from the database of
-run 05. That database is not signed off. Read back through these views,
-functional mode has a setup WNS of -0.569 ns at the slow corner.
+run 08, which the scripts of commit 6812d5c build, and on which the sign-off
+command's whole run was made (runs/08). Read back through these views,
+functional mode has a setup WNS of +0.030 ns at the slow corner.
 
 Views
 -----
@@ -70,9 +71,9 @@ the netlist and the fast parasitics.
 ====================== ==================== ==================== =========================
 corner                 clk insertion, min   clk insertion, max   clk to m_axis_tdata[0]
 ====================== ==================== ==================== =========================
-slow_1p08V_125C        1.597 ns             2.665 ns             2.797 ns
-typ_1p20V_25C          1.030 ns             1.770 ns             1.787 ns
-fast_1p32V_m40C        0.682 ns             1.123 ns             1.141 ns
+slow_1p08V_125C        1.400 ns             2.214 ns             2.745 ns
+typ_1p20V_25C          0.914 ns             1.377 ns             1.718 ns
+fast_1p32V_m40C        0.609 ns             0.890 ns             1.106 ns
 ====================== ==================== ==================== =========================
 
 Insertion delays are for a rising clk. The clock-to-output figure is for a
@@ -93,17 +94,17 @@ from that file.
 ========= ========================================== ======= ==========================
 edge      pins                                       count   position (um)
 ========= ========================================== ======= ==========================
-west      s_axis_tdata, tvalid, tlast, tready        67      y = 750.96 to 806.40
-east      m_axis_tdata, tvalid, tlast, tready        67      y = 423.36 to 478.80
-south     scan_in[i] and scan_out[i], in pairs        16      x = 109.44 to 1773.12
-south     AXI4-Lite and irq                          95      x = 864.96 to 955.20
-south     s_axil_awaddr[1:0], s_axil_araddr[1:0]      4       x = 380.16 to 383.04
-south     rst_n, scan_en, axil_rst_n, test_mode,      6       x = 956.16 to 960.96
+west      s_axis_tdata, tvalid, tlast, tready        67      y = 752.64 to 808.08
+east      m_axis_tdata, tvalid, tlast, tready        67      y = 425.04 to 480.48
+south     scan_in[i] and scan_out[i], in pairs        16      x = 109.44 to 1775.04
+south     AXI4-Lite and irq                          95      x = 865.92 to 956.16
+south     s_axil_awaddr[1:0], s_axil_araddr[1:0]      4       x = 381.12 to 384.00
+south     rst_n, scan_en, axil_rst_n, test_mode,      6       x = 957.12 to 961.92
           axil_clken, clk
 ========= ========================================== ======= ==========================
 
 The eight scan pairs sit about 237 um apart along the south edge, and clk is
-the last pin of the centre group at x = 960.96 um. The abstract marks clk as
+the last pin of the centre group at x = 961.92 um. The abstract marks clk as
 USE CLOCK.
 
 Clocks
@@ -124,13 +125,13 @@ register, the register nearest the mean arrival of its clock. The written SDC
 names it with `-reference_pin`. Its late arrival, read back from the netlist
 and parasitics, is:
 
-====== ======== ===================================================== =========== ===========
-mode   clock    reference pin                                         slow        fast
-====== ======== ===================================================== =========== ===========
-func   clk      u_mac_engine.control_delay[0][12]$_DFF_P_/CLK         2.405 ns    1.026 ns
-func   axil_clk s_axil_rdata[12]$_DFF_PN0_/CLK                        1.984 ns    0.842 ns
-shift  clk      matrix_read[0]$_DFF_PN0_/CLK                          2.389 ns    1.018 ns
-====== ======== ===================================================== =========== ===========
+====== ======== ========================================================= =========== ===========
+mode   clock    reference pin                                             slow        fast
+====== ======== ========================================================= =========== ===========
+func   clk      u_mac_engine.init_word[24]$_DFF_P_/CLK                    2.145 ns    0.876 ns
+func   axil_clk s_axil_rdata[4]$_DFF_PN0_/CLK                             2.102 ns    0.882 ns
+shift  clk      u_vector_unit.g_lane[1].u_lane.reference[2]$_DFF_P_/CLK   2.143 ns    0.877 ns
+====== ======== ========================================================= =========== ===========
 
 The top must therefore deliver clk to the block's pin earlier than to its own
 registers that exchange data with the block, by about these figures, so that
@@ -145,7 +146,7 @@ rst_n and axil_rst_n are active low and asynchronous. Each is asserted at once
 and released through a two-flop synchronizer in its own clock domain, so the
 top can release it at any time. Each pin also feeds the D input of a two-flop
 stage that makes the synchronously asserted copy for the other domain, which
-gives it a setup arc in the models (rst_n -0.78 ns and axil_rst_n -0.61 ns for
+gives it a setup arc in the models (rst_n -0.74 ns and axil_rst_n -0.67 ns for
 a rising pin at the slow corner). The block's SDC bounds the path from each
 reset pin to these flops at one clk period (8.695 ns) without clock latency
 and drops its hold check, which the synchronizers make unnecessary. In shift
@@ -161,11 +162,11 @@ each VDD strap.
 ====== ========= ======= ======================= ===========================
 net    layer     straps  strap centres x (um)    extent y (um)
 ====== ========= ======= ======================= ===========================
-VDD    TopMetal1 37      53.16 to 1867.56        14.90 to 1504.66
-VSS    TopMetal1 37      27.96 to 1842.36        14.49 to 1505.07
+VDD    TopMetal1 37      53.16 to 1867.56        14.90 to 1508.85
+VSS    TopMetal1 37      27.96 to 1842.36        14.49 to 1508.44
 ====== ========= ======= ======================= ===========================
 
-The three straps of each net west of x = 160 um stop at y = 1357.92 um, below
+The three straps of each net west of x = 160 um stop at y = 1361.70 um, below
 the keep-out. Inside the block, TopMetal1 feeds Metal5 straps and Metal1
 rails, and denser Metal5 straps over the SRAMs. The block has no shape on
 TopMetal2 or TopVia2, and its abstract leaves TopMetal2 free. The top connects
@@ -229,28 +230,31 @@ and the models with read_liberty.
 check                       result on the final database
 =========================== ===================================================================
 pin order                   255 signal pins (121 south, 67 west, 67 east), none north
-abstract size               1900.8 x 1519.56 um, equal to the database's die
+abstract size               1902.72 x 1523.34 um, equal to the database's die
 abstract pins               the 255 pins of the pin order, 121 on Metal2 and 134 on Metal3
 abstract supplies           VDD and VSS, 37 TopMetal1 straps each, as in the pin order file
 abstract obstructions       Metal1 to TopMetal1, none on TopMetal2, none in the keep-out
 models                      257 pins (the supplies as pg_pins) and 754 arcs at every corner
 model arcs                  the same arcs at every corner
-clock to output             m_axis_tdata[0] 2.797, 1.787 and 1.141 ns (slow, typ, fast)
-clock insertion             clk, late, 2.665, 1.770 and 1.123 ns (slow, typ, fast)
+clock to output             m_axis_tdata[0] 2.745, 1.718 and 1.106 ns (slow, typ, fast)
+clock insertion             clk, late, 2.214, 1.377 and 0.890 ns (slow, typ, fast)
 netlist, SPEF and SDC       link, and constrain every endpoint in both modes at slow and fast
 =========================== ===================================================================
 
 Read back through the netlist, SPEF and SDC views, the block gives these
-figures. They agree with the flow's own timing of the final database to within
-0.015 ns (setup at the fast corner in functional mode).
+figures. They equal the flow's own timing of the final database. The shift-mode
+hold figure at the fast corner, -0.008 ns on the s_axil_wstrb[1] input, is the
+flow's reading; the sign-off command's own extraction and timing of the same
+database passed hold in both modes, with +0.013 ns on that input at worst
+(runs/08).
 
 ====== ====== ================ ================ ===============
 mode   corner setup WNS (ns)   setup TNS (ns)   hold WNS (ns)
 ====== ====== ================ ================ ===============
-func   slow   -0.569           -2.474           0.110
-func   fast   2.896            0.000            0.031
-shift  slow   7.628            0.000            0.110
-shift  fast   8.339            0.000            0.032
+func   slow   0.030            0.000            0.164
+func   fast   2.952            0.000            0.051
+shift  slow   7.611            0.000            0.120
+shift  fast   8.333            0.000            -0.008
 ====== ====== ================ ================ ===============
 
 The GDS was checked by hand in KLayout: its top cell is `mooring_qp` with the

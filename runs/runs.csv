@@ -10,3 +10,6 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 06,second pass: clock-gate leaves, weak drivers, second repair,-0.185,-0.465,-0.013,0,0,49000,769157,06_second_pass_clock_gates_and_weak_drivers.rst
 07a,band blockage; route repair stopped (incremental route not converging),-0.687,-69.3,-0.007,0,0,46930,739214,07_band_blockage.rst
 07b,band blockage; route repair at 2.2 ns (second repair not converged),-1.081,-74.6,+0.036,0,0,47139,741346,07_band_blockage.rst
+08a,density 0.62 with corner-spread estimates; stopped after detailed route,-0.883,-13.4,-0.003,0,0,47964,753607,08_corner_estimates.rst
+08b,density 0.66 with corner-spread estimates; final (sign-off slack passed; 1 slew and 2 capacitance misses),+0.029,0.000,-0.008 (shift),0,0,47783,749505,08_corner_estimates.rst
+08,route repair with margins; whole sign-off,+0.030,0.000,-0.008 (shift),0,0,47790,749627,08_corner_estimates.rst
