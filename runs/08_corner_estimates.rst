@@ -202,6 +202,16 @@ repository passes. The project's own checks (scan flush on the final
 netlist, four-state reset simulation, floorplan and scan targets, each with its
 bad case) passed in the same make run.
 
+The clock tree stage's report, checked again by the global-route and final
+stages, keeps the leaf for the rounding change next to the saturation logic:
+
+::
+
+  saturation logic   16 cells at (1237.4, 845.1) um
+    ungated leaf clknet_leaf_70_clknet_band_2 sg13g2_buf_4     2 sinks at   39.6 um
+    ungated leaf clknet_leaf_68_clknet_band_2 sg13g2_buf_4     6 sinks at   47.3 um
+  reserved leaf      clknet_leaf_70_clknet_band_2 (clkbuf_leaf_70_clknet_band_2), 2 sinks, 39.6 um from the saturation logic
+
 Open after this run
 -------------------
 
