@@ -12,8 +12,15 @@ include scripts/checks.mk
 
 # CI: the bench with mutants and coverage, the flow through global placement with the floorplan and
 # scan targets, the early sign-off run on the placed database, and the project's own checks there
-ci: signoff-function flow-ci signoff-early
-	$(MAKE) check-targets-fails scan-flush reset-x
+# Each step runs even after a failure, and the closing line counts the steps that ran.
+CI_STEPS := signoff-function flow-ci signoff-early check-targets-fails scan-flush reset-x
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \

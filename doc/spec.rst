@@ -251,6 +251,30 @@ The planned lane count is kept. At six lanes a 16-column row would take three
 beats and a forward stage 48 cycles, over the bound of 37, and ten lanes would
 leave half of every second beat unused.
 
+Size
+----
+
+The estimate of about 31,000 placed cells came before any synthesis. At eight
+lanes the block measures more, as the table shows, because the twelve Booth
+multipliers (eight in the MAC lanes, four in the vector lanes) take about 1,400
+cells each, the scan flops replace all 5,210 registers, and the routed design
+adds 7,429 buffers (the clock tree, hold buffers on the SRAM inputs and the
+repair buffers of a 2.9 mm2 die). The lane count is set by the schedule above, so the planned size
+is corrected to the measured one: about 38,000 cells synthesized and 48,000
+placed and routed. The limit of the specification is 62,000 synthesized
+cells, twice the estimate, because synthesis settings alone move the count by
+half.
+
+========================================== ========= ==================
+count (LANES = 8)                          cells     run
+========================================== ========= ==================
+estimate before synthesis, as placed       31,000
+trial synthesis, buffers aside             37,395    runs/01
+synthesized, the size check's count        37,651    runs/08
+final database, buffers and clock tree     47,790    runs/08
+limit, synthesized                         62,000
+========================================== ========= ==================
+
 Units
 -----
 

@@ -45,7 +45,7 @@ unchanged. The design's figures below are that run's.
 | forward stage cycles | 37 | 32 | bench workload | closed |
 | solve cycles, 16 iterations | 22,425 | 17,737 | bench workload | closed |
 | update cycles | 28,750 | 19,833 | bench workload | closed |
-| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 47,790 in the final database | 08 | size passes; see cells_limit in signoff/pending |
+| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 47,790 in the final database | 08 | closed (size passes; the planned size is corrected in the specification) |
 | loop cycle B reserve for the rounding change (plan) | 0.4 ns | +0.069 ns (flow timing of the final database, scripts/report_loop.tcl) | 08 | open |
 | DRC and LVS | clean | 0 markers (862 rules; the kit's SRAM layouts are black boxes and density was not checked, as the command notes), LVS clean, 0 opens and shorts | 08 | closed |
 | bench, coverage, mutants, gatesim, equivalence | pass | pass; coverage 99.7% lines, 98.9% branches | CI, 08 | closed |
