@@ -9,6 +9,8 @@ all: flow-ci
 include flow/flow.mk
 include tb/sim.mk
 include scripts/checks.mk
+include eco/eco.mk
+include flow/eco_flow.mk
 
 # CI: the bench with mutants and coverage, the flow through global placement with the floorplan and
 # scan targets, the early sign-off run on the placed database, and the project's own checks there

@@ -4,6 +4,9 @@ Design review
 The plan was given, with the requirements, to reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could show.
 A second reading of the plan against the requirements added cases S1 to S6.
+The plan for revision B, the functional ECO, was reviewed in the same way,
+with revision A's RTL of the loop and the vector lane and its timing records,
+and gave findings E1 to E4.
 Each finding below has been fixed in the plan and the specification, and names
 the test or run that covers it.
 
@@ -59,12 +62,12 @@ the test or run that covers it.
    * - R9
      - medium
      - A warm start after a core reset mid-solve, or a start after a frame error, reused broken state.
-     - Valid flags: a start needs a valid problem, and a warm      C start runs cold without a completed solve.
+     - Valid flags: a start needs a valid problem, and a warm start runs cold without a completed solve.
      - bench reset_core (rst_n mid-solve, then warm start) and frame_errors
    * - R10
      - medium
-     - A split-mode reduction for C1 gave a second result path     E with no accumulator for the later rounding constant.
-     - ach C1 row goes through the full path with the other half's C lanes given a zero operand.
+     - A split-mode reduction for C1 gave a second result path with no accumulator for the later rounding constant.
+     - Each C1 row goes through the full path with the other half's lanes given a zero operand.
      - every bench run (d_k reaches every output)
    * - R11
      - high
@@ -78,8 +81,8 @@ the test or run that covers it.
      - placed timing at the slow corner, the loop path in runs/
    * - R13
      - medium
-     - With a fanout limit of 8, every clock leaf near the saturation logic could be full when the later change needs  s one more flop.
-     - The tree keeps a leaf of seven sinks or fewer near the aturation logic, checked after the tree is built.
+     - With a fanout limit of 8, every clock leaf near the saturation logic could be full when the later change needs one more flop.
+     - The tree keeps a leaf of seven sinks or fewer near the saturation logic, checked after the tree is built.
      - the clock tree stage check
    * - R14
      - medium
@@ -116,3 +119,23 @@ the test or run that covers it.
      - Unused columns 12 to 15 of 12-column rows were multiplied by stale operands.
      - Lanes 4 to 7 get a zero operand in the second beat of those rows, and the columns are documented as ignored.
      - every bench run (random values in columns 12 to 15)
+   * - E1
+     - high
+     - A tie test on the adder's output (total[11:0] = 0) put result bit 0 0.2 to 0.4 ns behind the saturation select, the critical path of cycle B. The bit-0 endpoints would end at -0.1 to -0.3 ns against the +0.069 ns that revision A keeps, and the ECO may not touch the tree or add a cycle.
+     - The tie is decided from the carry-save inputs without a carry chain, as the range test is. The cycle B reserve is measured with revision B before netlist freeze and recovered in revision A if short.
+     - the trial of revision B on revision A's routed database (cycle B path reports in runs/09) and revision B's sign-off timing
+   * - E2
+     - high
+     - Copying the fan-in cones of the changed registers into the database copied the whole cone of result bit 0 and of the flag (seven 40-bit 3:2 levels, three prefix adders and the range logic), 1,500 to 2,000 cells against the limit of 300, and lost the placement of cycle B.
+     - The ECO script adds only the new gates on existing nets of revision A's database, and the synthesized revision B netlist is only the equivalence reference.
+     - make eco-count (cells added, removed, resized or moved) and revision B's equivalence check in sign-off
+   * - E3
+     - medium
+     - The saturation selects fire on values that are never results. A two-beat row with h = 0 and zero operands has total 0xFD_5558_0800 after its first beat, and a lane in the first linear-cost pass sums a stale operand (0x7000 + 0x1800) and drops it. The flag would read 1 after every solve, and unknown after power-up in four-state simulation.
+     - Each event counts only with the enable that commits its result (b_valid and b_control.last for the MAC, the capturing register's enable in a lane).
+     - revision B's bench run with no saturation (sat reads 0) and the four-state reset simulation of revision B
+   * - E4
+     - medium
+     - With a tolerance that stops revision A after iteration 4, one LSB of rounding can give revision B a fifth iteration, which moves its output, done and irq by one iteration. A rule that revision B's valid/ready timing equals revision A's would fail a correct design.
+     - Revision B keeps every per-pass and per-iteration cycle count. Its valid/ready timing equals revision A's in runs at tolerance 0 that go to ITER_LIMIT, and elsewhere its own frozen trace governs.
+     - revision B's bench runs at tolerance 0 against revision A's valid/ready timing, and every revision B run against its own trace

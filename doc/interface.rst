@@ -207,7 +207,7 @@ bits  field              access  meaning
 6     problem_valid      RO      matrix_valid and reference_valid and state_valid
 7     warm_valid         RO      a warm start would run warm
 12:8  iterations         RO      iterations of the last solve
-15    reserved           RO      reads 0
+15    sat                RO      revision B: a saturation in the running or last solve (revision A: reserved, reads 0)
 16    matrix_valid       RO
 17    reference_valid    RO
 18    state_valid        RO
@@ -218,6 +218,23 @@ Every field resets to 0. Unlisted bits read 0.
 irq is 1 while (STATUS.done and IRQ_ENABLE.done) or (STATUS.frame_error and
 IRQ_ENABLE.frame_error). The handler clears the cause by writing 1 to it in
 STATUS.
+
+Saturation flag
+^^^^^^^^^^^^^^^
+
+In revision B, STATUS.sat tells the host whether the solve saturated anywhere.
+It is set by a MAC result that saturates and by a saturating add or subtract
+in a vector lane, as the specification defines them (Revision B, Saturation
+flag). A clamp to the box bounds is not a saturation. In revision A the bit is
+reserved and reads 0.
+
+sat is set in the clk cycle of the event and reads 1 from the next clk edge.
+It is cleared when a solve starts, in the cycle of the solve_start pulse one
+clk cycle after the start is accepted, and it is cleared by rst_n. axil_rst_n
+leaves it alone. It then holds until the next solve starts, so after done it
+describes the last solve, and a warm start clears it like any other start. It
+can be read at any time, busy included. It raises no interrupt and has no bit
+in IRQ_ENABLE, and a write to STATUS leaves it alone.
 
 Access rules
 ^^^^^^^^^^^^
@@ -238,19 +255,23 @@ Access rules
 Where two requests meet
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-===================================================== =====================================================
-case                                                  outcome
-===================================================== =====================================================
-CTRL.start while a frame is open                      SLVERR, no effect
-CTRL.start during a solve or its output back-pressure SLVERR, no effect
-CTRL.start in the clk cycle in which the first beat   the beat is taken, the start answers SLVERR
-of a frame is taken
-CTRL.start while problem_valid is 0                   SLVERR, no effect
-a frame arriving during a solve or its output         held off (s_axis_tready is 0) until the output is done
-write 1 to clear in the cycle of a new event          the flag stays 1 and irq stays asserted
-configuration write while busy                        SLVERR, no effect
-read and write together                               the write is done first
-===================================================== =====================================================
+=============================================================== ===========================================================
+case                                                            outcome
+=============================================================== ===========================================================
+CTRL.start while a frame is open                                SLVERR, no effect
+CTRL.start during a solve or its output back-pressure           SLVERR, no effect
+CTRL.start in the cycle in which a frame's first beat is taken  the beat is taken, the start answers SLVERR
+CTRL.start while problem_valid is 0                             SLVERR, no effect
+a frame arriving during a solve or its output                   held off (s_axis_tready is 0) until the output is done
+write 1 to clear in the cycle of a new event                    the flag stays 1 and irq stays asserted
+configuration write while busy                                  SLVERR, no effect
+read and write together                                         the write is done first
+read of STATUS in the clk cycle in which sat is set             sat reads 0, and 1 from the next cycle
+read of STATUS one cycle after a start is accepted              sat reads the last solve's value, and 0 from the next cycle
+read of STATUS together with a CTRL.start that starts a solve   the write is done first, and the read returns sat = 0
+sat set and cleared in one cycle                                cannot happen, because saturation events come only from a
+                                                                running solve and a start is refused while busy
+=============================================================== ===========================================================
 
 Latencies
 ---------
@@ -286,11 +307,11 @@ synchronizers, so a reset takes effect at once and ends a few clock cycles after
 its pin rises.
 
 rst_n alone returns the solver, both streams and every register of qp_regs to
-their reset values, including the stage offset and the valid flags. The
-contents of the SRAMs are kept but are no longer valid. While it is asserted,
-s_axis_tready and m_axis_tvalid are 0, an output beat not yet taken is
-abandoned, and the AXI4-Lite port takes no transfer (AWREADY, WREADY and
-ARREADY are 0 from the moment rst_n falls). An access that was taken before
+their reset values, including the stage offset, the valid flags and, in
+revision B, STATUS.sat. The contents of the SRAMs are kept but are no longer
+valid. While it is asserted, s_axis_tready and m_axis_tvalid are 0, an output
+beat not yet taken is abandoned, and the AXI4-Lite port takes no transfer
+(AWREADY, WREADY and ARREADY are 0 from the moment rst_n falls). An access that was taken before
 rst_n fell and not yet answered is answered with SLVERR (read data 0), and has
 no effect. The port takes transfers again once the core has left reset.
 

@@ -9,6 +9,8 @@ Model-Specific Operation Fusion and Pruning", Section II-B). The core loads them
 over an AXI4-Stream, runs up to 16 ADMM iterations and streams the projected
 input trajectory to the PWM block. It is one flat block, `mooring_qp`, in IHP
 SG13G2 at 115 MHz, with seven SRAM macros and about 31,000 standard cells.
+It ships in two revisions, A and B, which differ only in the rounding of MAC
+results and one status flag (see Revision B below).
 
 What is seen at the ports and registers is specified in the interface
 specification (interface.rst). This document describes the method, the
@@ -47,6 +49,8 @@ The floor is an arithmetic shift right by 12 of the two's complement sum,
 which is truncation toward minus infinity. In the MAC engine the initial value
 h enters the accumulator shifted up by 12 bits, so the accumulator holds
 h * 4096 + dot exactly and the result is its bits 27:12 after saturation.
+This is the rounding of revision A. Revision B rounds every MAC result to
+nearest even instead, and mulq keeps the floor in both revisions.
 
 Method
 ------
@@ -194,10 +198,10 @@ written again at the end of cycle c+2, so the loop is exactly two cycles:
   through four compressor levels, the 40-bit carry-select add, shift,
   saturation and the broadcast registers.
 
-Cycle B keeps about 0.4 ns of setup slack at the slow corner for the later
-rounding change. The rounding constant will enter as the low bits of the
-accumulator's initial value, and the tie test and LSB clear will sit after the
-adder beside the saturation.
+Cycle B was planned with about 0.4 ns of setup slack at the slow corner for
+the rounding of revision B. There the rounding constant enters as the low bits
+of the accumulator's initial value, and the tie test and LSB clear sit beside
+the saturation.
 
 The broadcast registers have two banks, the current stage and the next. In a
 forward stage the four -K rows come first, so u_k reaches the B columns of the
@@ -288,7 +292,7 @@ qp_stream_out                  AXI4-Stream master: z_0..z_14 from D, 15 beats
 qp_axil_if                     AXI4-Lite slave on axil_clk, the interrupt output
 qp_regs                        configuration, control and status registers on clk
 qp_sequencer                   schedule of every pass, memory addresses, stage offset, residual test
-qp_mac_engine                  broadcast registers, lanes, reduction tree, accumulator, saturation
+qp_mac_engine                  broadcast registers, lanes, reduction tree, accumulator, saturation (and in revision B rounding and the saturation flag)
 qp_mac_lane                    one lane: operand select and 16x16 Booth multiplier to carry-save form
 qp_booth_multiplier            radix-4 Booth partial products compressed to carry-save form
 qp_compress_3to2, _4to2        carry-save adder rows of the lanes and the tree
@@ -479,3 +483,175 @@ The clock enters at the south edge. A trunk buffer drives one tap buffer in g
 for each cell band, and each band gets its own tree, so no clock branch crosses
 a macro row. The band taps are balanced with buffer chains ahead of them. Every
 leaf drives at most eight sinks.
+
+Revision B: rounding and the saturation flag
+--------------------------------------------
+
+Revision A is the base design described above. Its RTL is frozen, and the
+flow rebuilds its database from that RTL. Revision B is one functional ECO on
+revision A's final database. It changes exactly two things: MAC results are
+rounded to nearest even instead of truncated, and STATUS bit 15 becomes a
+sticky saturation flag. Both revisions ship.
+
+Truncation moves every MAC result toward minus infinity by half an LSB on
+average, and over a long horizon that bias shows up as slow drift. Rounding to
+nearest even has no such bias.
+
+Rounding
+^^^^^^^^
+
+Every MAC row result is rounded, in every pass (the rows of -K, [A B], B^T,
+[C2 -K^T], -C1 and -P_f). The engine does it with three small changes at the
+end of the loop:
+
+- On a row's first beat the accumulator's initial value gains the constant
+  0x800, half a result LSB, in its low 12 bits. The Booth offsets have zero low
+  12 bits, so the constant only sets bit 11. A two-beat row carries its sum in
+  the accumulator, so the constant enters exactly once a row.
+- The 40-bit sum at the row's last beat (total) is then S + 0x800, where
+  S = h * 4096 + dot is the exact row sum. The result is still bits 27:12 of
+  total, which is S / 4096 rounded half up. A tie is total[11:0] = 0, which
+  means that the bits dropped from S were exactly one half. On a tie the result
+  LSB is cleared, so the result is the even neighbour.
+- The range test of the saturation sees total, so saturation applies after
+  rounding. When bits 39:27 of total are not all equal the result is 0x7FFF
+  (total positive) or 0x8000 (total negative). Otherwise it is
+  {total[27:13], total[12] & !tie}.
+
+The tie is decided from the adder's carry-save inputs (a = level4_sum,
+b = level4_carry) with no carry chain. The low 12 bits of a + b are zero
+exactly when (a ^ b)[11:0] equals {(a | b)[10:0], 1'b0}, the same kind of
+identity that the range test uses on bits 39:27. A zero test on the adder's
+output would put result bit 0 0.2 to 0.4 ns behind the saturation select,
+which is already the critical path of cycle B (Design review, E1).
+
+For the reference model, revision B changes only the definition of mac:
+
+============== ============================================================
+operation      definition in revision B
+============== ============================================================
+rne(S)         S / 4096 rounded to the nearest integer, a tie to the even one
+mac(h, M, v)   sat16(rne(h * 4096 + dot(M, v, i))) for each row i
+============== ============================================================
+
+mulq, sat16 and the other operations keep their definitions, so the vector
+unit's arithmetic is unchanged and still truncates. Some examples, with S / 4096
+in result LSBs:
+
+========== ========== ========== ==========================================
+S / 4096   rev. A     rev. B     note
+========== ========== ========== ==========================================
++0.5       0          0          tie, down to even
++0.75      0          1
++1.5       1          2          tie, up to even
++2.5       2          2          tie, down to even
+-0.5       -1         0          tie, up to even
+-1.25      -2         -1
+-1.5       -2         -2         tie, down to even
+-2.5       -3         -2         tie, up to even
++32766.5   32766      32766      tie one LSB under the positive limit
++32767.5   0x7FFF     0x7FFF     saturated in both revisions
+-32768.5   0x8000     0x8000     saturated in revision A only
+========== ========== ========== ==========================================
+
+Note the last row. In revision B, -32768.5 rounds to -32768, which fits, so it
+is not a saturation and does not set the flag. +32767.5 rounds to 32768 and
+saturates.
+
+The new logic in cycle B is the tie detector and one gate on result bit 0.
+Revision A's final database keeps +0.069 ns on cycle B in the flow's timing
+(runs/08), against the 0.4 ns planned for this change. The ECO may not touch
+the reduction tree or add a cycle, so revision B is tried on revision A's
+routed database before revision A's netlist is frozen. The cycle B path
+reports of that trial (runs/09) give the reserve that revision B needs, and a
+shortfall is recovered in revision A.
+
+Saturation flag
+^^^^^^^^^^^^^^^
+
+Revision A reserves STATUS bit 15, which reads 0. In revision B it is sat, a
+read-only flag that records any saturation during a solve. Its clear, reset
+and read timing at the registers are specified in the interface specification
+(Registers, Saturation flag).
+
+Each event counts only with the enable that commits its result, because the
+saturation selects also fire on values that are never results. The MAC's
+selects fire on the first beat of a two-beat row and in idle cycles. The words
+of the first linear-cost pass are not projected, so their lanes sum a stale
+operand and drop it, together with its residual candidates (Design review,
+E3). The flag is set at the clk edge that ends a cycle with any of these
+events (the vector pass is shown for u, and x is the same):
+
+============ ================================================== ===========================================
+unit         event                                              counted with
+============ ================================================== ===========================================
+MAC engine   a row result saturates (either select)             the row's last beat (b_valid & b_control.last)
+vector lane  w = sat16(u + y) saturates                         the word strobe of a projected word (word & project)
+vector lane  y' = sat16(w - z'), sat16(u - z') or               stage 2 of a projected word (stage2 & stage1_project)
+             sat16(z' - z) saturates
+vector lane  the penalty operand sat16(z_k - y_k) of the        stage 3 of every word (stage3)
+             linear cost saturates
+vector lane  the linear cost r, q or s saturates to 16 bits     the cost load of every word (load_cost)
+============ ================================================== ===========================================
+
+The linear cost is a 22-bit sum of the two mulq terms before its sat16. The
+box projection is a clamp to the bounds, not a saturation, and abs16, mulq and
+the sat16 of the dual residual's scaling by rho are not sources either.
+
+The flag is one new scan flop in the MAC band beside the saturation selects.
+The four vector lanes' events are ORed in the vector band and reach it on one
+wire through the gap g. It is cleared by solve_start and by rst_n. The clear
+would win over a set in the same cycle, but the two never meet, because events
+come only from a running solve and a start is refused while busy.
+
+Limits of the ECO
+^^^^^^^^^^^^^^^^^
+
+Revision B is made by a script on a copy of revision A's final database, which
+stays as it is. Its RTL, model and testbench changes are patches applied to a
+copy of the repository's sources. The limits are these:
+
+================================================================ ==========================================
+item                                                             limit
+================================================================ ==========================================
+cells added, removed, resized or moved between the two databases at most 300
+SRAM placement                                                   frozen
+clock tree                                                       frozen
+clock of the new flop                                            an existing ungated clock leaf, which stays within the fanout limit of 8
+scan of the new flop                                             an existing scan chain
+new gates                                                        on existing nets of revision A's database
+equivalence reference                                            the synthesized revision B netlist
+================================================================ ==========================================
+
+The script adds only the new gates: the tie detector, the LSB gate, the event
+qualifiers and their OR, the flop, its bit in the STATUS read mux, and buffers
+on the long wire from the vector band. By the plan's estimate that is about 60
+to 100 cells. They go into free sites beside their connections, with every
+other cell locked. Copying the fan-in cones of the changed registers from the
+synthesized revision B netlist would instead copy the whole cone of result bit
+0 and of the flag, 1,500 to 2,000 cells, and lose the placement of cycle B
+(Design review, E2). That netlist is therefore used only as the reference of
+revision B's equivalence check. The cells are counted by the project's own
+script (make eco-count), and revision B has its own sign-off configuration with
+the same limits and a table of the frozen items.
+
+Revision A's clock tree keeps an ungated leaf with spare sinks within about
+50 um of the saturation logic for the new flop (runs/08 records the leaf). The
+flop joins one of the eight scan chains, which becomes one flop longer.
+
+Cycle counts and traces
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision B keeps every per-pass and per-iteration cycle count of revision A,
+so only its values differ. One LSB of rounding can still move a residual
+across a nonzero tolerance and add or remove an iteration, which moves the
+output, done and irq by a whole iteration (Design review, E4). Traces are
+therefore held to this rule:
+
+- In runs at tolerance 0 that go to ITER_LIMIT, revision B's valid and ready
+  timing equals revision A's trace.
+- Every run of revision B compares its output stream, cycle for cycle, with
+  revision B's own trace, frozen from the first revision B RTL that passed.
+
+The reference model has a rounding mode for revision B, and every bench run of
+revision B checks its values against it.

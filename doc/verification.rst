@@ -103,3 +103,131 @@ make check-targets           holds the placed design to the floorplan and scan t
 Each has a target (scan-flush-fails, reset-x-fails, check-targets-fails) that
 runs it on a bad input kept in tests/cases/ and succeeds only when the check
 reports the failure.
+
+Revision B
+----------
+
+Revision B rounds every MAC result to nearest even and adds STATUS.sat
+(specification, Revision B). We verify it with revision A's testbench and
+model, patched, on revision B's RTL. make eco-src copies rtl/, model/, tb/,
+tests/ and design.json to build/eco/src and applies eco/rtl.patch and
+eco/tests.patch there. It does so again whenever the content of a copied file
+or a patch changes, and it refuses while the copy holds edits that
+eco/tests.patch lacks (make eco-patch saves them). make eco-design writes
+build/eco/design.json, whose paths lead from the project's root into the copy,
+and signoff/mooring_qp_eco.toml reads it.
+
+The test patch gives the model a revision switch. In revision B, mac rounds the
+exact row sum h * 4096 + dot to nearest even before sat16, and every solve
+records the saturation events of the specification's table, counted by
+source. STATUS.sat is therefore checked by every read of STATUS in every run.
+During a solve that saturates, the model cannot know the cycle of the first
+event, so such a read masks the bit unless the step says otherwise. Truncation
+stays the default, and make eco-cases fails if the patched model writes any of
+revision A's scripts differently. The model's self-test checks the rounding
+examples of the specification and the flag's sources.
+
+The ten runs of revision A run on revision B with revision B's values, and two
+runs are added, which makes the twelve that the sign-off bench allows:
+
+============ ===================================================================
+run          contents
+============ ===================================================================
+rounding     ties and results beside them in two-beat -K rows and one-beat -C1
+             rows, then the same problem pushed past both limits, then a warm
+             start of three iterations
+sat_flag     STATUS.sat: each source alone, solves without saturation, the clear
+             at a start, a write to STATUS, both resets, reads while busy
+============ ===================================================================
+
+The directed problems pass x_0 unchanged through [A B], so that u_k, and
+with cold duals z_k, is the rounded row of -K_k x_0 + d_k and reaches the
+output after one iteration. Each directed case is a step of these runs:
+
+========= =============== ============================================== =======================
+run       steps           case                                           result
+========= =============== ============================================== =======================
+rounding  ties            ties from 0.5 to 101.5 LSB, positive and       the even neighbour,
+                          negative, on even and odd results, with the    sat 0
+                          half split over both beats of a row, on a
+                          nonzero d_k and in one-beat rows
+rounding  ties            one unit of the row sum off a tie              the nearer result
+rounding  ties            the ties one LSB under each limit, 32766.5     32766 and -32768,
+                          and -32767.5                                   sat 0
+rounding  limits          32767.5, -32768.5 and -32769.5                 0x7FFF, -32768 and
+                                                                         0x8000, sat 1
+sat_flag  quiet, stage15, no saturation, also with the weighted          sat 0
+          clamp, tie      reference of stage 15, box clamps,
+                          RESIDUALS.dual clamped to 0x7FFF, and
+                          -32768.5 rounded to -32768
+sat_flag  mac             a MAC saturation                               sat 1 while busy and
+                                                                         after done
+sat_flag  penalty,        each vector-lane source alone: the penalty     sat 1
+          xpenalty, cost, operand of u and of x, the linear cost,
+          sum, update,    u + y, the dual update, the primal and the
+          primal, dual    dual residual candidates
+sat_flag  stale           the stale sum of the first linear-cost pass    sat 0
+                          (Design review, E3), after a pass of 24576
+                          with duals of 28672
+sat_flag  write           a write of all ones to STATUS, and             sat stays 1, irq 0
+                          axil_rst_n
+sat_flag  clear           a warm start after a saturating solve          sat 0 right after the
+                                                                         start, 2,500 cycles
+                                                                         later and after done
+sat_flag  reset           rst_n alone during a saturating solve          STATUS reads 0
+========= =============== ============================================== =======================
+
+A read while busy is placed from the specification's bounds. A solve of four
+iterations takes more than 4 x 1,044 cycles (the MAC beats of four iterations
+at one a cycle). Its first saturating MAC result comes after the first
+linear-cost pass, a vector pass of 63 words, and within the first iteration,
+which takes at most 1,400 cycles. A read 2,500 cycles after the start is
+therefore taken while the solve runs and after that event. A bound of 4000 on
+an x_0 element of 4096 keeps the primal residual at 96 LSB, so that these
+solves run all four iterations at tolerance 0. The generator also asserts the
+hand-computed result of every tie against the model, and the only kinds of
+event in every sat_flag solve.
+
+Every run compares its output stream and irq, cycle for cycle, with revision
+B's own trace in tests/cases/revb/, which make eco-trace froze from the first
+revision B RTL that passed. The traces are generated files, written by
+model/gen_trace.py and committed with the scripts inside eco/tests.patch. The
+rule of the design review (E4) adds a second comparison. Every per-pass count
+of revision B equals revision A's, so a run whose solves take the same number
+of iterations in both revisions must keep revision A's cycles. The generator
+decides this from the model, with a solve that rst_n cuts while it computes
+counted as equal when the reset comes before the fewer iterations could end.
+It then sets a flag in the script's header, and the testbench compares each
+event's kind and cycle with revision A's trace (+base_cases), and the data of
+every event but an output beat. Eight runs carry the flag, among them the two
+whose solves all run to ITER_LIMIT at tolerance 0 (cold_reference and
+saturation). In workload the third update takes 5 iterations in revision B
+against 6 in revision A, and in backpressure two updates trade 1 and 2
+iterations, so these two runs follow their own trace alone.
+
+=================================== ========================================== ==========================
+figure                              revision B                                 command
+=================================== ========================================== ==========================
+runs passing                        12 of 12, 444,594 cycles in about 2 s      make eco-sim
+runs held to revision A's cycles    8 of the 10 shared runs                    make eco-cases
+runs failing on revision A's RTL    12 of 12                                   make eco-sim-fails
+timing check on a late beat         fails at event 1                           make eco-sim-fails
+lines covered                       99.7% (1,163 of 1,166)                     make eco-signoff-function
+branches covered                    98.9% (533 of 539)                         make eco-signoff-function
+mutants caught                      28 of 30, and 19 of 20 in control logic    make eco-signoff-function
+iteration and forward stage cycles  1,091 and 32, as in revision A             make eco-signoff-function
+solve and update cycles             17,737 and 19,833, as in revision A        make eco-signoff-function
+=================================== ========================================== ==========================
+
+The lines and branches not reached are revision A's. The three survivors of
+the sign-off draw are revision A's too: upper_ones bit 4, the core reset copy's
+first stage stuck at 1, and the upper matrix pair read in idle cycles (listed
+above). We ran two more draws (signoff run signoff/mooring_qp_eco.toml --only
+mutants --seed 1, and --seed 2). Seed 1 caught 28 of 30 and 20 of 20 in
+control logic, seed 2 30 of 30 and 17 of 20. Their survivors are in the list
+above but one. That one sits in the upper 14-bit adder of cycle B, where bit 12
+of the first propagate level is stuck at 1 at the next level. It can only show
+when a carry passes bits 35 and 36 of the carry-save pair while bits 37 and 38
+neither both propagate nor generate a carry, and we have not shown whether the
+reduction tree can produce such a pair, so it is left open. No mutant in
+revision B's new logic survived any draw.

@@ -41,3 +41,91 @@ reset-x-fails:
 	@tail -n 1 $(CHECKS_BUILD)/reset_x_bad.log | grep -q '^reset-x: FAIL unknown after reset:.* m_axis_tvalid' || \
 		{ echo "reset-x-fails: FAIL the check did not report m_axis_tvalid"; exit 1; }
 	@echo "reset-x-fails: PASS the check failed on tests/cases/reset_x_bad.sed with m_axis_tvalid unknown"
+
+# ECO checks
+# Revision B's database against revision A's final database
+ECO_START_DB ?= build/flow/final.odb
+ECO_START_CHAINS ?= build/flow/final_scan_chains.txt
+ECO_DB ?= build/eco/flow/final.odb
+ECO_CHAINS ?= build/eco/flow/final_scan_chains.txt
+ECO_SYNTH ?= build/eco/flow/1_synth.v
+ECO_FLOP ?= u_mac_engine.saturation_flag$$_DFF_PN0_
+ECO_CELL_LIMIT := 300
+
+.PHONY: eco-count eco-count-fails eco-flop eco-flop-fails eco-scan-flush eco-reset-x
+
+# One OpenROAD check: name, script, log, environment. A run that stops without a verdict fails.
+define eco_check
+timeout 600 env $(4) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(2) > $(3) 2>&1; \
+status=$$?; \
+grep '^$(1): ' $(3) | grep -v '^$(1): \(PASS\|FAIL\)'; \
+verdict=$$(grep '^$(1): \(PASS\|FAIL\)' $(3) | tail -n 1); \
+case "$$verdict" in \
+	"$(1): PASS"*) [ $$status -eq 0 ] || verdict="$(1): FAIL OpenROAD ended with status $$status, log in $(3)" ;; \
+	"$(1): FAIL"*) ;; \
+	*) tail -n 5 $(3); verdict="$(1): FAIL OpenROAD stopped (status $$status) without a verdict, log in $(3)" ;; \
+esac; \
+echo "$$verdict"; \
+case "$$verdict" in "$(1): PASS"*) true ;; *) false ;; esac
+endef
+
+ECO_COUNT_ENV = ECO_START_DB=$(ECO_START_DB) ECO_DB=$(ECO_DB) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT)
+ECO_FLOP_ENV = ECO_START_DB=$(ECO_START_DB) ECO_DB=$(ECO_DB) ECO_START_CHAINS=$(ECO_START_CHAINS) \
+	ECO_CHAINS=$(ECO_CHAINS) ECO_FLOP='$(ECO_FLOP)'
+
+eco-count:
+	@mkdir -p $(CHECKS_BUILD)/eco_count
+	@$(call eco_check,eco-count,scripts/eco_count.tcl,$(CHECKS_BUILD)/eco_count/openroad.log,$(ECO_COUNT_ENV))
+
+eco-flop:
+	@mkdir -p $(CHECKS_BUILD)/eco_flop
+	@$(call eco_check,eco-flop,scripts/eco_flop.tcl,$(CHECKS_BUILD)/eco_flop/openroad.log,$(ECO_FLOP_ENV))
+
+# Revision B's scan chains and reset, with the same scripts as revision A
+eco-scan-flush:
+	@CHECK_THREADS=$(CHECK_THREADS) bash scripts/scan_flush.sh $(ECO_DB) $(ECO_CHAINS) $(CHECKS_BUILD)/eco_scan_flush
+
+eco-reset-x:
+	@bash scripts/reset_x.sh $(ECO_SYNTH) $(CHECKS_BUILD)/eco_reset_x
+
+# ECO bad cases
+# A bad case: check name, script, log, environment, faults. The check must fail and name every fault in
+# its last line.
+define eco_bad_case
+if ( $(call eco_check,$(1),$(2),$(3:.log=_openroad.log),$(4)) ) > $(3); then \
+	cat $(3); echo "$(1)-fails: FAIL the bad case passed"; exit 1; fi; \
+cat $(3); \
+for fault in $(5); do \
+	tail -n 1 $(3) | grep -q "^$(1): FAIL.*$$fault" || \
+	{ echo "$(1)-fails: FAIL the check did not report: $$fault"; exit 1; }; done
+endef
+
+# eco-count compares revision A's database with a copy of itself, so that the planted figures are exact.
+ECO_COUNT_BAD_ENV = ECO_START_DB=$(ECO_START_DB) ECO_DB=$(ECO_START_DB) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT)
+ECO_COUNT_FAULTS := '310 cells changed (120 added, 40 removed, 80 resized, 70 moved), over the limit of 300'
+ECO_FLOP_GATED_FAULTS := 'clock net [^;]* is gated, behind' 'chain [0-9]* differs from the start order' \
+	'is in no chain'
+ECO_FLOP_NEW_LEAF_FAULTS := 'clock net [^;]* is not in the start database' 'has 9 sinks, over the fanout limit of 8' \
+	'chain [0-9]* is not its start order with the new flop inserted' 'SCD of the new flop comes from' \
+	'not from Q of the new flop'
+
+eco-count-fails:
+	@mkdir -p $(CHECKS_BUILD)/eco_count_bad
+	@rm -f $(CHECKS_BUILD)/eco_count_bad/missing.odb
+	@$(call eco_bad_case,eco-count,scripts/eco_count.tcl,$(CHECKS_BUILD)/eco_count_bad/planted.log,\
+		$(ECO_COUNT_BAD_ENV) ECO_CASE=tests/cases/eco_count_bad.tcl,$(ECO_COUNT_FAULTS))
+	@$(call eco_bad_case,eco-count,scripts/eco_count.tcl,$(CHECKS_BUILD)/eco_count_bad/empty.log,\
+		$(ECO_COUNT_BAD_ENV) ECO_CASE=tests/cases/eco_count_empty_bad.tcl,'holds no cells')
+	@$(call eco_bad_case,eco-count,scripts/eco_count.tcl,$(CHECKS_BUILD)/eco_count_bad/missing.log,\
+		$(ECO_COUNT_BAD_ENV) ECO_DB=$(CHECKS_BUILD)/eco_count_bad/missing.odb,'not found')
+	@$(call eco_bad_case,eco-count,scripts/eco_count.tcl,$(CHECKS_BUILD)/eco_count_bad/unreadable.log,\
+		$(ECO_COUNT_BAD_ENV) ECO_DB=tests/cases/eco_count_bad.tcl,'not read')
+	@echo "eco-count-fails: PASS the check failed on 310 changed cells and on an empty, missing or unreadable database"
+
+eco-flop-fails:
+	@mkdir -p $(CHECKS_BUILD)/eco_flop_bad
+	@$(call eco_bad_case,eco-flop,scripts/eco_flop.tcl,$(CHECKS_BUILD)/eco_flop_bad/gated.log,\
+		$(ECO_FLOP_ENV) ECO_CASE=tests/cases/eco_flop_gated_bad.tcl,$(ECO_FLOP_GATED_FAULTS))
+	@$(call eco_bad_case,eco-flop,scripts/eco_flop.tcl,$(CHECKS_BUILD)/eco_flop_bad/new_leaf.log,\
+		$(ECO_FLOP_ENV) ECO_CASE=tests/cases/eco_flop_new_leaf_bad.tcl,$(ECO_FLOP_NEW_LEAF_FAULTS))
+	@echo "eco-flop-fails: PASS the check failed on both bad cases and named all 8 faults"

@@ -1,0 +1,74 @@
+# Revision B: the functional ECO on revision A's final database
+# Revision A's build (FLOW_BUILD) is only read. Revision B's synthesized netlist, which serves as the
+# equivalence reference, and its databases go to ECO_FLOW.
+
+ECO_FLOW := build/eco/flow
+E := $(ECO_FLOW)
+ECO_OPENROAD = FLOW_BUILD=$(E) ECO_START=$(B)/final.odb ECO_START_DIR=$(B) ECO_NETS=$(E)/eco_nets.tcl \
+	$(OPENROAD_RUN)
+
+.PHONY: eco eco-synth eco-place eco-route eco-final
+eco: $(E)/final.gds $(E)/1_synth.v
+eco-synth: $(E)/1_synth.v
+eco-place: $(E)/eco_place.odb
+eco-route: $(E)/eco_route.odb
+eco-final: $(E)/final.odb
+
+define eco_stage
+	@mkdir -p $(E)
+	@echo "eco: $(2)"
+	@$(1) > $(E)/$(2).log 2>&1 || { tail -n 40 $(E)/$(2).log; echo "eco: $(2) failed, log in $(E)/$(2).log"; exit 1; }
+endef
+
+define eco_timing_reports
+	@for mode in func shift; do for corner in slow fast; do \
+		echo "eco: $(1) timing, $$mode $$corner"; \
+		FLOW_BUILD=$(E) FLOW_STAGE=$(1) FLOW_MODE=$$mode FLOW_CORNERS=$$corner $(OPENROAD_RUN) flow/report_timing.tcl \
+			> $(E)/$(1)_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(E)/$(1)_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(E)/$(1)_func_slow.txt $(E)/$(1)_func_fast.txt $(E)/$(1)_shift_slow.txt $(E)/$(1)_shift_fast.txt \
+		> $(E)/$(1)_timing.txt
+endef
+
+# Revision B's synthesized netlist, from the patched copy of the RTL
+$(E)/rtl_files.f: $(ECO_BUILD)/src.stamp
+	@mkdir -p $(E)
+	sed -e 's/#.*//' -e '/^\s*$$/d' -e 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f > $@
+$(E)/1_synth.stamp: flow/synth.tcl $(SETTINGS_1) $(E)/rtl_files.f $(ECO_BUILD)/src.stamp FORCE
+	$(stamp)
+$(E)/1_synth.v: $(E)/1_synth.stamp
+	$(call eco_stage,FLOW_BUILD=$(E) RTL_FILE_LIST=$(E)/rtl_files.f $(YOSYS) -c flow/synth.tcl,1_synth)
+	@cat $(E)/1_synth_report.txt
+
+# The nets that the new gates attach to, found by function in revision A's netlist
+$(E)/eco_nets.stamp: flow/eco_dump.tcl flow/eco_nets.py $(B)/final.odb FORCE
+	$(stamp)
+$(E)/eco_nets.tcl: $(E)/eco_nets.stamp
+	$(call eco_stage,DB=$(B)/final.odb OUT=$(E)/final_netlist.txt $(OPENROAD_RUN) flow/eco_dump.tcl,eco_dump)
+	$(call eco_stage,python3 flow/eco_nets.py $(E)/final_netlist.txt $@,eco_nets)
+	@grep '^eco_nets: PASS' $(E)/eco_nets.log
+
+$(E)/eco_place.stamp: flow/eco_place.tcl flow/common.tcl $(SETTINGS_9) $(B)/final.odb $(E)/eco_nets.tcl FORCE
+	$(stamp)
+$(E)/eco_place.odb: $(E)/eco_place.stamp
+	$(call eco_stage,$(ECO_OPENROAD) flow/eco_place.tcl,eco_place)
+	@grep -v '^  ' $(E)/eco_place_report.txt
+
+$(E)/eco_route.stamp: flow/eco_route.tcl flow/common.tcl $(SETTINGS_9) $(FLOW_SDC) $(B)/final_slow.spef \
+		$(B)/final_fast.spef $(E)/eco_place.odb FORCE
+	$(stamp)
+$(E)/eco_route.odb: $(E)/eco_route.stamp
+	$(call eco_stage,$(ECO_OPENROAD) flow/eco_route.tcl,eco_route)
+	@cat $(E)/eco_route_report.txt
+
+$(E)/final.stamp: flow/eco_final.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
+		$(E)/eco_route.odb FORCE
+	$(stamp)
+$(E)/final.odb: $(E)/final.stamp
+	$(call eco_stage,$(ECO_OPENROAD) flow/eco_final.tcl,final)
+	$(call eco_timing_reports,final)
+	@cat $(E)/final_timing.txt
+$(E)/final.gds: $(E)/final.odb
+	$(call eco_stage,$(KLAYOUT) -zz -rd def_file=$(E)/final.def -rd gds_file=$(E)/final_partial.gds -r flow/stream.py,final_gds)
+	@mv -f $(E)/final_partial.gds $@
+	@grep '^stream:' $(E)/final_gds.log

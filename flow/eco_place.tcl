@@ -1,0 +1,334 @@
+# Revision B, first stage: new gates on revision A's final database, and their placement
+# Every gate attaches to nets that eco_nets.py found by their function. Every cell of revision A stays where
+# it is: the new cells are legalized with all others locked.
+source flow/common.tcl
+read_kit
+read_db $::env(ECO_START)
+source $::env(ECO_NETS)
+set block [ord::get_db_block]
+set added {}
+array set skip_pin {}
+
+proc existing_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 200 "net $name not found"
+    }
+    return $net
+}
+
+proc register_pin {register pin} {
+    set block [ord::get_db_block]
+    set matches {}
+    foreach inst [$block getInsts] {
+        if {[string first "$register\$" [$inst getName]] == 0} {
+            lappend matches $inst
+        }
+    }
+    if {[llength $matches] != 1} {
+        utl::error FLW 201 "register $register: [llength $matches] flops"
+    }
+    return [[lindex $matches 0] findITerm $pin]
+}
+
+proc register_net {register} {
+    return [[register_pin $register Q] getNet]
+}
+
+# A new gate: its output drives a new net of its own name
+proc gate {master name inputs} {
+    global added
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $block $cell eco_$name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 202 "cannot create eco_$name"
+    }
+    foreach {pin net} $inputs {
+        [$inst findITerm $pin] connect $net
+    }
+    set output [odb::dbNet_create $block eco_${name}_net]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    lappend added $inst
+    return $output
+}
+
+# Signals as {net inverted}; each helper returns a net of positive polarity
+proc positive {signal name} {
+    lassign $signal net inverted
+    if {!$inverted} {
+        return $net
+    }
+    return [gate sg13g2_inv_1 $name [list A $net]]
+}
+
+proc either {first second name} {
+    lassign $first first_net first_inverted
+    lassign $second second_net second_inverted
+    if {$first_inverted && $second_inverted} {
+        return [gate sg13g2_nand2_1 $name [list A $first_net B $second_net]]
+    }
+    if {!$first_inverted && !$second_inverted} {
+        return [gate sg13g2_or2_1 $name [list A $first_net B $second_net]]
+    }
+    if {$first_inverted} {
+        lassign [list $first_net $second_net] second_net first_net
+    }
+    # NAND2B: !(!A_N & B) = A_N | !B
+    return [gate sg13g2_nand2b_1 $name [list A_N $first_net B $second_net]]
+}
+
+# The qualifier is early, so the gate is placed by its select alone
+proc qualified {qualifier signal name} {
+    global skip_pin
+    lassign $signal net inverted
+    if {$inverted} {
+        # NOR2B: !(A | !B_N) = !A & B_N
+        set output [gate sg13g2_nor2b_1 $name [list A $net B_N $qualifier]]
+        set skip_pin([net_driver $output]) B_N
+    } else {
+        set output [gate sg13g2_and2_1 $name [list A $qualifier B $net]]
+        set skip_pin([net_driver $output]) A
+    }
+    return $output
+}
+
+# A lane source from eco_nets.py as {net inverted}
+proc lane_source {name} {
+    global eco_lane
+    set entry $eco_lane($name)
+    if {[lindex $entry 0] eq "net"} {
+        return [list [existing_net [lindex $entry 1]] [lindex $entry 2]]
+    }
+    set parts {}
+    set index 0
+    foreach part [lrange $entry 1 2] {
+        if {[lindex $part 0] eq "and"} {
+            set nand [gate sg13g2_nand2_1 ${name}_[incr index] \
+                [list A [existing_net [lindex $part 1]] B [existing_net [lindex $part 2]]]]
+            lappend parts [list $nand 1]
+        } else {
+            lappend parts [list [existing_net [lindex $part 1]] [lindex $part 2]]
+        }
+    }
+    return [list [either [lindex $parts 0] [lindex $parts 1] $name] 0]
+}
+
+proc signal {name} {
+    global eco_net eco_inverted
+    return [list [existing_net $eco_net($name)] $eco_inverted($name)]
+}
+
+# Tie test
+# Each mismatch term is 1 where the low 12 bits of the sum cannot be zero: sum bits 0 and 1, the propagate
+# of bit 2, and each propagate of bits 3..11 against the OR of the pair one place below.
+set mismatches {}
+foreach bit {0 1 2} {
+    set master [expr {$eco_inverted(low${bit}_b) ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]
+    lappend mismatches [gate $master tie_low$bit \
+        [list A [existing_net $eco_net(low${bit}_a)] B [existing_net $eco_net(low${bit}_b)]]]
+}
+if {![info exists eco_net(or3)]} {
+    set eco_net(or3) [[either [signal sum3] [signal carry3] tie_or3] getName]
+    set eco_inverted(or3) 0
+}
+for {set bit 3} {$bit < 12} {incr bit} {
+    lassign [signal propagate$bit] propagate propagate_inverted
+    set below [expr {$bit - 1}]
+    lassign [signal or$below] lower lower_inverted
+    set master [expr {$propagate_inverted == $lower_inverted ? "sg13g2_xor2_1" : "sg13g2_xnor2_1"}]
+    lappend mismatches [gate $master tie_bit$bit [list A $propagate B $lower]]
+}
+set groups {}
+foreach {first last} {0 3 4 7 8 11} {
+    set inputs {}
+    foreach pin {A B C D} net [lrange $mismatches $first $last] {
+        lappend inputs $pin $net
+    }
+    lappend groups [gate sg13g2_nor4_1 tie_group[llength $groups] $inputs]
+}
+set not_tie [gate sg13g2_nand3_1 tie_not [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2]]]
+
+# Result LSB: cleared on a tie where the result does not saturate
+set total12 [positive [signal total12] total12]
+set rounded12 [gate sg13g2_and2_1 result_lsb [list A $total12 B $not_tie]]
+set result_gate [$block findInst $eco_net(result0_gate)]
+set result_pin [$result_gate findITerm $eco_net(result0_pin)]
+$result_pin disconnect
+$result_pin connect $rounded12
+
+# Rounding constant: bit 11 of the accumulator's initial value
+set accumulator11 [register_pin {u_mac_engine.accumulator\[11\]} D]
+set old_d [$accumulator11 getNet]
+if {[$old_d getName] ne $eco_net(accumulator11_d)} {
+    utl::error FLW 203 "accumulator\[11\] D is [$old_d getName], not $eco_net(accumulator11_d)"
+}
+set new_d [gate sg13g2_or2_1 round_constant [list A $old_d B [positive [signal load_init] load_init]]]
+$accumulator11 disconnect
+$accumulator11 connect $new_d
+
+# Vector lane events
+# The selects arrive late in the cycle (up to about 7.3 ns at the slow corner), so each one is qualified by
+# a gate beside its driver, each lane's terms are ORed beside the lane, and the inverted OR of the four lanes
+# crosses to the flag on one wire.
+set word [register_net u_sequencer.vector_word]
+set project [register_net u_sequencer.vector_project]
+set stage2 [register_net u_sequencer.vector_load_ref]
+set stage1_project [register_net {u_vector_unit.g_lane\[0\].u_lane.stage1_project}]
+set stage3 [register_net {u_vector_unit.g_lane\[0\].u_lane.feed_weighted}]
+set load_cost [register_net {u_vector_unit.g_lane\[0\].u_lane.load_cost}]
+set word_projected [gate sg13g2_and2_1 word_projected [list A $word B $project]]
+set stage2_projected [gate sg13g2_and2_1 stage2_projected [list A $stage2 B $stage1_project]]
+set lane_events {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set terms {}
+    foreach {source qualifier} [list sum $word_projected dual_update $stage2_projected primal $stage2_projected \
+                                   change $stage2_projected penalty $stage3 cost $load_cost] {
+        lappend terms [qualified $qualifier [lane_source lane${lane}_$source] lane${lane}_${source}_event]
+    }
+    set first [gate sg13g2_nor3_1 lane${lane}_events_first [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]]]
+    set second [gate sg13g2_nor3_1 lane${lane}_events_second [list A [lindex $terms 3] B [lindex $terms 4] C [lindex $terms 5]]]
+    lappend lane_events [gate sg13g2_nand2_1 lane${lane}_event [list A $first B $second]]
+}
+set no_vector_event [gate sg13g2_nor4_1 no_vector_event [list A [lindex $lane_events 0] B [lindex $lane_events 1] \
+    C [lindex $lane_events 2] D [lindex $lane_events 3]]]
+
+# Saturation flag
+# The flop takes the reserved ungated leaf, the core reset of b_valid's flop and the scan enable of the
+# chain neighbour that it is placed before. Its next state is !solve_start & (flag | MAC event | vector
+# event), with the events taken inverted.
+set report [open $build/eco_place_report.txt w]
+set leaf [report_reserved_leaf $report]
+if {$leaf eq ""} {
+    utl::error FLW 204 "no reserved leaf"
+}
+lassign $leaf distance sinks leaf_net leaf_driver
+set saturation_any [gate sg13g2_nand3_1 mac_saturation_any [list A [existing_net $eco_net(select_a)] \
+    B [existing_net $eco_net(select_b)] C [existing_net $eco_net(not_high)]]]
+set no_mac_event [gate sg13g2_nand3_1 no_mac_event [list A $saturation_any \
+    B [register_net u_mac_engine.b_valid] C [register_net {u_mac_engine.b_control\[16\]}]]]
+set flag_cell [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set flag [odb::dbInst_create $block $flag_cell "u_mac_engine.saturation_flag\$_DFF_PN0_"]
+set flag_q [odb::dbNet_create $block u_mac_engine.saturation_flag]
+[$flag findITerm Q] connect $flag_q
+# NAND3B: !(!A_N & B & C) = flag | MAC event | vector event
+set flag_next [gate sg13g2_nand3b_1 flag_next [list A_N $flag_q B $no_mac_event C $no_vector_event]]
+# solve_start is local to the registers, and its own net is left short: a buffer beside its flop drives the
+# long wire to the flag.
+set clear [gate sg13g2_buf_2 solve_start_copy [list A [register_net solve_start]]]
+set flag_d [gate sg13g2_nor2b_1 flag_d [list A $clear B_N $flag_next]]
+[$flag findITerm D] connect $flag_d
+[$flag findITerm CLK] connect $leaf_net
+[$flag findITerm RESET_B] connect [[register_pin u_mac_engine.b_valid RESET_B] getNet]
+lappend added $flag
+
+# STATUS bit 15
+set status_flag [gate sg13g2_nand2_1 status_flag [list A [existing_net $eco_net(status_read)] B $flag_q]]
+set read_value [gate sg13g2_and2_1 read_value15 [list A [existing_net $eco_net(read15_not_value)] B $status_flag]]
+set read_gate [$block findInst $eco_net(read15_gate)]
+[$read_gate findITerm A1] disconnect
+[$read_gate findITerm A1] connect $read_value
+
+# Scan: the flop goes into the chain ahead of the scan flop nearest to the leaf's driver
+lassign [inst_centre $leaf_driver] leaf_x leaf_y
+set next ""
+set best 1e9
+foreach inst [$block getInsts] {
+    if {$inst eq $flag || [$inst findITerm $scan_data_pin] eq "NULL"} {
+        continue
+    }
+    lassign [inst_centre $inst] x y
+    set distance [expr {hypot($x - $leaf_x, $y - $leaf_y)}]
+    if {$distance < $best} {
+        set best $distance
+        set next $inst
+    }
+}
+set next_scan [$next findITerm $scan_data_pin]
+set chain_net [$next_scan getNet]
+$next_scan disconnect
+$next_scan connect $flag_q
+[$flag findITerm $scan_data_pin] connect $chain_net
+[$flag findITerm $scan_enable_pin] connect [[$next findITerm $scan_enable_pin] getNet]
+puts $report [format "saturation flag    before %s in its chain, %.1f um from the leaf driver" [$next getName] $best]
+
+# Placement
+# Each new cell starts at the centre of the drivers of its inputs and of the cells that its output already
+# reaches. Nets of more than 16 pins (the qualifiers) are left out of the centre, and new cells are visited
+# in the order they were made, so that a gate follows the new gates that drive it. The flop and its next
+# state sit beside the leaf driver. All are then legalized with every other cell locked.
+remove_fillers
+set dbu [$block getDbUnitsPerMicron]
+array set position {}
+foreach inst $added {
+    set points {}
+    set iterms [$inst getITerms]
+    if {$inst eq $flag || [$inst getName] in {eco_flag_next eco_flag_d eco_no_mac_event}} {
+        lappend points [list $leaf_x $leaf_y]
+        set iterms {}
+    }
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+                if {[$other getInst] ni $added} {
+                    lappend points [inst_centre [$other getInst]]
+                }
+            }
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ([info exists skip_pin($inst)] && [[$iterm getMTerm] getName] eq $skip_pin($inst))} {
+            continue
+        }
+        if {[info exists position($driver)]} {
+            lappend points $position($driver)
+        } elseif {$driver ni $added && [llength [$net getITerms]] <= 16} {
+            lappend points [inst_centre $driver]
+        }
+    }
+    if {[llength $points] == 0} {
+        set points [list [list $leaf_x $leaf_y]]
+    }
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0] / [llength $points]}]
+        set y [expr {$y + [lindex $point 1] / [llength $points]}]
+    }
+    set position($inst) [list $x $y]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+set statuses {}
+foreach inst [$block getInsts] {
+    if {$inst ni $added} {
+        lappend statuses $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+detailed_placement
+foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+check_placement
+global_connect
+
+puts $report "added cells        [llength $added]"
+foreach inst $added {
+    lassign [inst_centre $inst] x y
+    puts $report [format "  %-40s %-18s (%.1f, %.1f)" [$inst getName] [[$inst getMaster] getName] $x $y]
+}
+close $report
+puts [read [open $build/eco_place_report.txt]]
+save_stage eco_place
