@@ -1,5 +1,6 @@
 # Revision B final database, DEF, netlist, scan chains and parasitics
 source flow/common.tcl
+source flow/settings/eco.tcl
 read_stage eco_route
 check_placement
 check_supplies

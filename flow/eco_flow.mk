@@ -48,20 +48,20 @@ $(E)/eco_nets.tcl: $(E)/eco_nets.stamp
 	$(call eco_stage,python3 flow/eco_nets.py $(E)/final_netlist.txt $@,eco_nets)
 	@grep '^eco_nets: PASS' $(E)/eco_nets.log
 
-$(E)/eco_place.stamp: flow/eco_place.tcl flow/common.tcl $(SETTINGS_9) $(B)/final.odb $(E)/eco_nets.tcl FORCE
+$(E)/eco_place.stamp: flow/eco_place.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl $(B)/final.odb $(E)/eco_nets.tcl FORCE
 	$(stamp)
 $(E)/eco_place.odb: $(E)/eco_place.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_place.tcl,eco_place)
 	@grep -v '^  ' $(E)/eco_place_report.txt
 
-$(E)/eco_route.stamp: flow/eco_route.tcl flow/common.tcl $(SETTINGS_9) $(FLOW_SDC) $(B)/final_slow.spef \
+$(E)/eco_route.stamp: flow/eco_route.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) $(B)/final_slow.spef \
 		$(B)/final_fast.spef $(E)/eco_place.odb FORCE
 	$(stamp)
 $(E)/eco_route.odb: $(E)/eco_route.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_route.tcl,eco_route)
 	@cat $(E)/eco_route_report.txt
 
-$(E)/final.stamp: flow/eco_final.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
+$(E)/final.stamp: flow/eco_final.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
 		$(E)/eco_route.odb FORCE
 	$(stamp)
 $(E)/final.odb: $(E)/final.stamp

@@ -2,11 +2,13 @@
 # Every gate attaches to nets that eco_nets.py found by their function. Every cell of revision A stays where
 # it is: the new cells are legalized with all others locked.
 source flow/common.tcl
+source flow/settings/eco.tcl
 read_kit
 read_db $::env(ECO_START)
 source $::env(ECO_NETS)
 set block [ord::get_db_block]
 set added {}
+set taps {}
 array set skip_pin {}
 
 proc existing_net {name} {
@@ -123,23 +125,48 @@ proc signal {name} {
     return [list [existing_net $eco_net($name)] $eco_inverted($name)]
 }
 
+# A tap on a net of revision A: a size-1 buffer beside the net's driver, which adds about 2 fF and no wire to
+# the net. The tie test's inputs lie on cycle B's carry chain, with 0.07 to 0.3 ns of slack, and taken
+# directly they cost that path 0.13 ns (runs/09).
+proc tap {net name} {
+    global taps
+    set output [gate sg13g2_buf_1 tap_$name [list A $net]]
+    lappend taps [net_driver $output]
+    return $output
+}
+
+proc tapped {name} {
+    lassign [signal $name] net inverted
+    return [list [tap $net $name] $inverted]
+}
+
 # Tie test
 # Each mismatch term is 1 where the low 12 bits of the sum cannot be zero: sum bits 0 and 1, the propagate
 # of bit 2, and each propagate of bits 3..11 against the OR of the pair one place below.
 set mismatches {}
 foreach bit {0 1 2} {
+    if {[info exists eco_net(low$bit)]} {
+        lappend mismatches [positive [tapped low$bit] tie_low$bit]
+        continue
+    }
     set master [expr {$eco_inverted(low${bit}_b) ? "sg13g2_xnor2_1" : "sg13g2_xor2_1"}]
     lappend mismatches [gate $master tie_low$bit \
-        [list A [existing_net $eco_net(low${bit}_a)] B [existing_net $eco_net(low${bit}_b)]]]
+        [list A [tap [existing_net $eco_net(low${bit}_a)] low${bit}_a] B [tap [existing_net $eco_net(low${bit}_b)] low${bit}_b]]]
 }
+array set computed {}
 if {![info exists eco_net(or3)]} {
-    set eco_net(or3) [[either [signal sum3] [signal carry3] tie_or3] getName]
+    set eco_net(or3) [[either [tapped sum3] [tapped carry3] tie_or3] getName]
     set eco_inverted(or3) 0
+    set computed(or3) 1
 }
 for {set bit 3} {$bit < 12} {incr bit} {
-    lassign [signal propagate$bit] propagate propagate_inverted
+    lassign [tapped propagate$bit] propagate propagate_inverted
     set below [expr {$bit - 1}]
-    lassign [signal or$below] lower lower_inverted
+    if {[info exists computed(or$below)]} {
+        lassign [signal or$below] lower lower_inverted
+    } else {
+        lassign [tapped or$below] lower lower_inverted
+    }
     set master [expr {$propagate_inverted == $lower_inverted ? "sg13g2_xor2_1" : "sg13g2_xnor2_1"}]
     lappend mismatches [gate $master tie_bit$bit [list A $propagate B $lower]]
 }
@@ -175,12 +202,12 @@ $accumulator11 connect $new_d
 # The selects arrive late in the cycle (up to about 7.3 ns at the slow corner), so each one is qualified by
 # a gate beside its driver, each lane's terms are ORed beside the lane, and the inverted OR of the four lanes
 # crosses to the flag on one wire.
-set word [register_net u_sequencer.vector_word]
-set project [register_net u_sequencer.vector_project]
-set stage2 [register_net u_sequencer.vector_load_ref]
-set stage1_project [register_net {u_vector_unit.g_lane\[0\].u_lane.stage1_project}]
-set stage3 [register_net {u_vector_unit.g_lane\[0\].u_lane.feed_weighted}]
-set load_cost [register_net {u_vector_unit.g_lane\[0\].u_lane.load_cost}]
+set word [tap [register_net u_sequencer.vector_word] word]
+set project [tap [register_net u_sequencer.vector_project] project]
+set stage2 [tap [register_net u_sequencer.vector_load_ref] stage2]
+set stage1_project [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.stage1_project}] stage1_project]
+set stage3 [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.feed_weighted}] stage3]
+set load_cost [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.load_cost}] load_cost]
 set word_projected [gate sg13g2_and2_1 word_projected [list A $word B $project]]
 set stage2_projected [gate sg13g2_and2_1 stage2_projected [list A $stage2 B $stage1_project]]
 set lane_events {}
@@ -207,19 +234,18 @@ if {$leaf eq ""} {
     utl::error FLW 204 "no reserved leaf"
 }
 lassign $leaf distance sinks leaf_net leaf_driver
-set saturation_any [gate sg13g2_nand3_1 mac_saturation_any [list A [existing_net $eco_net(select_a)] \
-    B [existing_net $eco_net(select_b)] C [existing_net $eco_net(not_high)]]]
+set saturation_any [gate sg13g2_nand3_1 mac_saturation_any [list A [lindex [tapped select_a] 0] \
+    B [lindex [tapped select_b] 0] C [lindex [tapped not_high] 0]]]
 set no_mac_event [gate sg13g2_nand3_1 no_mac_event [list A $saturation_any \
-    B [register_net u_mac_engine.b_valid] C [register_net {u_mac_engine.b_control\[16\]}]]]
+    B [tap [register_net u_mac_engine.b_valid] b_valid] C [tap [register_net {u_mac_engine.b_control\[16\]}] last]]]
 set flag_cell [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set flag [odb::dbInst_create $block $flag_cell "u_mac_engine.saturation_flag\$_DFF_PN0_"]
 set flag_q [odb::dbNet_create $block u_mac_engine.saturation_flag]
 [$flag findITerm Q] connect $flag_q
 # NAND3B: !(!A_N & B & C) = flag | MAC event | vector event
 set flag_next [gate sg13g2_nand3b_1 flag_next [list A_N $flag_q B $no_mac_event C $no_vector_event]]
-# solve_start is local to the registers, and its own net is left short: a buffer beside its flop drives the
-# long wire to the flag.
-set clear [gate sg13g2_buf_2 solve_start_copy [list A [register_net solve_start]]]
+# solve_start is local to the registers, and its tap drives the long wire to the flag.
+set clear [tap [register_net solve_start] solve_start]
 set flag_d [gate sg13g2_nor2b_1 flag_d [list A $clear B_N $flag_next]]
 [$flag findITerm D] connect $flag_d
 [$flag findITerm CLK] connect $leaf_net
@@ -227,7 +253,7 @@ set flag_d [gate sg13g2_nor2b_1 flag_d [list A $clear B_N $flag_next]]
 lappend added $flag
 
 # STATUS bit 15
-set status_flag [gate sg13g2_nand2_1 status_flag [list A [existing_net $eco_net(status_read)] B $flag_q]]
+set status_flag [gate sg13g2_nand2_1 status_flag [list A [lindex [tapped status_read] 0] B $flag_q]]
 set read_value [gate sg13g2_and2_1 read_value15 [list A [existing_net $eco_net(read15_not_value)] B $status_flag]]
 set read_gate [$block findInst $eco_net(read15_gate)]
 [$read_gate findITerm A1] disconnect
@@ -269,6 +295,14 @@ foreach inst $added {
     set iterms [$inst getITerms]
     if {$inst eq $flag || [$inst getName] in {eco_flag_next eco_flag_d eco_no_mac_event}} {
         lappend points [list $leaf_x $leaf_y]
+        set iterms {}
+    }
+    if {[$inst getName] in {eco_read_value15 eco_status_flag}} {
+        lappend points [inst_centre $read_gate]
+        set iterms {}
+    }
+    if {$inst in $taps} {
+        lappend points [inst_centre [net_driver [[$inst findITerm A] getNet]]]
         set iterms {}
     }
     foreach iterm $iterms {

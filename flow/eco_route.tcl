@@ -2,6 +2,7 @@
 # Revision A's cells and nets are dont_touch during the repair, so that only the new cells and nets change.
 # Existing nets are timed on revision A's extracted parasitics, new ones on estimates.
 source flow/common.tcl
+source flow/settings/eco.tcl
 read_stage eco_place
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_START_DIR)/final_$corner.spef
@@ -35,9 +36,21 @@ utl::info FLW 210 "$old_cells cells of revision A held"
 # Repair of the new nets
 global_route -start_incremental
 report_stage_timing ${stage}_before
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+# New wires longer than eco_max_wire get buffers. The qualifiers cross the vector band to all four lanes, and
+# an unbuffered 900 um branch into a size-1 gate broke the antenna rule in every repair round (runs/09).
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -max_wire_length $eco_max_wire
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+
+# The repair's buffers take the ECO's prefix, so that every new cell is named eco_*
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![string match eco_* $name] && ![string match {u_mac_engine.saturation_flag*} $name]} {
+        if {![$inst rename eco_repair_$name]} {
+            utl::error FLW 214 "cannot rename $name"
+        }
+    }
+}
 
 # Legalization of the new cells, every other cell locked
 set statuses {}
