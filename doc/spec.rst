@@ -562,9 +562,10 @@ The new logic in cycle B is the tie detector and one gate on result bit 0.
 Revision A's final database keeps +0.069 ns on cycle B in the flow's timing
 (runs/08), against the 0.4 ns planned for this change. The ECO may not touch
 the reduction tree or add a cycle, so revision B is tried on revision A's
-routed database before revision A's netlist is frozen. The cycle B path
-reports of that trial (runs/09) give the reserve that revision B needs, and a
-shortfall is recovered in revision A.
+routed database before revision A's netlist is frozen. In that trial
+(runs/09) revision B took 0.054 ns of cycle B, once every new load on
+revision A's nets went through a size-1 buffer beside the net's driver, so
+the reserve covers the change and revision A was not changed.
 
 Saturation flag
 ^^^^^^^^^^^^^^^

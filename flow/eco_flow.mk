@@ -14,6 +14,12 @@ eco-place: $(E)/eco_place.odb
 eco-route: $(E)/eco_route.odb
 eco-final: $(E)/final.odb
 
+define eco_stamp
+	@mkdir -p $(E)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
 define eco_stage
 	@mkdir -p $(E)
 	@echo "eco: $(2)"
@@ -35,35 +41,35 @@ $(E)/rtl_files.f: $(ECO_BUILD)/src.stamp
 	@mkdir -p $(E)
 	sed -e 's/#.*//' -e '/^\s*$$/d' -e 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f > $@
 $(E)/1_synth.stamp: flow/synth.tcl $(SETTINGS_1) $(E)/rtl_files.f $(ECO_BUILD)/src.stamp FORCE
-	$(stamp)
+	$(eco_stamp)
 $(E)/1_synth.v: $(E)/1_synth.stamp
 	$(call eco_stage,FLOW_BUILD=$(E) RTL_FILE_LIST=$(E)/rtl_files.f $(YOSYS) -c flow/synth.tcl,1_synth)
 	@cat $(E)/1_synth_report.txt
 
 # The nets that the new gates attach to, found by function in revision A's netlist
 $(E)/eco_nets.stamp: flow/eco_dump.tcl flow/eco_nets.py $(B)/final.odb FORCE
-	$(stamp)
+	$(eco_stamp)
 $(E)/eco_nets.tcl: $(E)/eco_nets.stamp
 	$(call eco_stage,DB=$(B)/final.odb OUT=$(E)/final_netlist.txt $(OPENROAD_RUN) flow/eco_dump.tcl,eco_dump)
 	$(call eco_stage,python3 flow/eco_nets.py $(E)/final_netlist.txt $@,eco_nets)
 	@grep '^eco_nets: PASS' $(E)/eco_nets.log
 
 $(E)/eco_place.stamp: flow/eco_place.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl $(B)/final.odb $(E)/eco_nets.tcl FORCE
-	$(stamp)
+	$(eco_stamp)
 $(E)/eco_place.odb: $(E)/eco_place.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_place.tcl,eco_place)
 	@grep -v '^  ' $(E)/eco_place_report.txt
 
 $(E)/eco_route.stamp: flow/eco_route.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) $(B)/final_slow.spef \
 		$(B)/final_fast.spef $(E)/eco_place.odb FORCE
-	$(stamp)
+	$(eco_stamp)
 $(E)/eco_route.odb: $(E)/eco_route.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_route.tcl,eco_route)
 	@cat $(E)/eco_route_report.txt
 
 $(E)/final.stamp: flow/eco_final.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
 		$(E)/eco_route.odb FORCE
-	$(stamp)
+	$(eco_stamp)
 $(E)/final.odb: $(E)/final.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_final.tcl,final)
 	$(call eco_timing_reports,final)

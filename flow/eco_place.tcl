@@ -274,10 +274,13 @@ foreach inst [$block getInsts] {
         set next $inst
     }
 }
+# The flop is clocked from the ungated leaf, ahead of its neighbour's gated clock, so its scan output
+# reaches the neighbour through a delay cell, which keeps shift hold met without a repair on revision A's
+# cells.
 set next_scan [$next findITerm $scan_data_pin]
 set chain_net [$next_scan getNet]
 $next_scan disconnect
-$next_scan connect $flag_q
+$next_scan connect [gate sg13g2_dlygate4sd3_1 scan_delay [list A $flag_q]]
 [$flag findITerm $scan_data_pin] connect $chain_net
 [$flag findITerm $scan_enable_pin] connect [[$next findITerm $scan_enable_pin] getNet]
 puts $report [format "saturation flag    before %s in its chain, %.1f um from the leaf driver" [$next getName] $best]

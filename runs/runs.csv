@@ -13,3 +13,6 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 08a,density 0.62 with corner-spread estimates; stopped after detailed route,-0.883,-13.4,-0.003,0,0,47964,753607,08_corner_estimates.rst
 08b,density 0.66 with corner-spread estimates; final (sign-off slack passed; 1 slew and 2 capacitance misses),+0.029,0.000,-0.008 (shift),0,0,47783,749505,08_corner_estimates.rst
 08,route repair with margins; whole sign-off,+0.030,0.000,-0.008 (shift),0,0,47790,749627,08_corner_estimates.rst
+09a,revision B trial 1 on revision A's final database (taps straight on the nets),-1.316,,,0,0,47884,750556,09_cycle_b_reserve.rst
+09b,revision B trial 2 (taps through buffers beside their drivers),+0.015,0.000,+0.032,0,0,47920,750817,09_cycle_b_reserve.rst
+10,revision A from one commit (4d93eea) in a fresh clone; whole sign-off,+0.030,0.000,-0.008 (shift),0,0,47790,749627,10_revision_a_signoff.rst
