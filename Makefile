@@ -32,11 +32,12 @@ signoff-early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.odb -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/early
 
-# Full sign-off from a clean checkout: the flow to GDS, the sign-off command, and the project's own checks
-# on the final database
-.PHONY: signoff signoff-run own-checks
-signoff: final handoff
-	$(MAKE) signoff-run own-checks
+# Full sign-off from a clean checkout: revision A through the flow to GDS, revision B by the ECO on
+# revision A's final database, the hand-off views of both, the sign-off command on both configurations,
+# and the project's own checks on both
+.PHONY: signoff signoff-run own-checks eco-signoff-run eco-own-checks release
+signoff: final handoff eco eco-handoff eco-design
+	$(MAKE) signoff-run own-checks eco-signoff-run eco-own-checks
 
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv; without it the record check
 # compares them with the committed file.
@@ -44,6 +45,17 @@ SIGNOFF_RECORD ?=
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out build/signoff/mooring_qp
 
+eco-signoff-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out build/signoff/mooring_qp_eco
+
+# The release bars on both configurations, after make signoff
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release_eco
+
 own-checks:
 	$(MAKE) scan-flush SCAN_FLUSH_DB=$(FLOW_BUILD)/final.odb SCAN_FLUSH_CHAINS=$(FLOW_BUILD)/final_scan_chains.txt
 	$(MAKE) scan-flush-fails reset-x reset-x-fails check-targets check-targets-fails
+
+eco-own-checks:
+	$(MAKE) eco-count eco-count-fails eco-flop eco-flop-fails eco-scan-flush eco-reset-x

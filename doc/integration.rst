@@ -4,10 +4,12 @@ Mooring-QP integration notes
 Mooring-QP is one flat hard block, `mooring_qp`, of 1902.72 x 1523.34 um in
 IHP SG13G2, with its seven SRAM macros inside. The chip top places it as a
 macro, connects its supply on TopMetal2 and times it with the Liberty models or
-with its netlist and parasitics. The views below are written from the final
-routed database, and the figures in this document come from the database of
-run 08, which the scripts of commit 6812d5c build, and on which the sign-off
-command's whole run was made (runs/08). Read back through these views,
+with its netlist and parasitics. The block ships in two revisions, A (the
+base) and B (the functional ECO, see Revision B below), with the same outline,
+pins and pin order. The views below are written from each revision's final
+routed database. Revision A's figures come from the database that the scripts
+of commit 4d93eea build, on which the sign-off command's whole run was made
+(runs/10). Read back through these views,
 functional mode has a setup WNS of +0.030 ns at the slow corner.
 
 Views
@@ -246,7 +248,7 @@ figures. They equal the flow's own timing of the final database. The shift-mode
 hold figure at the fast corner, -0.008 ns on the s_axil_wstrb[1] input, is the
 flow's reading; the sign-off command's own extraction and timing of the same
 database passed hold in both modes, with +0.013 ns on that input at worst
-(runs/08).
+(runs/10).
 
 ====== ====== ================ ================ ===============
 mode   corner setup WNS (ns)   setup TNS (ns)   hold WNS (ns)

@@ -231,3 +231,27 @@ when a carry passes bits 35 and 36 of the carry-save pair while bits 37 and 38
 neither both propagate nor generate a carry, and we have not shown whether the
 reduction tree can produce such a pair, so it is left open. No mutant in
 revision B's new logic survived any draw.
+
+Revision B's layout is checked against revision A's final database by four
+targets of our own. `make eco-count` matches the cells of the two databases by
+instance name and counts those added, removed, resized (another master) or
+moved (another location or orientation). Filler, decap and tap cells are left
+out, because the ECO's fill step replaces them around every new cell, and
+every other cell counts, buffers included. The check fails above the
+specification's limit of 300, and also when either database is missing,
+unreadable or empty. `make eco-flop` checks that the saturation flag's flop is
+clocked from an ungated leaf that already existed in revision A's clock tree,
+that the leaf stays within the fanout limit, that revision B's chain file
+equals revision A's except for the flop inserted into one chain, and that in
+the database the flop's scan input comes from the previous element and its
+output reaches the next, through buffers or delay cells if any. `make
+eco-scan-flush` and `make eco-reset-x` run the scan flush and the four-state
+reset simulation on revision B's final database and synthesized netlist.
+`make eco-count-fails` plants 310 changes and 150 filler changes in a copy of
+revision A's database, and also gives the check an empty, a missing and an
+unreadable database. `make eco-flop-fails` applies two bad cases to revision
+B's database: the flop on a gated leaf and out of the chain file with another
+chain reordered, and the flop on a new leaf of 9 sinks with its own chain
+reordered and its scan input and output wired past it. Each of these targets
+passes only when the check fails and names every planted fault in its last
+line.

@@ -7,8 +7,17 @@ E := $(ECO_FLOW)
 ECO_OPENROAD = FLOW_BUILD=$(E) ECO_START=$(B)/final.odb ECO_START_DIR=$(B) ECO_NETS=$(E)/eco_nets.tcl \
 	$(OPENROAD_RUN)
 
-.PHONY: eco eco-synth eco-place eco-route eco-final
+.PHONY: eco eco-synth eco-place eco-route eco-final eco-handoff
 eco: $(E)/final.gds $(E)/1_synth.v
+
+# Hand-off views of revision B: the same rules as revision A's, run on ECO_FLOW. The ECO's own outputs are
+# given as old (-o), so that the inner make never tries to build them with revision A's stage rules.
+ECO_OUTPUTS := final.odb final.gds final.v final.def final_slow.spef final_fast.spef
+eco-handoff: $(E)/final.gds
+	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(E) $(ECO_OUTPUTS:%=-o $(E)/%)
+
+# The rules below build ECO_FLOW from revision A's build, and are left out of the inner make above.
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 eco-synth: $(E)/1_synth.v
 eco-place: $(E)/eco_place.odb
 eco-route: $(E)/eco_route.odb
@@ -78,3 +87,5 @@ $(E)/final.gds: $(E)/final.odb
 	$(call eco_stage,$(KLAYOUT) -zz -rd def_file=$(E)/final.def -rd gds_file=$(E)/final_partial.gds -r flow/stream.py,final_gds)
 	@mv -f $(E)/final_partial.gds $@
 	@grep '^stream:' $(E)/final_gds.log
+
+endif

@@ -130,7 +130,7 @@ proc signal {name} {
 # directly they cost that path 0.13 ns (runs/09).
 proc tap {net name} {
     global taps
-    set output [gate sg13g2_buf_1 tap_$name [list A $net]]
+    set output [gate $::eco_tap_cell tap_$name [list A $net]]
     lappend taps [net_driver $output]
     return $output
 }
@@ -219,9 +219,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
     set first [gate sg13g2_nor3_1 lane${lane}_events_first [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]]]
     set second [gate sg13g2_nor3_1 lane${lane}_events_second [list A [lindex $terms 3] B [lindex $terms 4] C [lindex $terms 5]]]
-    lappend lane_events [gate sg13g2_nand2_1 lane${lane}_event [list A $first B $second]]
+    lappend lane_events [gate sg13g2_nand2_2 lane${lane}_event [list A $first B $second]]
 }
-set no_vector_event [gate sg13g2_nor4_1 no_vector_event [list A [lindex $lane_events 0] B [lindex $lane_events 1] \
+# The lanes' events and the vector event drive the long wires, so their gates are of size 2.
+set no_vector_event [gate sg13g2_nor4_2 no_vector_event [list A [lindex $lane_events 0] B [lindex $lane_events 1] \
     C [lindex $lane_events 2] D [lindex $lane_events 3]]]
 
 # Saturation flag

@@ -36,9 +36,10 @@ utl::info FLW 210 "$old_cells cells of revision A held"
 # Repair of the new nets
 global_route -start_incremental
 report_stage_timing ${stage}_before
-# New wires longer than eco_max_wire get buffers. The qualifiers cross the vector band to all four lanes, and
-# an unbuffered 900 um branch into a size-1 gate broke the antenna rule in every repair round (runs/09).
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -max_wire_length $eco_max_wire
+# The new nets have no parasitics in this session, so repair_design sees only their pin loads. A wire
+# length limit of 400 um gave 34 size-1 buffers that drove up to 0.21 pF and left the flag's D at -1.5 ns
+# (runs/11), so the new wires are left to the drivers chosen in eco_place.tcl.
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 

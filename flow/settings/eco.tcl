@@ -1,4 +1,4 @@
 # Mooring-QP revision B (ECO) settings
 
-# Longest new wire without a buffer, in um
-set eco_max_wire 400
+# Each net of revision A that gains a load gets it through this cell, placed beside the net's driver
+set eco_tap_cell sg13g2_buf_1
