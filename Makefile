@@ -36,8 +36,10 @@ signoff-early: $(FLOW_BUILD)/5_place.odb
 # revision A's final database, the hand-off views of both, the sign-off command on both configurations,
 # and the project's own checks on both
 .PHONY: signoff signoff-run own-checks eco-signoff-run eco-own-checks release
+# The two sign-off runs go side by side, and then the project's own checks of both.
 signoff: final handoff eco eco-handoff eco-design
-	$(MAKE) signoff-run own-checks eco-signoff-run eco-own-checks
+	$(MAKE) -j 2 signoff-run eco-signoff-run
+	$(MAKE) own-checks eco-own-checks
 
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv; without it the record check
 # compares them with the committed file.

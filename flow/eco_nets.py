@@ -170,6 +170,7 @@ def compress(a, b, c):
 
 class Finder:
     def __init__(self, netlist, value, mask, report):
+        self.netlist = netlist
         self.value = value
         self.mask = mask
         self.report = report
@@ -178,9 +179,17 @@ class Finder:
             self.index.setdefault(signature, []).append(net)
 
     def lookup(self, signature):
-        """Nets with this signature, then nets with its complement; original gate outputs first."""
+        """Nets with this signature, then nets with its complement, the strongest driver first, since a tap
+        on a strongly driven net slows that net's paths least."""
+        def strength(net):
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                return 0
+            match = re.search(r'_(\d+)$', self.netlist.insts[driver][0])
+            return int(match.group(1)) if match else 0
+
         def order(nets):
-            return sorted(nets, key=lambda net: (net.startswith('net'), net))
+            return sorted(nets, key=lambda net: (-strength(net), net))
         return order(self.index.get(signature, [])), order(self.index.get(~signature & self.mask, []))
 
     def one(self, name, signature, allow_inverted=True):
@@ -346,10 +355,14 @@ def mac_nets(netlist, seed):
     found['result0_gate'] = (inner_gate, False)
     found['result0_pin'] = ([pin for pin, (direction, net) in inner_conns.items()
                              if net == found['total12'][0]][0], False)
-    found['select_a'] = (selects[0], False)
-    found['select_b'] = (selects[1], False)
+    # each of the three is taken from its most strongly driven copy
+    select_a = finder.lookup(value[selects[0]])[0][0]
+    select_b = finder.lookup(value[selects[1]])[0][0]
+    not_high = finder.lookup(value[not_high])[0][0]
+    found['select_a'] = (select_a, False)
+    found['select_b'] = (select_b, False)
     found['not_high'] = (not_high, False)
-    report += [('saturation event', 'NAND3(%s, %s, %s)' % (selects[0], selects[1], not_high), 'same')]
+    report += [('saturation event', 'NAND3(%s, %s, %s)' % (select_a, select_b, not_high), 'same')]
 
     load_init = value[netlist.q('u_mac_engine.a_valid')] & value[netlist.q('u_mac_engine.a_control[17]')]
     need('load_init', load_init)
@@ -504,8 +517,20 @@ def register_nets(netlist, seed):
     rho15 = value[netlist.q('cfg_rho[15]')]
     if value[not_value] & status != status or (~value[not_value] & rho & mask) != (rho15 & rho):
         sys.exit('eco_nets: FAIL the A21OI of read_data[15] does not take the inverted read value on A1')
+    # A2 is NAND2(hold, Q): the load select of the register is the inverse of hold, and the flag may enter
+    # the loaded value only where the register loads
+    hold_gate = netlist.driver.get(conns['A2'][1])
+    hold_conns = netlist.insts[hold_gate][1] if hold_gate else {}
+    if not hold_gate or not netlist.insts[hold_gate][0].startswith('sg13g2_nand2'):
+        sys.exit('eco_nets: FAIL A2 of read_data[15] is not NAND2(hold, Q)')
+    holds = [net for direction, net in hold_conns.values()
+             if direction == 'INPUT' and net != netlist.q('read_data[15]')]
+    if len(holds) != 1:
+        sys.exit('eco_nets: FAIL A2 of read_data[15] does not take read_data[15]')
     found['read15_gate'] = (gate, False)
     found['read15_not_value'] = (not_value, False)
+    found['read15_hold'] = (holds[0], False)
+    report.append(('read15 hold select', holds[0], 'same'))
     report.append(('read15 inverted value', not_value, 'same'))
     return found, report
 

@@ -254,7 +254,10 @@ set flag_d [gate sg13g2_nor2b_1 flag_d [list A $clear B_N $flag_next]]
 lappend added $flag
 
 # STATUS bit 15
-set status_flag [gate sg13g2_nand2_1 status_flag [list A [lindex [tapped status_read] 0] B $flag_q]]
+# The flag enters bit 15 of the loaded value only in a cycle that loads read_data, which is where the hold
+# select is 0. NAND3B: !(!A_N & B & C)
+set status_flag [gate sg13g2_nand3b_1 status_flag [list A_N [lindex [tapped read15_hold] 0] \
+    B [lindex [tapped status_read] 0] C $flag_q]]
 set read_value [gate sg13g2_and2_1 read_value15 [list A [existing_net $eco_net(read15_not_value)] B $status_flag]]
 set read_gate [$block findInst $eco_net(read15_gate)]
 [$read_gate findITerm A1] disconnect

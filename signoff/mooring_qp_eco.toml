@@ -9,14 +9,13 @@ odb = "build/eco/flow/final.odb"
 gds = "build/eco/flow/final.gds"
 
 # The ECO starts from revision A's final database and keeps its clock tree, placement, pins and outline. The
-# new cells are additions, which no kept item forbids. Two kinds of start cell change, for a reason each:
-# fill cells are taken out where the new cells go and the fill is placed again, and the saturation flag's
-# flop is a new sink on the reserved clock leaf.
+# new cells are additions, which no kept item forbids. The saturation flag's flop is a new sink on the
+# reserved clock leaf.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
-except = ["FILLER_*", "u_mac_engine.saturation_flag*"]
-reason = "fill is placed again around the new cells, and the saturation flag's flop joins the reserved leaf"
+except = ["u_mac_engine.saturation_flag*"]
+reason = "the saturation flag's flop joins the reserved ungated leaf"
 
 # functional mode first: it is the main mode
 [[mode]]
