@@ -355,10 +355,23 @@ def mac_nets(netlist, seed):
     found['result0_gate'] = (inner_gate, False)
     found['result0_pin'] = ([pin for pin, (direction, net) in inner_conns.items()
                              if net == found['total12'][0]][0], False)
-    # each of the three is taken from its most strongly driven copy
-    select_a = finder.lookup(value[selects[0]])[0][0]
-    select_b = finder.lookup(value[selects[1]])[0][0]
-    not_high = finder.lookup(value[not_high])[0][0]
+    # Each of the three is fanned out by a chain of buffers, and its tap goes on the last copy of the chain,
+    # which loads only the paths through that copy. A tap on the gate ahead of the chain cost cycle B 0.03 ns.
+    def deepest(net):
+        copies = finder.lookup(value[net])[0]
+        def depth(copy):
+            count = 0
+            while True:
+                driver = netlist.driver.get(copy)
+                master, conns = netlist.insts[driver] if driver else ('', {})
+                if not master.startswith('sg13g2_buf'):
+                    return count
+                copy = conns['A'][1]
+                count += 1
+        return max(copies, key=lambda copy: (depth(copy), copy))
+    select_a = deepest(selects[0])
+    select_b = deepest(selects[1])
+    not_high = deepest(not_high)
     found['select_a'] = (select_a, False)
     found['select_b'] = (select_b, False)
     found['not_high'] = (not_high, False)

@@ -76,12 +76,15 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command on the bench, coverage and mutants, the flow
 through global placement with its target check, the sign-off command's early
-run on the placed database, and the project's own checks. `make signoff`
-rebuilds every result from a clean checkout to GDS, writes the hand-off views
-and runs the whole sign-off and the project's own checks; `make signoff
-SIGNOFF_RECORD=--record` also writes the run's figures into runs/signoff.csv.
-The flow runs at 7 threads and the sign-off command at 8. Run 08 took about
-100 minutes to GDS and 30 for the whole sign-off.
+run on the placed database, and the project's own checks, and prints a count
+of the steps that passed and failed. `make signoff` rebuilds revision A from a
+clean checkout to GDS, makes revision B by the ECO on revision A's final
+database, writes the hand-off views of both, runs the sign-off command on
+both configurations and the project's own checks on both; `make signoff
+SIGNOFF_RECORD=--record` also writes the runs' figures into runs/signoff.csv.
+`make release` then runs the release bars on both. The flow runs at 7 threads
+and the sign-off command at 8. Run 10 took 81 minutes to GDS and 30 for the
+whole sign-off of revision A.
 
 | target | what it does |
 |---|---|
@@ -90,9 +93,14 @@ The flow runs at 7 threads and the sign-off command at 8. Run 08 took about
 | `make final` | the rest of the flow to the final database, netlist and GDS |
 | `make handoff` | abstract, timing models, SPEF, SDC, netlist, GDS and pin order, each read back |
 | `make scan-flush`, `make reset-x` | the scan shift simulation and the four-state reset simulation |
-| `make signoff` | everything, then `signoff run signoff/mooring_qp.toml` |
+| `make eco` | revision B: the patched RTL's synthesis (the equivalence reference), and the ECO on revision A's final database to its own final database, netlist and GDS in build/eco/flow |
+| `make eco-handoff` | revision B's hand-off views |
+| `make eco-sim`, `make eco-signoff-function` | revision B's bench in Verilator, and its bench, coverage and mutants in the sign-off command |
+| `make eco-own-checks` | the ECO's cell count, the new flop's leaf and chain, and revision B's scan flush and reset simulation, each with its bad cases |
+| `make signoff` | everything, then `signoff run` on signoff/mooring_qp.toml and signoff/mooring_qp_eco.toml |
+| `make release` | `signoff run --release` on both configurations |
 
 Tools the project needs: the `signoff` command (the project's sign-off, configured in
-signoff/mooring_qp.toml), Yosys with read_slang, OpenROAD, Verilator, Icarus
+signoff/mooring_qp.toml and, for revision B, signoff/mooring_qp_eco.toml), Yosys with read_slang, OpenROAD, Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK under
 `$PDK_ROOT` with the flow platform under `$FLOW_HOME`.
