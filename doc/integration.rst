@@ -218,6 +218,33 @@ inputs with sg13g2_buf_2 and clk with sg13g2_buf_8, and loads every output with
 0.010 pF.
 test_mode and scan_en are 0 in functional mode and 1 in shift mode.
 
+Revision B
+----------
+
+Revision B is revision A with the functional ECO of the specification
+(Revision B: rounding and the saturation flag): MAC results are rounded to
+nearest even, and STATUS bit 15 is the sticky saturation flag. Nothing else
+differs at the ports. The outline, the pins and the pin order file, the
+supply straps, the keep-out, the clocks, resets and port budgets, and both
+modes' SDC are those of revision A, and the timing models have the same 257
+pins and 754 arcs. The chip top takes either revision by pointing its macro
+at the other revision's views; no wiring, floorplan or constraint of the top
+changes. Software sees the new numerics and may read STATUS.sat, which reads 0
+in revision A.
+
+`make eco-handoff` writes revision B's views into `build/eco/flow/handoff/`,
+under the same file names as revision A's, with the same checks. It runs the
+rules of `make handoff` on revision B's build (`make eco` first builds that
+from revision A's final database).
+
+On the database that `make eco` built in runs/11, the check read the same
+pins, abstract, supplies and arc counts as revision A's, the same clock
+insertion and clock-to-output figures to the picosecond, and through the
+netlist, SPEF and SDC views a functional-mode setup WNS of +0.015 ns at the
+slow corner. Revision B is not signed off (runs/11): sign-off reads cycle B
+of the MAC loop below zero, and the views are given for integration trials
+only until it is.
+
 Checks
 ------
 

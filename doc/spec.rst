@@ -564,8 +564,10 @@ Revision A's final database keeps +0.069 ns on cycle B in the flow's timing
 the reduction tree or add a cycle, so revision B is tried on revision A's
 routed database before revision A's netlist is frozen. In that trial
 (runs/09) revision B took 0.054 ns of cycle B, once every new load on
-revision A's nets went through a size-1 buffer beside the net's driver, so
-the reserve covers the change and revision A was not changed.
+revision A's nets went through a size-1 buffer beside the net's driver. The
+flow's timing keeps 0.069 ns there, but sign-off's extraction keeps only
+0.041 ns (runs/10), so at sign-off the reserve falls short of the change
+(runs/11), and cycle B must gain slack in revision A.
 
 Saturation flag
 ^^^^^^^^^^^^^^^

@@ -355,23 +355,16 @@ def mac_nets(netlist, seed):
     found['result0_gate'] = (inner_gate, False)
     found['result0_pin'] = ([pin for pin, (direction, net) in inner_conns.items()
                              if net == found['total12'][0]][0], False)
-    # Each of the three is fanned out by a chain of buffers, and its tap goes on the last copy of the chain,
-    # which loads only the paths through that copy. A tap on the gate ahead of the chain cost cycle B 0.03 ns.
-    def deepest(net):
-        copies = finder.lookup(value[net])[0]
-        def depth(copy):
-            count = 0
-            while True:
-                driver = netlist.driver.get(copy)
-                master, conns = netlist.insts[driver] if driver else ('', {})
-                if not master.startswith('sg13g2_buf'):
-                    return count
-                copy = conns['A'][1]
-                count += 1
-        return max(copies, key=lambda copy: (depth(copy), copy))
-    select_a = deepest(selects[0])
-    select_b = deepest(selects[1])
-    not_high = deepest(not_high)
+    # The three are taken where result bit 0 takes them. Taps on other copies were tried: on the gate ahead
+    # of a buffer chain cycle B lost 0.03 ns more, and on the last copies 0.009 ns more (runs/11).
+    select_a, select_b = selects
+
+    # !saturate_high is tapped on its most strongly driven copy below the fanout limit, since its copy at
+    # result bit 0 already has eight loads
+    def loads(net):
+        return sum(1 for inst, (master, conns) in netlist.insts.items()
+                   for direction, other in conns.values() if other == net and direction == 'INPUT')
+    not_high = [copy for copy in finder.lookup(value[not_high])[0] if loads(copy) < 8][0]
     found['select_a'] = (select_a, False)
     found['select_b'] = (select_b, False)
     found['not_high'] = (not_high, False)

@@ -104,17 +104,17 @@ proc lane_source {name} {
     global eco_lane
     set entry $eco_lane($name)
     if {[lindex $entry 0] eq "net"} {
-        return [list [existing_net [lindex $entry 1]] [lindex $entry 2]]
+        return [list [lane_net [lindex $entry 1]] [lindex $entry 2]]
     }
     set parts {}
     set index 0
     foreach part [lrange $entry 1 2] {
         if {[lindex $part 0] eq "and"} {
             set nand [gate sg13g2_nand2_1 ${name}_[incr index] \
-                [list A [existing_net [lindex $part 1]] B [existing_net [lindex $part 2]]]]
+                [list A [lane_net [lindex $part 1]] B [lane_net [lindex $part 2]]]]
             lappend parts [list $nand 1]
         } else {
-            lappend parts [list [existing_net [lindex $part 1]] [lindex $part 2]]
+            lappend parts [list [lane_net [lindex $part 1]] [lindex $part 2]]
         }
     }
     return [list [either [lindex $parts 0] [lindex $parts 1] $name] 0]
@@ -128,11 +128,39 @@ proc signal {name} {
 # A tap on a net of revision A: a size-1 buffer beside the net's driver, which adds about 2 fF and no wire to
 # the net. The tie test's inputs lie on cycle B's carry chain, with 0.07 to 0.3 ns of slack, and taken
 # directly they cost that path 0.13 ns (runs/09).
+# On a net that already has eco_max_fanout loads the tap takes one of them over, a scan input if there is
+# one, so that the net keeps its fanout.
 proc tap {net name} {
-    global taps
+    global taps eco_max_fanout
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
     set output [gate $::eco_tap_cell tap_$name [list A $net]]
     lappend taps [net_driver $output]
+    if {[llength $loads] >= $eco_max_fanout} {
+        set moved [lindex $loads end]
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
+                set moved $iterm
+            }
+        }
+        $moved disconnect
+        $moved connect $output
+    }
     return $output
+}
+
+# A lane's select, tapped only where its net is already at the fanout limit
+proc lane_net {name} {
+    global eco_max_fanout
+    set net [existing_net $name]
+    if {[llength [$net getITerms]] - 1 >= $eco_max_fanout} {
+        return [tap $net lane_$name]
+    }
+    return $net
 }
 
 proc tapped {name} {

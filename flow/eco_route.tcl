@@ -39,6 +39,7 @@ report_stage_timing ${stage}_before
 # The new nets have no parasitics in this session, so repair_design sees only their pin loads. A wire
 # length limit of 400 um gave 34 size-1 buffers that drove up to 0.21 pF and left the flag's D at -1.5 ns
 # (runs/11), so the new wires are left to the drivers chosen in eco_place.tcl.
+set_max_fanout $eco_max_fanout [current_design]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
@@ -126,9 +127,21 @@ route
 set antennas [antenna_nets]
 for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
     remove_fillers
+    # Every routed cell is locked while the diodes go in. Left free, new cells moved under their wires and
+    # 124 new nets came out open (runs/11).
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend statuses $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
     global_route -start_incremental -allow_congestion
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin
     global_route -end_incremental -congestion_iterations $repair_congestion_iterations -allow_congestion
+    foreach inst $statuses {
+        $inst setPlacementStatus PLACED
+    }
     filler_placement $filler_cells
     global_connect
     route

@@ -56,11 +56,12 @@ whole block                     +0.030 ns    -1.316 ns    +0.015 ns
 cells added                                  94           130
 =============================== ============ ============ ============
 
-Revision B needs 0.054 ns of cycle B, and revision A keeps 0.069 ns, so the
-reserve covers the need with 15 ps to spare in the flow's timing, and no
-recovery in revision A was made. The margin is thin. Sign-off's extraction
-has read 10 to 15 ps under the flow's on revision A's worst paths, so
-revision B's cycle B must be watched at sign-off.
+Revision B needs 0.054 ns of cycle B, and revision A keeps 0.069 ns, so in
+the flow's timing the reserve covers the need with 15 ps to spare. Sign-off's
+extraction reads revision A's cycle B 0.028 ns lower, at +0.041 ns (runs/10),
+and there the reserve does not cover the need: revision B's first sign-off
+read cycle B at -0.011 to -0.014 ns (runs/11). The recovery in revision A has
+not been made yet.
 
 The trial's own reports in both modes read setup +0.015 ns (func, slow), hold
 +0.032 ns (func, fast) and hold -0.008 ns (shift, fast, the s_axil_wstrb input

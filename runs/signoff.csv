@@ -16,3 +16,20 @@ mooring_qp,setup_slack_ns,0.017529
 mooring_qp,synth_cells,37667
 mooring_qp,timed_endpoints,25451
 mooring_qp,wire_length_um,3.35927e+06
+mooring_qp_eco,bench_forward_stage_cycles,32
+mooring_qp_eco,bench_iteration_cycles,1091
+mooring_qp_eco,bench_solve_cycles,17737
+mooring_qp_eco,bench_update_cycles,19833
+mooring_qp_eco,cell_area_um2,750877
+mooring_qp_eco,core_area_um2,2.79508e+06
+mooring_qp_eco,die_area_um2,2.89849e+06
+mooring_qp_eco,excepted_endpoints,24
+mooring_qp_eco,exceptions,6
+mooring_qp_eco,hold_slack_ns,0.012943
+mooring_qp_eco,max_delays_ns,8.695
+mooring_qp_eco,period_ns,8.695
+mooring_qp_eco,power_mw,37.9601
+mooring_qp_eco,setup_slack_ns,-0.013553
+mooring_qp_eco,synth_cells,38473
+mooring_qp_eco,timed_endpoints,25456
+mooring_qp_eco,wire_length_um,3.36262e+06

@@ -47,11 +47,11 @@ failing test, and revision B, the functional ECO, starts from that database.
 | solve cycles, 16 iterations | 22,425 | 17,737 | bench workload | closed |
 | update cycles | 28,750 | 19,833 | bench workload | closed |
 | cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 47,790 in the final database | 10 | closed (size passes; the planned size is corrected in the specification) |
-| loop cycle B reserve for the rounding change | need of revision B | reserve +0.069 ns against a measured need of 0.054 ns (flow extraction, slow corner) | 09, 10 | closed (the plan's 0.4 ns was not kept; the reserve covers the change) |
+| loop cycle B reserve for the rounding change | covers revision B's need | +0.069 ns in the flow, +0.041 ns in sign-off, against revision B's need of 0.054 ns | 09, 10, 11 | open (loop_reserve in signoff/pending) |
 | DRC and LVS | clean | 0 markers (862 rules; the kit's SRAM layouts are black boxes and density was not checked, as the command notes), LVS clean, 0 opens and shorts | 10 | closed |
 | bench, coverage, mutants, gatesim, equivalence | pass | pass; coverage 99.7% lines, 98.9% branches | CI, 10 | closed |
 
-signoff/pending holds no open item for revision A. The RTL was frozen at
+signoff/pending holds revision A's one open item, loop_reserve, which revision B's sign-off depends on. The RTL was frozen at
 commit 436c585. One change has been made since, for the reason in runs/03:
 the carry-select add in cycle B of the MAC loop (commit 3b76194). The die
 outline above is the one that 54% starting utilization gives for that RTL;
