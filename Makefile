@@ -12,10 +12,11 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/eco_flow.mk
 
-# CI: the bench with mutants and coverage, the flow through global placement with the floorplan and
-# scan targets, the early sign-off run on the placed database, and the project's own checks there
+# CI: the bench with mutants and coverage of both revisions, the flow through global placement with the
+# floorplan and scan targets, the early sign-off run on the placed database, and the project's own checks
+# there
 # Each step runs even after a failure, and the closing line counts the steps that ran.
-CI_STEPS := signoff-function flow-ci signoff-early check-targets-fails scan-flush reset-x
+CI_STEPS := signoff-function eco-signoff-function flow-ci signoff-early check-targets-fails scan-flush reset-x
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

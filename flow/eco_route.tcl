@@ -34,7 +34,6 @@ foreach net [$block getNets] {
 utl::info FLW 210 "$old_cells cells of revision A held"
 
 # Repair of the new nets
-global_route -start_incremental
 report_stage_timing ${stage}_before
 # The new nets have no parasitics in this session, so repair_design sees only their pin loads. A wire
 # length limit of 400 um gave 34 size-1 buffers that drove up to 0.21 pF and left the flag's D at -1.5 ns
@@ -102,7 +101,11 @@ foreach net [dict values $changed_nets] {
     }
 }
 utl::info FLW 212 "[dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_iterations $repair_congestion_iterations -allow_congestion
+# The new nets were made in another session, so an incremental route does not know them. A plain global
+# route of the routed database takes exactly the nets without wires: the new ones and those destroyed above.
+# With the incremental route every new net was left unrouted, and the detailed router reported nothing
+# (runs/11).
+global_route -congestion_iterations $repair_congestion_iterations -allow_congestion
 
 # Route
 filler_placement $filler_cells
@@ -127,8 +130,7 @@ route
 set antennas [antenna_nets]
 for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
     remove_fillers
-    # Every routed cell is locked while the diodes go in. Left free, new cells moved under their wires and
-    # 124 new nets came out open (runs/11).
+    # Every routed cell is locked while the diodes go in, so that no cell moves under its wires.
     set statuses {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {

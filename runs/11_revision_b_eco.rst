@@ -44,14 +44,23 @@ passed, equivalence, frozen and the bench on the netlist among them):
    FAIL  lvs          opens: 124 opens
    FAIL  parasitics   124 of 48266 loaded nets have no or partial parasitics
 
-The opens came from the antenna repair. The diodes were placed with the new
-cells free to move, after those cells had been routed, and the router's next
-pass took only the nets that the diodes touched. Every placed cell is now
-locked while the diodes go in. The fanout misses were taps on lane selects and
-on !saturate_high that already drove eight loads. Such a tap now takes one of
-the eight loads over (a scan input where there is one), and !saturate_high is
-tapped on a copy with five. repair_design now holds the fanout limit too: one
-of its buffers had 13 loads.
+The fanout misses were taps on lane selects and on !saturate_high that
+already drove eight loads. Such a tap now takes one of the eight loads over (a
+scan input where there is one), and !saturate_high is tapped on a copy with
+five. repair_design now holds the fanout limit too: one of its buffers had 13
+loads. With that, the next sign-off run passed electrical, and read setup at
+-0.009 ns, but the opens stayed (144 nets, every new one).
+
+We first took the opens for a side effect of the antenna repair, whose diodes
+went in with the new cells free to move, and locked every placed cell around
+it. They were not: the new nets had never been routed. eco_place.tcl makes
+them in a session of its own, and the incremental global route that
+eco_route.tcl started on the routed database routed only the nets that
+changed inside it, the destroyed ones. The new nets had no guides, so the
+detailed router skipped them and reported no violation, and the flow's own
+timing, which read the extracted parasitics, saw pin loads only on them. A
+plain global route of the routed database takes exactly the nets without
+wires, and eco_route.tcl now runs that in place of the incremental one.
 
 The setup miss is cycle B. Sign-off's extraction reads revision A's cycle B
 at +0.041 ns, 0.028 ns under the flow's +0.069 ns, and revision B costs it
