@@ -20,7 +20,7 @@ eco-handoff: $(E)/final.gds
 ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 eco-synth: $(E)/1_synth.v
 eco-place: $(E)/eco_place.odb
-eco-route: $(E)/eco_route.odb
+eco-route: $(E)/eco_route.odb $(E)/eco_repair.odb
 eco-final: $(E)/final.odb
 
 define eco_stamp
@@ -73,11 +73,22 @@ $(E)/eco_route.stamp: flow/eco_route.tcl flow/common.tcl $(SETTINGS_9) flow/sett
 		$(B)/final_fast.spef $(E)/eco_place.odb FORCE
 	$(eco_stamp)
 $(E)/eco_route.odb: $(E)/eco_route.stamp
-	$(call eco_stage,$(ECO_OPENROAD) flow/eco_route.tcl,eco_route)
+	$(call eco_stage,ECO_ROUTE_FROM=eco_place ECO_ROUTE_STAGE=eco_route ECO_ROUTE_SPEF=$(B)/final \
+		$(ECO_OPENROAD) flow/eco_route.tcl,eco_route)
 	@cat $(E)/eco_route_report.txt
 
+# The same repair once more, on the routed new nets' own parasitics
+$(E)/eco_repair.stamp: flow/eco_route.tcl flow/extract.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl \
+		$(FLOW_SDC) $(E)/eco_route.odb FORCE
+	$(eco_stamp)
+$(E)/eco_repair.odb: $(E)/eco_repair.stamp
+	$(call eco_stage,FLOW_BUILD=$(E) FLOW_STAGE=eco_route $(OPENROAD_RUN) flow/extract.tcl,eco_route_extract)
+	$(call eco_stage,ECO_ROUTE_FROM=eco_route ECO_ROUTE_STAGE=eco_repair ECO_ROUTE_SPEF=$(E)/eco_route \
+		$(ECO_OPENROAD) flow/eco_route.tcl,eco_repair)
+	@cat $(E)/eco_repair_report.txt
+
 $(E)/final.stamp: flow/eco_final.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
-		$(E)/eco_route.odb FORCE
+		$(E)/eco_repair.odb FORCE
 	$(eco_stamp)
 $(E)/final.odb: $(E)/final.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_final.tcl,final)

@@ -1,11 +1,15 @@
 # Revision B, second stage: repair of the new cells, incremental global and detailed route, antennas, fill
 # Revision A's cells and nets are dont_touch during the repair, so that only the new cells and nets change.
 # Existing nets are timed on revision A's extracted parasitics, new ones on estimates.
+# It runs twice, like revision A's route repair: first from eco_place with revision A's parasitics, then
+# from its own result with its own extraction, where the new nets are routed and timed as they are.
 source flow/common.tcl
 source flow/settings/eco.tcl
-read_stage eco_place
+set from $::env(ECO_ROUTE_FROM)
+read_stage $from
+remove_fillers
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_START_DIR)/final_$corner.spef
+    read_spef -corner $corner $::env(ECO_ROUTE_SPEF)_$corner.spef
 }
 read_wire_rc
 set ::clock_tree_built 1
@@ -13,7 +17,7 @@ read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
-set stage eco_route
+set stage $::env(ECO_ROUTE_STAGE)
 
 # Revision A's cells, as placed
 set before [dict create]

@@ -73,3 +73,13 @@ result of cycle B is distributed to the 40 registers of each bit by size-1
 and size-2 buffers (place9048, 0.53 ns into 0.06 pF on the worst path), which
 driver sizing in revision A's route repair can shorten. That needs a new
 revision A database and a new one-commit sign-off, and is left open.
+
+With the new nets routed, the flow's own timing of the next build read the
+real wires: the flag's D input at -3.088 ns, through eco_no_vector_event
+(nor4_2 into 0.22 pF, 2.38 ns) and a lane's cost event gate (and2_1 into
+0.14 pF), whose repair had seen only pin loads. `make eco` therefore runs the
+route twice, as revision A's route repair does: the second pass starts from
+the first one's extraction, so repair_design and repair_timing see the new
+wires. Its fill is taken out first; with it in place every site was taken and
+legalization stopped (DPL-0036). The sign-off run of that build had not been
+made when this record was written.

@@ -57,6 +57,31 @@ the carry-select add in cycle B of the MAC loop (commit 3b76194). The die
 outline above is the one that 54% starting utilization gives for that RTL;
 the frozen RTL gave 1900.80 x 1519.56 um (2.888 mm2).
 
+## Revision B
+
+Revision B is the one functional ECO of the specification: MAC results are
+rounded to nearest even instead of truncated, and STATUS bit 15 becomes a
+sticky saturation flag. It is made by `make eco` on revision A's final
+database, adding gates on existing nets (the RTL and test changes are the
+patches in eco/), and has its own sign-off configuration,
+signoff/mooring_qp_eco.toml, with the same locked limits and a [frozen] table.
+
+Revision B is **not signed off**. Its bench, coverage and mutants pass (CI),
+and so do its equivalence with the resynthesized RTL, the frozen check,
+the gate-level bench and the project's own ECO checks (cells changed within
+300, the flop on the reserved leaf and in chain 5, the scan flush and the
+reset simulation). Open, with their causes in runs/11:
+
+- setup: cycle B of the MAC loop. The change costs it 0.054 ns, while
+  sign-off's extraction leaves revision A 0.041 ns there (loop_reserve in
+  signoff/pending). The recovery belongs in revision A.
+- the new nets' routing: the ECO route left them unrouted until its global
+  route was changed, and with real wires the flag's vector-lane path then
+  needed the second repair pass that `make eco` now runs. The sign-off run of
+  that build is the next step.
+- `make signoff` from a clean checkout with both revisions, and
+  `signoff run --release` on both, have not been run.
+
 ## Documents
 
 - doc/spec.rst: the specification (method, arithmetic, memories, schedule,
