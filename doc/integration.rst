@@ -237,13 +237,12 @@ under the same file names as revision A's, with the same checks. It runs the
 rules of `make handoff` on revision B's build (`make eco` first builds that
 from revision A's final database).
 
-On the database that `make eco` built in runs/11, the check read the same
-pins, abstract, supplies and arc counts as revision A's, the same clock
-insertion and clock-to-output figures to the picosecond, and through the
-netlist, SPEF and SDC views a functional-mode setup WNS of +0.015 ns at the
-slow corner. Revision B is not signed off (runs/11): sign-off reads cycle B
-of the MAC loop below zero, and the views are given for integration trials
-only until it is.
+`make eco-handoff` ran on an early build of runs/11 and its check passed
+with the same pins, abstract, supplies and arc counts as revision A's and the
+same clock insertion and clock-to-output figures. That build's new nets were
+later found unrouted, so its timing figures do not stand, and the views of
+the current build have not been checked yet. Revision B is not signed off
+(runs/11), and its views serve integration trials only until it is.
 
 Checks
 ------
