@@ -83,3 +83,20 @@ the first one's extraction, so repair_design and repair_timing see the new
 wires. Its fill is taken out first; with it in place every site was taken and
 legalization stopped (DPL-0036). The sign-off run of that build had not been
 made when this record was written.
+
+The second pass did not close it. With the new wires extracted, repair_design
+fixed two capacitance misses and repair_timing took the flag's D input from
+-3.088 ns to -1.967 ns (13 resized, 3 buffered), then stopped: it could not
+buffer the lanes' taps (RSZ-0075, makeBufferedNet failed for
+eco_tap_lane__10323_/X and eco_tap_lane__07040_/X). The selects arrive at up
+to 7.3 ns and the vector event crosses about 1 mm to the flag, so the OR tree
+needs strong gates and planned repeaters on its long wires rather than a
+repair after the fact. That, and cycle B, are open:
+
+=========================================== ============================
+revision B, last build                       figure
+=========================================== ============================
+cycle B setup, sign-off (routing fixed)      -0.009 ns
+flag D setup, flow, after the second pass    -1.967 ns
+cells added (eco-count, first build)         126
+=========================================== ============================

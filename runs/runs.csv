@@ -16,3 +16,6 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 09a,revision B trial 1 on revision A's final database (taps straight on the nets),-1.316,,,0,0,47884,750556,09_cycle_b_reserve.rst
 09b,revision B trial 2 (taps through buffers beside their drivers),+0.015,0.000,+0.032,0,0,47920,750817,09_cycle_b_reserve.rst
 10,revision A from one commit (4d93eea) in a fresh clone; whole sign-off,+0.030,0.000,-0.008 (shift),0,0,47790,749627,10_revision_a_signoff.rst
+11a,revision B by make eco (new nets found unrouted at sign-off),+0.015 (sign-off -0.011),0.000,+0.051,,0,47923,750877,11_revision_b_eco.rst
+11b,revision B with its new nets routed (plain global route),-3.088,-3.103,+0.051,,0,47927,,11_revision_b_eco.rst
+11c,revision B second repair pass on its own extraction (stopped at the flag's D),-1.967,,,,,,,11_revision_b_eco.rst

@@ -75,10 +75,12 @@ reset simulation). Open, with their causes in runs/11:
 - setup: cycle B of the MAC loop. The change costs it 0.054 ns, while
   sign-off's extraction leaves revision A 0.041 ns there (loop_reserve in
   signoff/pending). The recovery belongs in revision A.
-- the new nets' routing: the ECO route left them unrouted until its global
-  route was changed, and with real wires the flag's vector-lane path then
-  needed the second repair pass that `make eco` now runs. The sign-off run of
-  that build is the next step.
+- setup: the flag's D input. Once the new nets were routed (the ECO route
+  had left them unrouted until its global route was changed), the vector
+  event's wires of about 1 mm made the path -3.1 ns, and the second repair
+  pass that `make eco` now runs brought it to -1.97 ns in the flow. The OR
+  tree needs strong gates and planned repeaters. Revision B's whole sign-off
+  has not been run on that build.
 - `make signoff` from a clean checkout with both revisions, and
   `signoff run --release` on both, have not been run.
 
