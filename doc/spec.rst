@@ -602,8 +602,12 @@ box projection is a clamp to the bounds, not a saturation, and abs16, mulq and
 the sat16 of the dual residual's scaling by rho are not sources either.
 
 The flag is one new scan flop in the MAC band beside the saturation selects.
-The four vector lanes' events are ORed in the vector band and reach it on one
-wire through the gap g. It is cleared by solve_start and by rst_n. The clear
+Each vector lane qualifies and ORs its own events in two AOI levels beside its
+selects, and each lane's event and each linear cost event reaches the flag
+from a size-8 buffer, eight wires through the gap g. A single OR tree in the
+vector band with one wire to the flag missed the flop's setup by almost 2 ns,
+because the selects arrive late and lie up to 1.7 mm away. It is cleared by
+solve_start and by rst_n. The clear
 would win over a set in the same cycle, but the two never meet, because events
 come only from a running solve and a start is refused while busy.
 
@@ -628,7 +632,9 @@ equivalence reference                                            the synthesized
 
 The script adds only the new gates: the tie detector, the LSB gate, the event
 qualifiers and their OR, the flop, its bit in the STATUS read mux, and buffers
-on the long wire from the vector band. By the plan's estimate that is about 60
+on the long wires from the vector band. It also sizes up gates of revision A on
+the worst cycle B paths, where the larger cell fits at the same origin, to win
+back the slack that the new taps cost. By the plan's estimate that is about 60
 to 100 cells. They go into free sites beside their connections, with every
 other cell locked. Copying the fan-in cones of the changed registers from the
 synthesized revision B netlist would instead copy the whole cone of result bit

@@ -61,7 +61,9 @@ can change a port:
   difference needs axil_clken held low across a reset, which the interface
   forbids.
 - matrix_read[1] stuck at 1. The upper pair is read in extra idle cycles, where
-  nothing loads the data.
+  nothing loads the data. The release draw found the same fault one step
+  earlier, as bit 1 of issue_next.read stuck at 1. That bit feeds only
+  matrix_read[1].
 - A constant bit of the P address in the setup step. It changes one address bit
   for one cycle while mem_p_enable is 0.
 - vector_load_ref never reset. It loads 0 at the first edge, and every word

@@ -9,6 +9,7 @@ source $::env(ECO_NETS)
 set block [ord::get_db_block]
 set added {}
 set taps {}
+set drives {}
 array set skip_pin {}
 
 proc existing_net {name} {
@@ -82,21 +83,6 @@ proc either {first second name} {
     }
     # NAND2B: !(!A_N & B) = A_N | !B
     return [gate sg13g2_nand2b_1 $name [list A_N $first_net B $second_net]]
-}
-
-# The qualifier is early, so the gate is placed by its select alone
-proc qualified {qualifier signal name} {
-    global skip_pin
-    lassign $signal net inverted
-    if {$inverted} {
-        # NOR2B: !(A | !B_N) = !A & B_N
-        set output [gate sg13g2_nor2b_1 $name [list A $net B_N $qualifier]]
-        set skip_pin([net_driver $output]) B_N
-    } else {
-        set output [gate sg13g2_and2_1 $name [list A $qualifier B $net]]
-        set skip_pin([net_driver $output]) A
-    }
-    return $output
 }
 
 # A lane source from eco_nets.py as {net inverted}
@@ -227,65 +213,93 @@ $accumulator11 disconnect
 $accumulator11 connect $new_d
 
 # Vector lane events
-# The selects arrive late in the cycle (up to about 7.3 ns at the slow corner), so each one is qualified by
-# a gate beside its driver, each lane's terms are ORed beside the lane, and the inverted OR of the four lanes
-# crosses to the flag on one wire.
+# The lanes' selects arrive late in the cycle (up to about 7.8 ns at the slow corner, gates of the sources
+# included) and lie up to 1.7 mm from the flag, so an OR tree that qualifies each select on its own and ORs
+# the lanes in the band missed the flag's setup by 1.97 ns (runs/11). Each lane qualifies and ORs its own
+# selects in two AOI levels beside them. The qualifiers are shared by the four lanes and carry the solve's
+# start, so that the flag's next state is one NAND of the events. Each lane's event and each cost event
+# then reaches the flag from a size-8 buffer.
+set clear [tap [register_net solve_start] solve_start]
+set not_clear [gate sg13g2_inv_1 not_clear [list A $clear]]
 set word [tap [register_net u_sequencer.vector_word] word]
 set project [tap [register_net u_sequencer.vector_project] project]
 set stage2 [tap [register_net u_sequencer.vector_load_ref] stage2]
 set stage1_project [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.stage1_project}] stage1_project]
 set stage3 [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.feed_weighted}] stage3]
 set load_cost [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.load_cost}] load_cost]
-set word_projected [gate sg13g2_and2_1 word_projected [list A $word B $project]]
-set stage2_projected [gate sg13g2_and2_1 stage2_projected [list A $stage2 B $stage1_project]]
-set lane_events {}
-for {set lane 0} {$lane < 4} {incr lane} {
-    set terms {}
-    foreach {source qualifier} [list sum $word_projected dual_update $stage2_projected primal $stage2_projected \
-                                   change $stage2_projected penalty $stage3 cost $load_cost] {
-        lappend terms [qualified $qualifier [lane_source lane${lane}_$source] lane${lane}_${source}_event]
-    }
-    set first [gate sg13g2_nor3_1 lane${lane}_events_first [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]]]
-    set second [gate sg13g2_nor3_1 lane${lane}_events_second [list A [lindex $terms 3] B [lindex $terms 4] C [lindex $terms 5]]]
-    lappend lane_events [gate sg13g2_nand2_2 lane${lane}_event [list A $first B $second]]
+set word_qualifier [gate sg13g2_and3_1 word_qualifier [list A $word B $project C $not_clear]]
+set stage2_qualifier [gate sg13g2_and3_1 stage2_qualifier [list A $stage2 B $stage1_project C $not_clear]]
+set stage3_qualifier [gate sg13g2_and2_1 stage3_qualifier [list A $stage3 B $not_clear]]
+set cost_qualifier [gate sg13g2_and2_1 cost_qualifier [list A $load_cost B $not_clear]]
+
+# A gate whose output crosses to the flag drives it through a size-8 buffer beside it
+proc drive {net name} {
+    global drives
+    set output [gate sg13g2_buf_8 drive_$name [list A $net]]
+    lappend drives [net_driver $output]
+    return $output
 }
-# The lanes' events and the vector event drive the long wires, so their gates are of size 2.
-set no_vector_event [gate sg13g2_nor4_2 no_vector_event [list A [lindex $lane_events 0] B [lindex $lane_events 1] \
-    C [lindex $lane_events 2] D [lindex $lane_events 3]]]
+
+set lane_events {}
+set cost_events {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach source {sum dual_update primal change penalty cost} {
+        set select($source) [positive [lane_source lane${lane}_$source] lane${lane}_${source}_positive]
+    }
+    # A22OI: !(A1 & A2 | B1 & B2); O21AI: !((A1 | A2) & B1)
+    set first [gate sg13g2_a22oi_1 lane${lane}_events_first [list A1 $word_qualifier A2 $select(sum) \
+        B1 $stage2_qualifier B2 $select(dual_update)]]
+    set skip_pin([net_driver $first]) {A1 B1}
+    set second [gate sg13g2_o21ai_1 lane${lane}_events_second [list A1 $select(primal) A2 $select(change) \
+        B1 $stage2_qualifier]]
+    set skip_pin([net_driver $second]) {B1}
+    set third [gate sg13g2_nand2_1 lane${lane}_events_third [list A $stage3_qualifier B $select(penalty)]]
+    set skip_pin([net_driver $third]) {A}
+    set event [gate sg13g2_nand3_1 lane${lane}_event [list A $first B $second C $third]]
+    lappend lane_events [drive $event lane${lane}]
+    set cost [gate sg13g2_and2_1 lane${lane}_cost_event [list A $cost_qualifier B $select(cost)]]
+    set skip_pin([net_driver $cost]) {A}
+    lappend cost_events [drive $cost lane${lane}_cost]
+}
 
 # Saturation flag
 # The flop takes the reserved ungated leaf, the core reset of b_valid's flop and the scan enable of the
-# chain neighbour that it is placed before. Its next state is !solve_start & (flag | MAC event | vector
-# event), with the events taken inverted.
+# chain neighbour that it is placed before. Its next state is flag | MAC event | vector events, each term
+# already qualified by !solve_start, as one NAND4 of inverted terms beside the flop.
 set report [open $build/eco_place_report.txt w]
 set leaf [report_reserved_leaf $report]
 if {$leaf eq ""} {
     utl::error FLW 204 "no reserved leaf"
 }
 lassign $leaf distance sinks leaf_net leaf_driver
-set saturation_any [gate sg13g2_nand3_1 mac_saturation_any [list A [lindex [tapped select_a] 0] \
-    B [lindex [tapped select_b] 0] C [lindex [tapped not_high] 0]]]
-set no_mac_event [gate sg13g2_nand3_1 no_mac_event [list A $saturation_any \
-    B [tap [register_net u_mac_engine.b_valid] b_valid] C [tap [register_net {u_mac_engine.b_control\[16\]}] last]]]
 set flag_cell [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set flag [odb::dbInst_create $block $flag_cell "u_mac_engine.saturation_flag\$_DFF_PN0_"]
 set flag_q [odb::dbNet_create $block u_mac_engine.saturation_flag]
 [$flag findITerm Q] connect $flag_q
-# NAND3B: !(!A_N & B & C) = flag | MAC event | vector event
-set flag_next [gate sg13g2_nand3b_1 flag_next [list A_N $flag_q B $no_mac_event C $no_vector_event]]
-# solve_start is local to the registers, and its tap drives the long wire to the flag.
-set clear [tap [register_net solve_start] solve_start]
-set flag_d [gate sg13g2_nor2b_1 flag_d [list A $clear B_N $flag_next]]
+set saturation_any [gate sg13g2_nand3_1 mac_saturation_any [list A [lindex [tapped select_a] 0] \
+    B [lindex [tapped select_b] 0] C [lindex [tapped not_high] 0]]]
+set mac_qualifier [gate sg13g2_and3_1 mac_qualifier [list A [tap [register_net u_mac_engine.b_valid] b_valid] \
+    B [tap [register_net {u_mac_engine.b_control\[16\]}] last] C $not_clear]]
+set no_mac_event [gate sg13g2_nand2_1 no_mac_event [list A $mac_qualifier B $saturation_any]]
+set flag_kept [gate sg13g2_nand2_1 flag_kept [list A $flag_q B $not_clear]]
+set no_lane_event [gate sg13g2_nor4_1 no_lane_event [list A [lindex $lane_events 0] B [lindex $lane_events 1] \
+    C [lindex $lane_events 2] D [lindex $lane_events 3]]]
+set no_cost_event [gate sg13g2_nor4_1 no_cost_event [list A [lindex $cost_events 0] B [lindex $cost_events 1] \
+    C [lindex $cost_events 2] D [lindex $cost_events 3]]]
+set flag_d [gate sg13g2_nand4_1 flag_d [list A $no_lane_event B $no_cost_event C $no_mac_event D $flag_kept]]
 [$flag findITerm D] connect $flag_d
 [$flag findITerm CLK] connect $leaf_net
 [$flag findITerm RESET_B] connect [[register_pin u_mac_engine.b_valid RESET_B] getNet]
 lappend added $flag
+set flag_cells {eco_flag_d eco_no_lane_event eco_no_cost_event eco_no_mac_event eco_flag_kept eco_mac_qualifier
+    eco_mac_saturation_any eco_flag_read}
 
 # STATUS bit 15
 # The flag enters bit 15 of the loaded value only in a cycle that loads read_data, which is where the hold
-# select is 0. NAND3B: !(!A_N & B & C)
+# select is 0. NAND3B: !(!A_N & B & C). The flag reaches the read mux from a buffer beside the flop.
+set flag_read [gate sg13g2_buf_4 flag_read [list A $flag_q]]
 set status_flag [gate sg13g2_nand3b_1 status_flag [list A_N [lindex [tapped read15_hold] 0] \
-    B [lindex [tapped status_read] 0] C $flag_q]]
+    B [lindex [tapped status_read] 0] C $flag_read]]
 set read_value [gate sg13g2_and2_1 read_value15 [list A [existing_net $eco_net(read15_not_value)] B $status_flag]]
 set read_gate [$block findInst $eco_net(read15_gate)]
 [$read_gate findITerm A1] disconnect
@@ -328,7 +342,7 @@ array set position {}
 foreach inst $added {
     set points {}
     set iterms [$inst getITerms]
-    if {$inst eq $flag || [$inst getName] in {eco_flag_next eco_flag_d eco_no_mac_event}} {
+    if {$inst eq $flag || [$inst getName] in $flag_cells} {
         lappend points [list $leaf_x $leaf_y]
         set iterms {}
     }
@@ -338,6 +352,10 @@ foreach inst $added {
     }
     if {$inst in $taps} {
         lappend points [inst_centre [net_driver [[$inst findITerm A] getNet]]]
+        set iterms {}
+    }
+    if {$inst in $drives} {
+        lappend points $position([net_driver [[$inst findITerm A] getNet]])
         set iterms {}
     }
     foreach iterm $iterms {
@@ -354,7 +372,7 @@ foreach inst $added {
             continue
         }
         set driver [net_driver $net]
-        if {$driver eq "NULL" || ([info exists skip_pin($inst)] && [[$iterm getMTerm] getName] eq $skip_pin($inst))} {
+        if {$driver eq "NULL" || ([info exists skip_pin($inst)] && [[$iterm getMTerm] getName] in $skip_pin($inst))} {
             continue
         }
         if {[info exists position($driver)]} {

@@ -19,16 +19,216 @@ set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 set stage $::env(ECO_ROUTE_STAGE)
 
+# A cell that the repair adds takes the stage's name as prefix, with a number where the name is taken
+proc take_prefix {inst} {
+    set name ${::stage}_[$inst getName]
+    set base $name
+    for {set index 1} {[[ord::get_db_block] findInst $name] ne "NULL"} {incr index} {
+        set name ${base}_$index
+    }
+    return [$inst rename $name]
+}
+
+proc new_cell {inst} {
+    return [expr {[string match eco_* [$inst getName]] || [string match {u_mac_engine.saturation_flag*} [$inst getName]]}]
+}
+
+# Setup of revision A's endpoints: the worst slack, and the sum of what the endpoints lack to the target
+proc old_setup {} {
+    global eco_size_target
+    set worst 1e9
+    set shortfall 0.0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $eco_size_target -path_group clk] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[string match eco_* $endpoint] || [string match *saturation_flag* $endpoint]} {
+            continue
+        }
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set shortfall [expr {$shortfall + $eco_size_target - $slack}]
+    }
+    return [list $worst $shortfall]
+}
+
+proc hold_slack {} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1]
+    if {![llength $paths]} {
+        utl::error FLW 216 "no hold path"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc larger_masters {master} {
+    if {![regexp {^(sg13g2_.*_)(\d+)$} [$master getName] -> family size]} {
+        return {}
+    }
+    set masters {}
+    foreach larger {2 4 8 16} {
+        set candidate [[ord::get_db] findMaster $family$larger]
+        if {$larger > $size && $candidate ne "NULL"} {
+            lappend masters $candidate
+        }
+    }
+    return $masters
+}
+
+# A larger master fits where the sites from the cell's origin to its new width lie in one row segment and
+# no cell, macro or hard blockage covers them
+proc fits {inst master} {
+    global row_cells row_spans
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set right [expr {$left + [$master getWidth]}]
+    set y [$box yMin]
+    if {![info exists row_spans($y)]} {
+        return 0
+    }
+    set inside 0
+    foreach span $row_spans($y) {
+        if {$left >= [lindex $span 0] && $right <= [lindex $span 1]} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    foreach cell $row_cells($y) {
+        lassign $cell other_left other_right other
+        if {$other ne $inst && $other_left < $right && $other_right > $left} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc size_cycle_b {} {
+    global before row_cells row_spans eco_size_target eco_size_rounds eco_size_window stage build
+    set block [ord::get_db_block]
+    array unset row_cells
+    array unset row_spans
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend row_spans([$box yMin]) [list [$box xMin] [$box xMax]]
+        set row_cells([$box yMin]) {}
+    }
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+        } elseif {[info exists row_cells([$box yMin])]} {
+            lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $blockage]
+        }
+    }
+    foreach y [array names row_cells] {
+        foreach obstacle $obstacles {
+            lassign $obstacle x1 y1 x2 y2 object
+            if {$y >= $y1 && $y < $y2} {
+                lappend row_cells($y) [list $x1 $x2 $object]
+            }
+        }
+    }
+    set report [open $build/${stage}_sizing.txt w]
+    lassign [old_setup] setup shortfall
+    set hold [hold_slack]
+    puts $report [format "start              setup %.4f ns, %.4f ns short of %.2f ns, hold %.4f ns" $setup \
+        $shortfall $eco_size_target $hold]
+    set tried {}
+    for {set round 1} {$round <= $eco_size_rounds && $shortfall > 0.0} {incr round} {
+        set candidates {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                          -slack_max [expr {$setup + $eco_size_window}] -path_group clk] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
+                if {$inst eq "NULL" || ![dict exists $before [$inst getName]] || [[$inst getMaster] isSequential] ||
+                    [[[$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]] getNet] getSigType] eq "CLOCK" ||
+                    $inst in $tried || $inst in $candidates} {
+                    continue
+                }
+                lappend candidates $inst
+            }
+        }
+        set sized 0
+        foreach inst $candidates {
+            lappend tried $inst
+            set original [$inst getMaster]
+            set best $original
+            set best_setup $setup
+            set best_shortfall $shortfall
+            foreach master [larger_masters $original] {
+                if {![fits $inst $master]} {
+                    continue
+                }
+                $inst swapMaster $master
+                lassign [old_setup] trial trial_shortfall
+                if {$trial_shortfall < $best_shortfall - 0.001 && $trial >= $setup - 0.0005 &&
+                    [hold_slack] >= $hold - 0.001} {
+                    set best $master
+                    set best_setup $trial
+                    set best_shortfall $trial_shortfall
+                }
+            }
+            $inst swapMaster $best
+            if {$best ne $original} {
+                puts $report [format "%-18s %s to %s, setup %.4f to %.4f ns, shortfall %.4f to %.4f ns" \
+                    [$inst getName] [$original getName] [$best getName] $setup $best_setup $shortfall $best_shortfall]
+                set setup $best_setup
+                set shortfall $best_shortfall
+                set y [[$inst getBBox] yMin]
+                set row_cells($y) [lmap cell $row_cells($y) {
+                    expr {[lindex $cell 2] eq $inst ? [list [lindex $cell 0] [[$inst getBBox] xMax] $inst] : $cell}
+                }]
+                incr sized
+            }
+        }
+        puts $report "round $round            $sized sized"
+        if {!$sized} {
+            break
+        }
+    }
+    lassign [old_setup] setup shortfall
+    if {$shortfall == 0.0} {
+        puts $report [format "end                no endpoint under %.2f ns, hold %.4f ns" $eco_size_target [hold_slack]]
+    } else {
+        puts $report [format "end                setup %.4f ns, %.4f ns short, hold %.4f ns" $setup $shortfall [hold_slack]]
+    }
+    close $report
+    puts [read [open $build/${stage}_sizing.txt]]
+}
+
 # Revision A's cells, as placed
 set before [dict create]
+foreach inst [$block getInsts] {
+    if {![new_cell $inst]} {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+}
+
+# Cycle B recovery
+# The taps on cycle B's carry chain and selects cost it about 0.054 ns, more than revision A keeps at
+# sign-off (runs/09, runs/11). Gates of revision A on the worst cycle B paths are sized up where the larger
+# cell fits at the same origin, so that no cell of revision A moves. A size is kept only if it raises the
+# worst setup slack outside the ECO's own endpoints and leaves hold no worse.
+size_cycle_b
+report_stage_timing ${stage}_sized
+
 set old_cells 0
 foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]] || [string match {u_mac_engine.saturation_flag*} [$inst getName]]} {
-        continue
+    if {[dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch true
+        incr old_cells
     }
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    $inst setDoNotTouch true
-    incr old_cells
 }
 foreach net [$block getNets] {
     if {![string match eco_* [$net getName]] && [$net getName] ne "u_mac_engine.saturation_flag"} {
@@ -50,8 +250,8 @@ repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 # The repair's buffers take the ECO's prefix, so that every new cell is named eco_*
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] && ![string match eco_* $name] && ![string match {u_mac_engine.saturation_flag*} $name]} {
-        if {![$inst rename eco_repair_$name]} {
+    if {![dict exists $before $name] && ![new_cell $inst]} {
+        if {![take_prefix $inst]} {
             utl::error FLW 214 "cannot rename $name"
         }
     }
@@ -84,10 +284,12 @@ set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-        if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+        lassign [dict get $before $name] location master orient
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            lappend moved $name
+        } elseif {$master eq [[$inst getMaster] getName]} {
             continue
         }
-        lappend moved $name
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -97,7 +299,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $moved] > 0} {
-    utl::error FLW 211 "[llength $moved] cells of revision A moved or changed: [lrange $moved 0 9]"
+    utl::error FLW 211 "[llength $moved] cells of revision A moved: [lrange $moved 0 9]"
 }
 foreach net [dict values $changed_nets] {
     if {[$net getWire] ne "NULL"} {
@@ -152,6 +354,15 @@ for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
     global_connect
     route
     set antennas [antenna_nets]
+}
+# The antenna diodes take the ECO's prefix too, so that the second pass may buffer the nets they sit on
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![new_cell $inst] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+        if {![take_prefix $inst]} {
+            utl::error FLW 217 "cannot rename $name"
+        }
+    }
 }
 set violations 0
 if {[file exists $build/${stage}_drc.rpt]} {
