@@ -19,3 +19,4 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 11a,revision B by make eco (new nets found unrouted at sign-off),+0.015 (sign-off -0.011),0.000,+0.051,,0,47923,750877,11_revision_b_eco.rst
 11b,revision B with its new nets routed (plain global route),-3.088,-3.103,+0.051,,0,47927,,11_revision_b_eco.rst
 11c,revision B second repair pass on its own extraction (stopped at the flag's D),-1.967,,,,,,,11_revision_b_eco.rst
+12,revision B with AOI event logic and in-place sizing of cycle B; make signoff in a fresh clone,+0.041 (sign-off +0.011),0.000,+0.013,,0,47958,751260,12_revision_b_signoff.rst

@@ -47,7 +47,7 @@ failing test, and revision B, the functional ECO, starts from that database.
 | solve cycles, 16 iterations | 22,425 | 17,737 | bench workload | closed |
 | update cycles | 28,750 | 19,833 | bench workload | closed |
 | cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 47,790 in the final database | 10 | closed (size passes; the planned size is corrected in the specification) |
-| loop cycle B reserve for the rounding change | covers revision B's need | +0.069 ns in the flow, +0.041 ns in sign-off, against revision B's need of 0.054 ns | 09, 10, 11 | open (loop_reserve in signoff/pending) |
+| loop cycle B reserve for the rounding change | covers revision B's need | +0.069 ns in the flow, +0.041 ns in sign-off, against revision B's need of 0.054 ns; revision B closes at +0.011 ns by sizing in place | 09, 10, 12 | open (loop_reserve in signoff/pending) |
 | DRC and LVS | clean | 0 markers (862 rules; the kit's SRAM layouts are black boxes and density was not checked, as the command notes), LVS clean, 0 opens and shorts | 10 | closed |
 | bench, coverage, mutants, gatesim, equivalence | pass | pass; coverage 99.7% lines, 98.9% branches | CI, 10 | closed |
 
@@ -66,23 +66,21 @@ database, adding gates on existing nets (the RTL and test changes are the
 patches in eco/), and has its own sign-off configuration,
 signoff/mooring_qp_eco.toml, with the same locked limits and a [frozen] table.
 
-Revision B is **not signed off**. Its bench, coverage and mutants pass (CI),
-and so do its equivalence with the resynthesized RTL, the frozen check,
-the gate-level bench and the project's own ECO checks (cells changed within
-300, the flop on the reserved leaf and in chain 5, the scan flush and the
-reset simulation). Open, with their causes in runs/11:
+Revision B is **not yet signed off at one commit**. Its last build (runs/12)
+passed every check of its sign-off run (setup +0.011 ns, hold +0.013 ns, DRC
+and LVS clean, equivalence, frozen, 148 cells added and 16 resized in place,
+none moved) except the pending row of its old slack miss, which matched no
+failure any more and has been removed. A `make signoff` in a fresh clone gave
+SIGNOFF PASS on revision A and the same single stale-row failure on revision
+B. Open:
 
-- setup: cycle B of the MAC loop. The change costs it 0.054 ns, while
-  sign-off's extraction leaves revision A 0.041 ns there (loop_reserve in
-  signoff/pending). The recovery belongs in revision A.
-- setup: the flag's D input. Once the new nets were routed (the ECO route
-  had left them unrouted until its global route was changed), the vector
-  event's wires of about 1 mm made the path -3.1 ns, and the second repair
-  pass that `make eco` now runs brought it to -1.97 ns in the flow. The OR
-  tree needs strong gates and planned repeaters. Revision B's whole sign-off
-  has not been run on that build.
-- `make signoff` from a clean checkout with both revisions, and
-  `signoff run --release` on both, have not been run.
+- `make signoff` from a clean checkout at the commit without that row, with
+  the project's own checks of both revisions (they did not run, because that
+  make stopped on the failure)
+- `signoff run --release` on revision B (revision A passed it with 30
+  checks), and the release commit
+- loop_reserve: revision A keeps 0.041 ns of cycle B at sign-off, not the
+  plan's 0.4 ns; revision B wins the difference back by sizing in place
 
 ## Documents
 
