@@ -123,7 +123,7 @@ the test or run that covers it.
      - high
      - A tie test on the adder's output (total[11:0] = 0) put result bit 0 0.2 to 0.4 ns behind the saturation select, the critical path of cycle B. The bit-0 endpoints would end at -0.1 to -0.3 ns against the +0.069 ns that revision A keeps, and the ECO may not touch the tree or add a cycle.
      - The tie is decided from the carry-save inputs without a carry chain, as the range test is. The cycle B reserve is measured with revision B before netlist freeze and recovered if short. It was short (0.041 ns at sign-off against a cost of 0.054 ns), and the ECO recovers it by sizing up gates of revision A on the worst cycle B paths in place, so that revision A's signed-off database stays as it is.
-     - the trial of revision B on revision A's routed database (cycle B path reports in runs/09), the ECO's sizing report and revision B's sign-off timing (runs/12)
+     - the trial of revision B on revision A's routed database (cycle B path reports in runs/09), the ECO's sizing report and revision B's sign-off timing (runs/12, runs/13)
    * - E2
      - high
      - Copying the fan-in cones of the changed registers into the database copied the whole cone of result bit 0 and of the flag (seven 40-bit 3:2 levels, three prefix adders and the range logic), 1,500 to 2,000 cells against the limit of 300, and lost the placement of cycle B.

@@ -237,12 +237,28 @@ under the same file names as revision A's, with the same checks. It runs the
 rules of `make handoff` on revision B's build (`make eco` first builds that
 from revision A's final database).
 
-`make eco-handoff` ran on an early build of runs/11 and its check passed
-with the same pins, abstract, supplies and arc counts as revision A's and the
-same clock insertion and clock-to-output figures. That build's new nets were
-later found unrouted, so its timing figures do not stand, and the views of
-the current build have not been checked yet. Revision B is not signed off
-(runs/11), and its views serve integration trials only until it is.
+`make eco-handoff` ran in the clean-clone run of runs/13 (commit f9e6876),
+on the revision B database that the same make had built, and its check
+passed: the same 255 pins in the same order, the same abstract size, pins,
+supplies and obstructions, 257 pins and 754 arcs at every corner, and these
+figures against revision A's:
+
+========================================= ===================== =====================
+figure                                    revision A            revision B
+========================================= ===================== =====================
+clock to output, m_axis_tdata[0] (ns)     2.745, 1.718, 1.106   2.747, 1.719, 1.106
+clock insertion, clk late (ns)            2.214, 1.377, 0.890   2.216, 1.378, 0.890
+func, slow: setup WNS (ns)                0.030                 0.041
+func, fast: hold WNS (ns)                 0.051                 0.051
+shift, slow: hold WNS (ns)                0.120                 0.122
+shift, fast: hold WNS (ns)                -0.008                -0.009
+========================================= ===================== =====================
+
+The corner triples run slow, typical, fast. The timing rows are the views'
+own read-back, as for revision A below. The shift-mode hold figure at the fast
+corner is the flow's reading (its endpoint was not looked up for revision B);
+the sign-off command's own extraction and timing passed hold on both
+revisions (runs/13).
 
 Checks
 ------

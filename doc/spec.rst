@@ -567,7 +567,10 @@ routed database before revision A's netlist is frozen. In that trial
 revision A's nets went through a size-1 buffer beside the net's driver. The
 flow's timing keeps 0.069 ns there, but sign-off's extraction keeps only
 0.041 ns (runs/10), so at sign-off the reserve falls short of the change
-(runs/11), and cycle B must gain slack in revision A.
+(runs/11). The ECO wins the difference back inside revision B: it sizes up
+gates of revision A on the worst cycle B paths where the larger cell fits at
+the same origin (runs/12), and revision B signs off with +0.011 ns
+(runs/13). Revision A itself keeps 0.041 ns, not the planned 0.4 ns.
 
 Saturation flag
 ^^^^^^^^^^^^^^^

@@ -20,3 +20,4 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 11b,revision B with its new nets routed (plain global route),-3.088,-3.103,+0.051,,0,47927,,11_revision_b_eco.rst
 11c,revision B second repair pass on its own extraction (stopped at the flag's D),-1.967,,,,,,,11_revision_b_eco.rst
 12,revision B with AOI event logic and in-place sizing of cycle B; make signoff in a fresh clone,+0.041 (sign-off +0.011),0.000,+0.013,,0,47958,751260,12_revision_b_signoff.rst
+13,both revisions in one make signoff from a fresh clone of f9e6876; --release on both,+0.030 (sign-off A +0.0175; B +0.041 flow / +0.0114 sign-off),0.000,+0.0129 (A) / +0.0130 (B),,0,47790 (A) / 47958 (B),749627 (A) / 751260 (B),13_release_1_0.rst

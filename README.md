@@ -12,75 +12,104 @@ arrive on a 64-bit AXI4-Stream, the input trajectory leaves on another, and a
 
 The picture is revision A's routed database (KLayout view of the final
 stage, Metal2 to Metal5), which the scripts of commit 4d93eea build.
+Revision B differs from it by 168 added cells (148 logic cells and 20
+antenna diodes), 16 cells resized in place, and their wires.
 
-Revision A is **signed off**: `make signoff SIGNOFF_RECORD=--record` in a
-fresh clone of commit 4d93eea, placed beside the repository so that the
-locked limits were compared, with an empty build folder and nothing changed
-during the run, gave SIGNOFF PASS with 29 checks passed (every check, both
-modes, slow, typical and fast corners, on extracted parasitics) and five not
-applicable (frozen, rebuilt, levels, faults, and record, which that run
-wrote). The project's own checks passed in the same run. Its record is
-runs/10 and its figures are in runs/signoff.csv; the table below is that
-run's.
+## Release 1.0
+
+**Release 1.0 is commit f9e6876.** It ships two revisions: A, the base
+design, and B, the one functional ECO of the specification (MAC results
+rounded to nearest even, and a sticky saturation flag in STATUS bit 15),
+made on revision A's final database.
+
+Both revisions are **signed off** at that commit (runs/13): in a fresh clone
+placed beside the repository so that the locked limits were compared, with
+an empty build folder and nothing changed during the run, one
+`make signoff SIGNOFF_RECORD=--record` built revision A to GDS, made
+revision B by the ECO on its database, wrote the hand-off views of both, and
+gave
+
+    SIGNOFF PASS mooring_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mooring_qp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and the project's own checks of both passed in the same make (scan flush,
+four-state reset, floorplan and scan targets, the ECO's cell count and the
+new flop's leaf and chain, each with its bad case). `signoff run --release`
+then passed on both configurations in the same clone:
+
+    SIGNOFF PASS mooring_qp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mooring_qp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The commits after f9e6876 change records and documents only. The figures
+below are that run's (runs/13) unless the run column names another.
+
+**Closed:** every row of the table below but the cycle B reserve, on both
+revisions, with each revision's bench against its own frozen traces; the
+ECO's limits (at most 300 cells changed, SRAM placement and clock tree
+frozen, the new flop on an existing ungated leaf and in an existing chain);
+the hand-off views of both revisions, built and read back by make.
+
+**Open:** one item, loop_reserve in signoff/pending. The plan reserved
+0.4 ns of cycle B of the MAC loop in revision A for the rounding change;
+revision A keeps 0.041 ns at sign-off. Revision B needed 0.054 ns for its
+taps and won the difference back by sizing 16 of revision A's gates in
+place, so revision B meets timing, but revision A does not hold the
+reserve that the plan asked for. It does not fail a check of the sign-off
+command; it stands as the project's own row.
+
+### Targets against measured results
+
+Setup is at the slow corner (1.08 V, 125 C) in functional mode, hold the
+worst over both modes and all corners (both at the fast corner in shift
+mode), both on the sign-off command's own extraction.
+
+| target (specification) | bound | revision A | revision B | run | status |
+|---|---|---|---|---|---|
+| core clock 115 MHz, setup with 5% OCV | slack >= 0 | +0.0175 ns (vector lane 3, kind_delay to held_sum); +0.030 ns in the flow | +0.0114 ns (product_sum to broadcast in the MAC engine); +0.041 ns in the flow | 13 | closed |
+| hold at every corner, both modes | slack >= 0 | +0.0129 ns (shift, fast, s_axil_wstrb[1] input); func +0.055 ns | +0.0130 ns (same input); func +0.055 ns | 13 | closed |
+| AXI4-Lite clock 57.5 MHz from clk, scan shift 25 MHz | in the SDC | sdc, constrained, exceptions pass | the same | 13 | closed |
+| uncertainty 3% setup, 50 ps hold; port budgets | as specified | sdc check passes | the same | 13 | closed |
+| slew and capacitance | kit limits | electrical passes, 19 of 19 items | the same | 13 | closed |
+| clock-pin slew at typical | 150 ps | clocks passes, 13 of 13 items (137 ps) | the same (142 ps) | 13 | closed |
+| modes func and shift, full scan, clock gating | 8 chains | 5,210 scan flops in 8 chains, scan flush passes on the final netlist | 5,211 (the flag in chain 5), scan flush passes | 13 | closed |
+| rectangle 1.25:1 at 54% starting utilization | 54%; die area at most 2,898,500 um2 (goal) | 1902.72 x 1523.34 um, 2,898,489 um2, 53.96% | same outline | 13 | closed |
+| 160 x 160 um keep-out at the northwest corner | clear | check-targets passes | frozen outline, placement and pins | 13 | closed |
+| pin edges (west, east, south, none north) | as specified | check-targets passes | pins and pin order frozen, 0 changes | 13 | closed |
+| signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | routing passes | 13 | closed |
+| static IR drop per rail | 2.5% | 0.025% (VSS), 0.024% (VDD) at 38.03 mW | 0.025% (VSS), 0.024% (VDD) at 38.00 mW | 13 | closed |
+| iteration cycles | 1,400 | 1,091 | 1,091 | bench workload | closed |
+| forward stage cycles | 37 | 32 | 32 | bench workload | closed |
+| solve cycles, 16 iterations | 22,425 | 17,737 | 17,737 | bench workload | closed |
+| update cycles | 28,750 | 19,833 | 19,833 | bench workload | closed |
+| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 47,790 in the final database | 38,457 synthesized, 47,958 in the final database | 13 | closed (the planned size is corrected in the specification) |
+| ECO size | at most 300 cells added, removed, resized or moved | n/a | 148 added, 0 removed, 16 resized, 0 moved (frozen check); 184 changed in the project's count, which also takes the repair's diodes | 13 | closed |
+| ECO frozen items | SRAM placement, clock tree, pins, pin order, outline, ports | n/a | 0 changes each | 13 | closed |
+| ECO flop | existing ungated leaf within fanout 8, existing chain | n/a | leaf clknet_leaf_70_clknet_band_2 (3 of 8 sinks), flop 286 of chain 5 | 13 | closed |
+| loop cycle B reserve for the rounding change | 0.4 ns (plan) | +0.069 ns in the flow, +0.041 ns in sign-off | needs 0.054 ns; closes at +0.011 ns by sizing in place | 09, 10, 12 | open (loop_reserve in signoff/pending) |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 13 | closed (the kit's SRAM layouts are black boxes, as the command notes) |
+| bench, traces, coverage, mutants, gatesim, equivalence | pass | pass; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass against its own frozen traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | 13 | closed |
 
 **Netlist freeze.** Revision A's netlist is frozen at the database that the
-scripts of commit 4d93eea build (`make final`). From here revision A's RTL,
-netlist and scripts change only for a reason from a report, a review or a
-failing test, and revision B, the functional ECO, starts from that database.
-
-| target (specification) | bound | measured | run | status |
-|---|---|---|---|---|
-| core clock 115 MHz, setup at slow 1.08 V 125 C with 5% OCV | slack >= 0 | +0.0175 ns in sign-off (worst: vector lane 3, kind_delay to held_sum); +0.030 ns in the flow | 10 | closed |
-| hold at the fast corner, both modes | slack >= 0 | +0.0129 ns in sign-off (shift mode, s_axil_wstrb[1] input); func +0.055 ns | 10 | closed |
-| AXI4-Lite clock 57.5 MHz from clk, scan shift 25 MHz | in the SDC | sdc, constrained, exceptions pass | 10 | closed |
-| uncertainty 3% setup, 50 ps hold; port budgets | as specified | sdc check passes | 10 | closed |
-| slew and capacitance | kit limits | electrical passes, 19 of 19 items | 10 | closed |
-| clock-pin slew at typical | 150 ps | clocks passes, 13 of 13 items | 10 | closed |
-| modes func and shift, full scan, clock gating | 8 chains | 5,210 scan flops in 8 chains, scan flush passes on the final netlist; clock gating on 901 gates after the split by location | 10 | closed |
-| rectangle 1.25:1 at 54% starting utilization | 54%; die area at most 2,898,500 um2 (goal) | 1902.72 x 1523.34 um, 2,898,489 um2, 53.96% | 10 | closed |
-| 160 x 160 um keep-out at the northwest corner | clear | check-targets passes | 10 | closed |
-| pin edges (west, east, south, none north) | as specified | check-targets passes | 10 | closed |
-| signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | 10 | closed |
-| static IR drop per rail | 2.5% | 0.025% (VSS), 0.024% (VDD) at 38.0 mW | 10 | closed |
-| iteration cycles | 1,400 | 1,091 | bench workload | closed |
-| forward stage cycles | 37 | 32 | bench workload | closed |
-| solve cycles, 16 iterations | 22,425 | 17,737 | bench workload | closed |
-| update cycles | 28,750 | 19,833 | bench workload | closed |
-| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 47,790 in the final database | 10 | closed (size passes; the planned size is corrected in the specification) |
-| loop cycle B reserve for the rounding change | covers revision B's need | +0.069 ns in the flow, +0.041 ns in sign-off, against revision B's need of 0.054 ns; revision B closes at +0.011 ns by sizing in place | 09, 10, 12 | open (loop_reserve in signoff/pending) |
-| DRC and LVS | clean | 0 markers (862 rules; the kit's SRAM layouts are black boxes and density was not checked, as the command notes), LVS clean, 0 opens and shorts | 10 | closed |
-| bench, coverage, mutants, gatesim, equivalence | pass | pass; coverage 99.7% lines, 98.9% branches | CI, 10 | closed |
-
-signoff/pending holds revision A's one open item, loop_reserve, which revision B's sign-off depends on. The RTL was frozen at
-commit 436c585. One change has been made since, for the reason in runs/03:
-the carry-select add in cycle B of the MAC loop (commit 3b76194). The die
-outline above is the one that 54% starting utilization gives for that RTL;
-the frozen RTL gave 1900.80 x 1519.56 um (2.888 mm2).
+scripts of commit 4d93eea build (`make final`); the flow's inputs have not
+changed since, and run 13's figures equal run 10's. From there revision A's
+RTL, netlist and scripts change only for a reason from a report, a review or
+a failing test, and revision B starts from that database. The RTL was
+frozen at commit 436c585. One change has been made since, for the reason in
+runs/03: the carry-select add in cycle B of the MAC loop (commit 3b76194).
+The die outline above is the one that 54% starting utilization gives for
+that RTL; the frozen RTL gave 1900.80 x 1519.56 um (2.888 mm2).
 
 ## Revision B
 
-Revision B is the one functional ECO of the specification: MAC results are
-rounded to nearest even instead of truncated, and STATUS bit 15 becomes a
-sticky saturation flag. It is made by `make eco` on revision A's final
-database, adding gates on existing nets (the RTL and test changes are the
-patches in eco/), and has its own sign-off configuration,
-signoff/mooring_qp_eco.toml, with the same locked limits and a [frozen] table.
-
-Revision B is **not yet signed off at one commit**. Its last build (runs/12)
-passed every check of its sign-off run (setup +0.011 ns, hold +0.013 ns, DRC
-and LVS clean, equivalence, frozen, 148 cells added and 16 resized in place,
-none moved) except the pending row of its old slack miss, which matched no
-failure any more and has been removed. A `make signoff` in a fresh clone gave
-SIGNOFF PASS on revision A and the same single stale-row failure on revision
-B. Open:
-
-- `make signoff` from a clean checkout at the commit without that row, with
-  the project's own checks of both revisions (they did not run, because that
-  make stopped on the failure)
-- `signoff run --release` on revision B (revision A passed it with 30
-  checks), and the release commit
-- loop_reserve: revision A keeps 0.041 ns of cycle B at sign-off, not the
-  plan's 0.4 ns; revision B wins the difference back by sizing in place
+Revision B is made by `make eco` on revision A's final database, adding
+gates on existing nets (the RTL and test changes are the patches in eco/),
+and has its own sign-off configuration, signoff/mooring_qp_eco.toml, with the
+same locked limits and a [frozen] table. The ECO places the rounding taps
+and the saturation flag's logic beside the nets they read, puts the flag on
+an existing ungated clock leaf and splices it into the nearest chain, routes
+incrementally, repairs in both modes at both corners, and sizes up gates of
+revision A on the worst cycle B paths where the larger cell fits at the same
+origin, so that no cell of revision A moves (runs/11, runs/12).
 
 ## Documents
 
@@ -108,8 +137,10 @@ database, writes the hand-off views of both, runs the sign-off command on
 both configurations and the project's own checks on both; `make signoff
 SIGNOFF_RECORD=--record` also writes the runs' figures into runs/signoff.csv.
 `make release` then runs the release bars on both. The flow runs at 7 threads
-and the sign-off command at 8. Run 10 took 81 minutes to GDS and 30 for the
-whole sign-off of revision A.
+and the sign-off command at 8. Run 13 took 4 hours 33 minutes for the whole `make signoff`: 134 minutes
+to revision A's GDS, 10 for its views, 67 for the ECO, 9 for revision B's
+views, 47 for the two sign-off runs side by side and 5 for the own checks.
+`make release` takes about 25 minutes a configuration.
 
 | target | what it does |
 |---|---|
