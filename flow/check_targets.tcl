@@ -267,9 +267,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend lengths $length
 }
 set unchained [expr {[dict size $flops] - [dict size $visited]}]
+set spare_flops 0
+set spare_chained 0
+foreach inst [dict keys $flops] {
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        incr spare_chained [dict exists $visited $inst]
+    }
+}
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 verdict chains [expr {![llength $problems] && !$unchained && ![llength $plain] && [llength $lengths] == 8 && $spread <= $sync_stages}] \
-    "lengths $lengths, $unchained scan flops outside a chain, [llength $plain] plain flops, [lrange $problems 0 2]"
+    "lengths $lengths ($spare_chained of $spare_flops spare flops chained), $unchained scan flops outside a chain, [llength $plain] plain flops, [lrange $problems 0 2]"
 verdict chain_ends [expr {![llength $unreset]}] \
     "[llength $unreset] chains end on a flop without reset [lrange $unreset 0 2]"
 

@@ -46,6 +46,19 @@ proc fixed_macro_lib {lib} {
     return $copy
 }
 
+# Extraction at the kit's nominal rules
+# The kit's technology LEF leaves Via3's resistance commented out, and extraction then takes every Via3 as
+# a short. On the clock trunk to the vector band that read the shift-mode hold at an AXI4-Lite input
+# 34 ps below sign-off's extraction (runs/14), so the via takes the value in via_resistance first.
+proc extract_nominal {} {
+    global via_resistance rcx_rules
+    dict for {layer ohms} $via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+}
+
 proc read_stage {name} {
     global build
     read_kit

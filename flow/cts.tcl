@@ -388,6 +388,41 @@ foreach {pin net} $macro_clocks {
     }
 }
 
+# Spare flops on leaves
+# The tree builder hangs an isolated sink, such as a spare flop in the east strip, on a branch net. A spare
+# flop must sit on a leaf, so such a flop joins the nearest ungated leaf with room, or a new leaf beside it.
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net in [clock_leaves $net]} {
+        continue
+    }
+    lassign [inst_centre $inst] flop_x flop_y
+    set best ""
+    foreach leaf [clock_leaves [[$block findBTerm $clock_port] getNet]] {
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni $buffer_cells || [fanout $leaf] >= $max_fanout} {
+            continue
+        }
+        lassign [inst_centre $driver] x y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $leaf]
+        }
+    }
+    if {$best ne "" && [lindex $best 0] <= $spare_leaf_reach} {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $best 1]
+        utl::info FLW 87 [format "%s moved to leaf %s at %.1f um" [$inst getName] [[lindex $best 1] getName] [lindex $best 0]]
+    } else {
+        set leaf [add_leaf [sibling_near [clock_leaves $net] $flop_x $flop_y] [list $clock_pin] $flop_x $flop_y]
+        utl::info FLW 88 "[$inst getName] on a new leaf [$leaf getName]"
+    }
+}
+
 # axil_clk branch
 # The tree builder finds no timing path behind the axil_clk gate, so it gives the gate no credit for its
 # own sub-tree and axil_clk's registers arrive that much after clk's. The gate's clock pin moves up its

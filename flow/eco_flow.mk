@@ -7,7 +7,7 @@ E := $(ECO_FLOW)
 ECO_OPENROAD = FLOW_BUILD=$(E) ECO_START=$(B)/final.odb ECO_START_DIR=$(B) ECO_NETS=$(E)/eco_nets.tcl \
 	$(OPENROAD_RUN)
 
-.PHONY: eco eco-synth eco-place eco-route eco-final eco-handoff
+.PHONY: eco eco-synth eco-place eco-route eco-final eco-handoff eco-handoff-views
 eco: $(E)/final.gds $(E)/1_synth.v
 
 # Hand-off views of revision B: the same rules as revision A's, run on ECO_FLOW. The ECO's own outputs are
@@ -15,6 +15,8 @@ eco: $(E)/final.gds $(E)/1_synth.v
 ECO_OUTPUTS := final.odb final.gds final.v final.def final_slow.spef final_fast.spef
 eco-handoff: $(E)/final.gds
 	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(E) $(ECO_OUTPUTS:%=-o $(E)/%)
+eco-handoff-views: $(E)/final.gds
+	$(MAKE) --no-print-directory handoff-views FLOW_BUILD=$(E) $(ECO_OUTPUTS:%=-o $(E)/%)
 
 # The rules below build ECO_FLOW from revision A's build, and are left out of the inner make above.
 ifneq ($(FLOW_BUILD),$(ECO_FLOW))

@@ -223,6 +223,13 @@ foreach inst [$block getInsts] {
 size_cycle_b
 report_stage_timing ${stage}_sized
 
+# Cells and nets that are dont_touch in revision A, the spares and their ties, stay so after the repair.
+set held_before {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} {
+        lappend held_before $object
+    }
+}
 set old_cells 0
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
@@ -271,11 +278,11 @@ detailed_placement
 foreach {inst status} $statuses {
     $inst setPlacementStatus $status
 }
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch false
+foreach object [concat [$block getInsts] [$block getNets]] {
+    $object setDoNotTouch false
 }
-foreach net [$block getNets] {
-    $net setDoNotTouch false
+foreach object $held_before {
+    $object setDoNotTouch true
 }
 
 # Wires of changed cells

@@ -4,8 +4,7 @@
 source flow/common.tcl
 set stage $::env(FLOW_STAGE)
 read_stage $stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_nominal
 adjust_rc -res_factor $rc_spread(slow) -cc_factor $rc_spread(slow) -gndc_factor $rc_spread(slow)
 write_spef $build/${stage}_slow.spef
 set factor [expr {$rc_spread(fast) / $rc_spread(slow)}]

@@ -41,8 +41,7 @@ write_verilog $build/final.v
 # Parasitics
 # The kit's extraction rules are nominal. Sign-off takes its slow and fast corners about 11% above and
 # below them, and so do these files.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_nominal
 adjust_rc -res_factor $rc_spread(slow) -cc_factor $rc_spread(slow) -gndc_factor $rc_spread(slow)
 write_spef $build/final_slow.spef
 set factor [expr {$rc_spread(fast) / $rc_spread(slow)}]

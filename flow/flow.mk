@@ -80,7 +80,7 @@ $(B)/4_pdn.stamp: flow/pdn.tcl flow/common.tcl $(SETTINGS_4) $(B)/3_floorplan.od
 $(B)/4_pdn.odb: $(B)/4_pdn.stamp
 	$(call run_stage,$(OPENROAD_RUN) flow/pdn.tcl,4_pdn)
 
-$(B)/5_place.stamp: flow/place.tcl flow/scan_chains.tcl flow/common.tcl $(SETTINGS_5) $(FLOW_SDC) \
+$(B)/5_place.stamp: flow/place.tcl flow/spare_cells.tcl flow/scan_chains.tcl flow/common.tcl $(SETTINGS_5) $(FLOW_SDC) \
 		$(B)/4_pdn.odb FORCE
 	$(stamp)
 $(B)/5_place.odb: $(B)/5_place.stamp

@@ -10,9 +10,14 @@ HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF)/mooring_qp_%.spef)
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/mooring_qp_%.sdc)
 OPENROAD_HANDOFF = $(OPENROAD) -no_init -no_splash -threads 4 -exit
 
-.PHONY: handoff
-handoff: $(HANDOFF)/check.txt $(HANDOFF)/mooring_qp.gds $(HANDOFF_SPEF)
+.PHONY: handoff handoff-views
+handoff: handoff-views $(HANDOFF)/check.txt
 	@cat $(HANDOFF)/check.txt
+
+# The views alone, so that make signoff goes on to revision B and to sign-off when their check fails, and
+# runs the check with the project's other checks
+handoff-views: $(HANDOFF)/mooring_qp.gds $(HANDOFF)/mooring_qp.v $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
+		$(HANDOFF)/mooring_qp.lef $(HANDOFF)/mooring_qp_pins.txt $(HANDOFF)/work/netlist.txt
 
 # Stamps and logs go to work/, next to the views.
 define handoff_stamp

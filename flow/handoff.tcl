@@ -159,8 +159,7 @@ if {$view eq "sdc"} {
 if {$view eq "spef"} {
     set corner $::env(FLOW_CORNERS)
     read_stage final
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
+    extract_nominal
     adjust_rc -res_factor $rc_spread($corner) -cc_factor $rc_spread($corner) -gndc_factor $rc_spread($corner)
     write_spef $handoff/work/$corner.spef
     file rename -force $handoff/work/$corner.spef $handoff/mooring_qp_$::env(HANDOFF_CORNER).spef
@@ -457,7 +456,9 @@ if {$view eq "check"} {
     foreach line [split [string trim $text] "\n"] {
         regexp {^(\S+) +(\S+) +(\S+) +(.*)$} $line -> kind mode corner_name figures
         dict incr modes $mode
-        verdict netlist_${mode}_$corner_name 1 "linked, every endpoint constrained, $figures"
+        set read [regexp {setup WNS +(\S+) ns .*hold WNS +(\S+) ns} $figures -> setup hold]
+        verdict netlist_${mode}_$corner_name [expr {$read && $setup >= 0.0 && $hold >= 0.0}] \
+            "linked, every endpoint constrained, $figures"
     }
     verdict netlist_modes [expr {[lsort [dict keys $modes]] eq [lsort [array names sdc_files]]}] \
         "[join [dict keys $modes] { and }] read back"

@@ -27,6 +27,10 @@ foreach blockage $band_blockages {
     odb::dbBlockage_destroy $blockage
 }
 
+# Spare grid and flops
+source flow/spare_cells.tcl
+create_spare_flops
+
 # Scan chains
 source flow/scan_chains.tcl
 
@@ -95,6 +99,9 @@ proc share_tie_cells {tie} {
 share_tie_cells $tie_high
 share_tie_cells $tie_low
 
+# Spare gates and their ties, after the sharing so that it leaves them alone
+create_spare_gates
+
 # The timer does not see constants on nets that odb created until it is told to find them again. Without
 # this, some new tie nets count as unconstrained endpoints.
 sta::find_logic_constants
@@ -132,6 +139,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "standard cells     %8d (%d buffers)" $cells $buffers]
 puts $report [format "cell area          %10.0f um2" $cell_area]
+puts $report [format "spare groups       %8d" [llength $spare_grid]]
 puts $report [format "setup WNS, slow    %10.3f ns" [sta::worst_slack -max -corner slow]]
 puts $report [format "setup TNS, slow    %10.3f ns" [sta::total_negative_slack -max -corner slow]]
 puts $report [format "hold WNS, fast     %10.3f ns" [sta::worst_slack -min -corner fast]]

@@ -54,11 +54,13 @@ ECO_CELL_LIMIT := 300
 
 .PHONY: eco-count eco-count-fails eco-flop eco-flop-fails eco-scan-flush eco-reset-x
 
-# One OpenROAD check: name, script, log, environment. A run that stops without a verdict fails.
+# One OpenROAD check: name, script, log, environment. The verdict is the last PASS or FAIL line, and the
+# check's other lines are shown before it. A run that stops without a verdict fails.
 define eco_check
 timeout 600 env $(4) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(2) > $(3) 2>&1; \
 status=$$?; \
-grep '^$(1): ' $(3) | grep -v '^$(1): \(PASS\|FAIL\)'; \
+last=$$(grep -n '^$(1): \(PASS\|FAIL\)' $(3) | tail -n 1 | cut -d: -f1); \
+awk -v last="$$last" 'NR != last && /^$(1): /' $(3); \
 verdict=$$(grep '^$(1): \(PASS\|FAIL\)' $(3) | tail -n 1); \
 case "$$verdict" in \
 	"$(1): PASS"*) [ $$status -eq 0 ] || verdict="$(1): FAIL OpenROAD ended with status $$status, log in $(3)" ;; \
@@ -129,3 +131,108 @@ eco-flop-fails:
 	@$(call eco_bad_case,eco-flop,scripts/eco_flop.tcl,$(CHECKS_BUILD)/eco_flop_bad/new_leaf.log,\
 		$(ECO_FLOP_ENV) ECO_CASE=tests/cases/eco_flop_new_leaf_bad.tcl,$(ECO_FLOP_NEW_LEAF_FAULTS))
 	@echo "eco-flop-fails: PASS the check failed on both bad cases and named all 8 faults"
+
+# Spare cells
+# The placed database by default. The grid report of the placement stage gives the groups that every
+# later database must still hold.
+SPARE_DB ?= build/flow/5_place.odb
+SPARE_CHAINS ?= build/flow/5_place_scan_chains.txt
+SPARE_GRID ?= build/flow/5_place_spares.txt
+SPARE_STAGE ?= place
+SPARE_CHECK_DIR ?= $(CHECKS_BUILD)/spare_check
+SPARE_ENV = SPARE_DB=$(SPARE_DB) SPARE_CHAINS=$(SPARE_CHAINS) SPARE_GRID=$(SPARE_GRID) SPARE_STAGE=$(SPARE_STAGE)
+
+.PHONY: spare-check spare-check-fails
+
+spare-check:
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@$(call eco_check,spare-check,scripts/spare_check.tcl,$(SPARE_CHECK_DIR)/openroad.log,$(SPARE_ENV))
+
+# Spare bad cases, on the same database
+SPARE_REMOVED_FAULTS := 'groups: 1 fault: spare_mac_10 lacks nand2_1'
+SPARE_LOADED_FAULTS := 'gates: 1 fault: spare_mac_10_inv_0/Y drives [^ ,;]*/A'
+SPARE_UNCHAINED_FAULTS := 'flops: 2 faults: spare_[a-z]*_[0-9]*_flop is in no chain of the chains file' \
+	'spare_[a-z]*_[0-9]*_flop/SCD comes from spare_[a-z]*_[0-9]*_tielo_[0-9]/L_LO'
+SPARE_REACH_FAULTS := 'reach: [1-9][0-9]* of [0-9]* cells out of reach'
+
+spare-check-fails:
+	@mkdir -p $(SPARE_CHECK_DIR)_bad
+	@rm -f $(SPARE_CHECK_DIR)_bad/missing.odb $(SPARE_CHECK_DIR)_bad/missing_scan_chains.txt
+	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(SPARE_CHECK_DIR)_bad/removed.log,\
+		$(SPARE_ENV) SPARE_CASE=tests/cases/spare_removed_bad.tcl,$(SPARE_REMOVED_FAULTS))
+	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(SPARE_CHECK_DIR)_bad/loaded.log,\
+		$(SPARE_ENV) SPARE_CASE=tests/cases/spare_loaded_bad.tcl,$(SPARE_LOADED_FAULTS))
+	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(SPARE_CHECK_DIR)_bad/unchained.log,\
+		$(SPARE_ENV) SPARE_CASE=tests/cases/spare_unchained_bad.tcl,$(SPARE_UNCHAINED_FAULTS))
+	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(SPARE_CHECK_DIR)_bad/reach.log,\
+		$(SPARE_ENV) SPARE_CASE=tests/cases/spare_reach_bad.tcl,$(SPARE_REACH_FAULTS))
+	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(SPARE_CHECK_DIR)_bad/missing.log,\
+		$(SPARE_ENV) SPARE_DB=$(SPARE_CHECK_DIR)_bad/missing.odb,'database [^ ]* not found')
+	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(SPARE_CHECK_DIR)_bad/missing_chains.log,\
+		$(SPARE_ENV) SPARE_CHAINS=$(SPARE_CHECK_DIR)_bad/missing_scan_chains.txt,'chains file [^ ]* not found')
+	@echo "spare-check-fails: PASS the check failed on all four bad cases and on missing files, and named each fault"
+
+# Clock arrival and slack share reports
+# Reports for the records, not checks: a target fails only when an input is missing or a session ends
+# without its table. In the clock report's SPEF name, % stands for the corner.
+CLOCK_REPORT_DB ?= build/flow/final.odb
+CLOCK_REPORT_SPEF ?= build/flow/final_%.spef
+ECO_CLOCK_REPORT_DB ?= build/eco/flow/final.odb
+ECO_CLOCK_REPORT_SPEF ?= build/eco/flow/final_%.spef
+SLACK_SHARE_DB ?= build/flow/final.odb
+SLACK_SHARE_SPEF ?= build/flow/final_slow.spef
+ECO_SLACK_SHARE_DB ?= build/eco/flow/final.odb
+ECO_SLACK_SHARE_SPEF ?= build/eco/flow/final_slow.spef
+
+.PHONY: clock-report eco-clock-report slack-share eco-slack-share
+
+# Report inputs: name, files
+define report_inputs
+for file in $(2); do [ -f $$file ] || { echo "$(1): FAIL $$file not found"; exit 1; }; done
+endef
+
+# One report session: name, script, directory, file stem, environment. The session writes its log and its
+# table as STEM.log and STEM.txt, and the table must end up with its block row.
+define report_session
+rm -f $(3)/$(4).txt; \
+timeout 900 env FLOW_BUILD=$(3) $(5) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(2) \
+	> $(3)/$(4).log 2>&1; \
+status=$$?; \
+if [ $$status -ne 0 ] || ! grep -q '^block ' $(3)/$(4).txt 2> /dev/null; then \
+	tail -n 5 $(3)/$(4).log; \
+	echo "$(1): FAIL OpenROAD stopped (status $$status) without the table, log in $(3)/$(4).log"; exit 1; fi
+endef
+
+# Clock report at both corners: name, database, SPEF with %, directory
+define clock_report
+@rm -rf $(4) && mkdir -p $(4)
+@$(call report_inputs,$(1),$(2) $(subst %,slow,$(3)) $(subst %,fast,$(3)))
+@for corner in slow fast; do \
+	$(call report_session,$(1),scripts/clock_report.tcl,$(4),clock_report_$$corner,FLOW_CORNERS=$$corner \
+		CLOCK_REPORT_DB=$(2) CLOCK_REPORT_SPEF=$(subst %,$$corner,$(3)) \
+		CLOCK_REPORT_FILE=$(4)/clock_report_$$corner.txt); \
+done
+@{ cat $(4)/clock_report_slow.txt; echo; cat $(4)/clock_report_fast.txt; } > $(4)/clock_report.txt
+@cat $(4)/clock_report.txt
+endef
+
+# Slack share: name, database, slow corner SPEF, directory
+define slack_share
+@rm -rf $(4) && mkdir -p $(4)
+@$(call report_inputs,$(1),$(2) $(3))
+@$(call report_session,$(1),scripts/slack_share.tcl,$(4),slack_share,SLACK_SHARE_DB=$(2) \
+	SLACK_SHARE_SPEF=$(3) SLACK_SHARE_FILE=$(4)/slack_share.txt)
+@cat $(4)/slack_share.txt
+endef
+
+clock-report:
+	$(call clock_report,clock-report,$(CLOCK_REPORT_DB),$(CLOCK_REPORT_SPEF),$(CHECKS_BUILD)/clock_report)
+
+eco-clock-report:
+	$(call clock_report,eco-clock-report,$(ECO_CLOCK_REPORT_DB),$(ECO_CLOCK_REPORT_SPEF),$(CHECKS_BUILD)/eco_clock_report)
+
+slack-share:
+	$(call slack_share,slack-share,$(SLACK_SHARE_DB),$(SLACK_SHARE_SPEF),$(CHECKS_BUILD)/slack_share)
+
+eco-slack-share:
+	$(call slack_share,eco-slack-share,$(ECO_SLACK_SHARE_DB),$(ECO_SLACK_SHARE_SPEF),$(CHECKS_BUILD)/eco_slack_share)

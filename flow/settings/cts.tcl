@@ -24,6 +24,10 @@ set balance_step 0.12
 set macro_clock_pin A_CLK
 set macro_leaf_reach 100.0
 
+# Spare flops
+# A spare flop that the tree builder left on a branch joins a leaf with room within this many um, Manhattan.
+set spare_leaf_reach 100.0
+
 # Leaf for the rounding change
 # The saturation flag's flop joins a leaf of at most leaf_sinks sinks on ungated clk within leaf_reach um
 # of the saturation logic, which drives u_mac_engine.result.

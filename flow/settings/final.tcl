@@ -1,6 +1,8 @@
 # Mooring-QP final stage settings
 
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Via3 as Via1, Via2 and Via4 in the kit's technology LEF
+set via_resistance {Via3 20.0}
 
 # Route repair
 # At 1.2 ns the repair buffered 912 drivers and at 1.6 ns 233, and in both runs routing the nets that they
