@@ -6,7 +6,9 @@ They worked concrete cases through it and reported only faults they could show.
 A second reading of the plan against the requirements added cases S1 to S6.
 The plan for revision B, the functional ECO, was reviewed in the same way,
 with revision A's RTL of the loop and the vector lane and its timing records,
-and gave findings E1 to E4.
+and gave findings E1 to E4. The plan for spare cells in the base of release
+1.1 was given, with the requirements, the whole plan, the flow scripts and the
+run records, to one more reviewer, and gave findings M1 to M5.
 Each finding below has been fixed in the plan and the specification, and names
 the test or run that covers it.
 
@@ -139,3 +141,28 @@ the test or run that covers it.
      - With a tolerance that stops revision A after iteration 4, one LSB of rounding can give revision B a fifth iteration, which moves its output, done and irq by one iteration. A rule that revision B's valid/ready timing equals revision A's would fail a correct design.
      - Revision B keeps every per-pass and per-iteration cycle count. Its valid/ready timing equals revision A's in runs at tolerance 0 that go to ITER_LIMIT, and elsewhere its own frozen trace governs.
      - revision B's bench runs at tolerance 0 against revision A's valid/ready timing, and every revision B run against its own trace
+   * - M1
+     - high
+     - A metal-only fix in cycle B (revision B signs off at +0.0114 ns) or in a vector lane's add (revision A at +0.0175 ns) through a spare 100 um away adds about 0.3 ns of wire and gate, and a tap alone cost cycle B 0.135 ns in runs/09. A freeze of the base layers also forbids the in-place sizing that recovered revision B.
+     - The plan holds no margin for such fixes and states that they need a base-layer ECO like revision B's. The specification gives the slack that a metal-only fix needs at each reach and, unit by unit, the share of register endpoints that have it.
+     - make slack-share and make eco-slack-share on the signed-off databases of release 1.1 (runs/16)
+   * - M2
+     - medium
+     - 55 to 65 groups cannot put a group within 100 um of every cell. The bands of 88.9, 237.1, 177.9 and 88.9 um over 1,872 um need at least 72 to 80 groups, and about 100 on a grid that can be laid out.
+     - The reach is 100 um in the MAC and vector bands and 150 um elsewhere. The grid and its count are derived in the specification from the band sizes, the reaches and the group's own extent.
+     - make spare-check, part reach, on the placed database in CI and on both final databases (runs/15, runs/16)
+   * - M3
+     - medium
+     - Two tie cells for a group's 24 tied gate inputs drive at least 12 loads each against the fanout limit of 8, about 60 misses. The placement stage's tie sharing would also destroy the spares' tie cells and rename them.
+     - Each group has four tie-low cells of at most seven loads and a tie-high of its own. Spare gates and ties are made after the tie sharing and are dont_touch.
+     - make spare-check, part ties, and sign-off's electrical checks (runs/15, runs/16)
+   * - M4
+     - medium
+     - A rule of every input tied and every output open fails every chained spare flop. SCE tied low breaks every chain in shift mode, SCE tied high fails the scan target check, and an unclocked flop outside the chains fails it too.
+     - The spare check is defined by cell kind. The spare flop has SCE on scan_en, SCD and Q in a chain and CLK on an ungated leaf, with no fallback.
+     - make spare-check, part flops, make scan-flush and make eco-scan-flush, and check_targets (chains)
+   * - M5
+     - medium
+     - A fix that taps a net already at 8 loads needs a buffer to take one load over (21 of revision B's taps did), and one buffer a group allows at most two such taps.
+     - Each group has two size-2 buffers beside its size-4 buffer.
+     - the specification's count of what one group can carry, and make spare-check, part groups

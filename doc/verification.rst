@@ -99,12 +99,24 @@ make scan-flush              shifts a pattern through each of the 8 chains of th
                              netlist in shift mode, checking every bit and the reported order
 make reset-x                 Icarus run of the synthesized netlist: no control output is unknown
                              after both resets
-make check-targets           holds the placed design to the floorplan and scan targets
+make check-targets           holds the placed design to the floorplan and scan targets, spare
+                             flops counted among the chained flops
+make spare-check             holds the spare cells to the specification by cell kind: gates,
+                             ties, flops, clock leaves, the groups and the reach from every cell
+make handoff                 reads every hand-off view back, including the netlist with each
+                             corner's SPEF and each mode's SDC, which must show no negative slack
 ============================ ==================================================================
 
-Each has a target (scan-flush-fails, reset-x-fails, check-targets-fails) that
-runs it on a bad input kept in tests/cases/ and succeeds only when the check
-reports the failure.
+The first four have a target (scan-flush-fails, reset-x-fails,
+check-targets-fails, spare-check-fails) that runs the check on bad inputs kept
+in tests/cases/ and succeeds only when the check reports each failure. The
+spare check's bad inputs remove a spare gate, load a spare output, take a
+spare flop out of its chain and move a group away, so that cells are out of
+reach, and it must also fail on a missing database or chains file. CI runs it
+on the placed database, where the clock leaves do not exist yet and the check
+says so, and make signoff runs it on both revisions' final databases. The
+hand-off check was seen to fail on release 1.0's views, whose read-back gave
+-0.008 ns of hold in shift mode at the fast corner (runs/14).
 
 Revision B
 ----------

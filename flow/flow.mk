@@ -23,7 +23,7 @@ SETTINGS_9 := $(SETTINGS_8) flow/settings/final.tcl
 FLOW_SDC := constraints/mooring_qp_func.sdc constraints/mooring_qp_shift.sdc
 RTL_FILES = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST) 2>/dev/null)
 
-.PHONY: synth scan floorplan pdn place cts global-route detail-route route-repair repair-eco final flow flow-ci check-targets \
+.PHONY: synth scan floorplan pdn place cts global-route detail-route route-repair repair-eco repair-final final flow flow-ci check-targets \
 	check-targets-fails FORCE
 
 synth: $(B)/1_synth.v
@@ -36,6 +36,7 @@ global-route: $(B)/7_global_route.odb
 detail-route: $(B)/8_detail_route.odb
 route-repair: $(B)/9_route_repair.odb
 repair-eco: $(B)/10_repair_eco.odb
+repair-final: $(B)/11_repair_final.odb
 final: $(B)/final.gds
 flow: final
 flow-ci: place check-targets
@@ -150,9 +151,21 @@ $(B)/10_repair_eco.odb: $(B)/10_repair_eco.stamp
 	$(call run_stage,REPAIR_FROM=9_route_repair FLOW_STAGE=10_repair_eco $(OPENROAD_RUN) flow/route_repair.tcl,10_repair_eco)
 	@cat $(B)/10_repair_eco_report.txt
 
+# A third pass, because the second pass's reroutes are timed on estimates too, and the final extraction read
+# the stream-in tready path 0.07 ns short after it (runs/15)
+$(B)/11_repair_final.stamp: flow/route_repair.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+		$(FLOW_SDC) $(B)/10_repair_eco.odb FORCE
+	$(stamp)
+$(B)/11_repair_final.odb: $(B)/11_repair_final.stamp
+	$(call run_stage,FLOW_STAGE=10_repair_eco $(OPENROAD_RUN) flow/extract.tcl,10_repair_eco_extract)
+	$(call timing_reports,10_repair_eco)
+	@cat $(B)/10_repair_eco_timing.txt
+	$(call run_stage,REPAIR_FROM=10_repair_eco FLOW_STAGE=11_repair_final $(OPENROAD_RUN) flow/route_repair.tcl,11_repair_final)
+	@cat $(B)/11_repair_final_report.txt
+
 # The final stage writes the database, DEF, netlist and parasitics, and KLayout streams the GDS from the DEF.
 $(B)/final.stamp: flow/final.tcl flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
-		$(B)/10_repair_eco.odb FORCE
+		$(B)/11_repair_final.odb FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,$(OPENROAD_RUN) flow/final.tcl,final)

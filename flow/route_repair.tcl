@@ -115,7 +115,10 @@ proc buffer_far_macro_inputs {buffer_cell prefix report_file} {
 }
 set buffered [buffer_far_macro_inputs $route_repair_buffer ${stage}_far $build/${stage}_macro_slew.rpt]
 utl::info FLW 114 "$buffered far macro inputs buffered"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+# The last pass works to a wider setup margin, because the nets it routes again are timed on estimates
+# until the final stage extracts them, and those read up to 0.09 ns low (runs/15).
+set repair_setup_margin [expr {$stage eq $last_repair_stage ? $last_repair_setup_margin : $setup_margin}]
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 detailed_placement
 

@@ -13,6 +13,9 @@ set repair_congestion_iterations 5
 # Slew and capacitance margin in percent. The sign-off command's extraction read up to 7% over the flow's on
 # the final database of runs/08 (wire14948/X 320.7 fF against a limit of 300 fF that the flow saw met).
 set route_repair_margin 10
+# Setup margin of the last repair pass in ns
+set last_repair_stage 10_repair_eco
+set last_repair_setup_margin 0.15
 # 90% of the 300 fF limit of the kit's size-1 cells
 set route_repair_cap 0.27
 # The SRAM inputs' limit is 0.595 ns in their slow views; route repair keeps the same margin below it.
