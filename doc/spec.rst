@@ -198,10 +198,10 @@ written again at the end of cycle c+2, so the loop is exactly two cycles:
   through four compressor levels, the 40-bit carry-select add, shift,
   saturation and the broadcast registers.
 
-Cycle B was planned with about 0.4 ns of setup slack at the slow corner for
-the rounding of revision B. There the rounding constant enters as the low bits
-of the accumulator's initial value, and the tie test and LSB clear sit beside
-the saturation.
+Cycle B leaves room for the rounding of revision B. The rounding constant
+enters as the low bits of the accumulator's initial value, and the tie test and
+LSB clear sit beside the saturation (see Timing budgets for the slack it
+needs).
 
 The broadcast registers have two banks, the current stage and the next. In a
 forward stage the four -K rows come first, so u_k reaches the B columns of the
@@ -398,8 +398,11 @@ get hold buffers from the flow.
 
 The loop is split as above so that cycle B holds 9 operands instead of 17. At
 the slow corner a 4:2 level costs about 0.6 ns, the 40-bit carry-propagate adder
-about 2.5 ns and the saturation mux and broadcast write about 1 ns, which
-leaves the planned 0.4 ns reserve for the rounding change after four levels.
+about 2.5 ns and the saturation mux and broadcast write about 1 ns after four
+levels. The first plan kept 0.4 ns of cycle B for the rounding change of
+revision B. That reserve is retired: the change was measured to need 0.054 ns
+(runs/09, runs/11), and revision B wins it back inside its own ECO (see
+Revision B below), so revision B's sign-off slack is the measure of cycle B.
 
 The 40-bit add is split at bit 27. A prefix adder sums bits 26:0, and two more
 sum bits 39:27 for a carry in of 0 and of 1. The saturation test needs to know
@@ -483,6 +486,198 @@ The clock enters at the south edge. A trunk buffer drives one tap buffer in g
 for each cell band, and each band gets its own tree, so no clock branch crosses
 a macro row. The band taps are balanced with buffer chains ahead of them. Every
 leaf drives at most eight sinks.
+
+The register clock arrival of revision A's final database in functional mode,
+from make clock-report on the flow's extraction (runs/16), is:
+
+========= ======== ========= ================= =================
+band      clock    registers slow: min, max,   fast: min, max,
+                             mean (ns)         mean (ns)
+========= ======== ========= ================= =================
+south     clk      1,001     1.575 2.362 2.097 0.643 0.936 0.845
+south     axil_clk 96        1.436 1.963 1.795 0.606 0.824 0.756
+vector    clk      1,912     1.240 2.168 1.853 0.518 0.874 0.762
+MAC       clk      2,159     1.405 2.140 1.867 0.576 0.866 0.759
+R         clk      170       1.228 1.804 1.630 0.521 0.754 0.683
+block     clk      5,242     1.228 2.362 1.898 0.518 0.936 0.774
+block     axil_clk 96        1.436 1.963 1.795 0.606 0.824 0.756
+SRAM pins clk      7         1.273 1.642 1.484 0.535 0.667 0.610
+========= ======== ========= ================= =================
+
+The minimum is the earliest arrival and the maximum the latest. The block's
+mean is the reference from which every port budget counts. The R band arrives
+about 0.25 ns ahead of the others, and the SRAM clock pins about 0.4 ns ahead
+of the registers. The registers include the 128 spare flops.
+
+Spare cells
+-----------
+
+From release 1.1 the base carries spare cells, so that a fault found after
+the base layers are made can be fixed in metal alone. Nothing else of the
+design changed for them. A spare group holds these cells:
+
+================================ ================== =====
+function                         cell               count
+================================ ================== =====
+scan flop with reset             sg13g2_sdfrbpq_1   1
+2:1 mux                          sg13g2_mux2_1      1
+XOR                              sg13g2_xor2_1      1
+NAND2, NOR2                      sg13g2_nand2_1,    2 each
+                                 sg13g2_nor2_1
+inverter                         sg13g2_inv_1       2
+AOI21, OAI21                     sg13g2_a21oi_1,    1 each
+                                 sg13g2_o21ai_1
+buffer, size 4                   sg13g2_buf_4       1
+buffer, size 2                   sg13g2_buf_2       2
+tie-low                          sg13g2_tielo       4
+tie-high                         sg13g2_tiehi       1
+================================ ================== =====
+
+That is 19 cells and 223 um2 a group. One group carries a fix of about six
+two-input gates and a register, for example a new qualified event with its
+flop, a changed select or a compare bit. The two size-2 buffers let the fix
+tap two nets that are already at the fanout limit of 8: each takes some of the
+net's loads over, so that the new load fits. In revision B, 21 of the taps were
+on such nets (Design review, M5). The size-4 buffer drives a new wire of more
+than about 300 um. A larger fix takes cells from two neighbouring groups.
+
+Grid
+^^^^
+
+Every standard cell must have a whole group within 100 um (Manhattan) in the
+MAC and vector bands, where the sequencer, the registers and the lanes'
+control sit, and within 150 um in the R and south bands, in g and in the east
+strip. We measure the reach from a cell's centre to the farthest corner of the
+box spanned by the group's cell centres. The group's cells stand in three rows
+of at most 21.5 um, so that corner lies at most 16.2 um from the group's centre,
+and snapping the group onto the rows moves its centre by up to 2 um. A group
+centre therefore has to lie within r = reach - 18.2 um of every point of its
+region.
+
+The regions are the four bands, each the whole core width between the macro
+halos, the area east of R above the R band, and g and the east strip beside
+each macro row. A region of length L and height h gets k rows of groups along
+its length, the outer rows a um inside its long edges and the rows staggered
+by half a pitch. A row covers the edge beside it when the pitch
+p <= 2 (r - a), and two neighbouring rows s apart cover the strip between them
+when p <= 4 r - 2 s. Both bounds are met with the widest pitch at
+a = (h - r (k - 1)) / (k + 1). The rows alternately hold n + 1 groups, with the
+ends on the region's ends, and n groups midway, where n = ceil(L / p), and the
+row count with the fewest groups is taken. The placement stage computes the
+grid from the macro rows it finds in the database and writes this table
+(runs/15):
+
+========================= ====== ====== ===== ==== ====== ====== ======
+region                    L (um) h (um) reach rows a (um) p (um) groups
+========================= ====== ====== ===== ==== ====== ====== ======
+south band                1872.0 88.5   150   1    44.3   170.2  11
+vector band               1872.0 175.4  100   3    3.0    156.0  38
+MAC band                  1872.0 239.0  100   3    18.9   124.8  47
+R band                    1872.0 87.8   150   1    43.9   170.2  11
+east of R                 902.6  161.0  150   1    80.5   100.3  9
+g, P and D row            198.8  80.2   150   1    40.1   99.4   2
+east strip, P and D row   198.8  102.9  150   1    51.4   99.4   2
+g, M2 and M3 row          271.3  80.2   150   1    40.1   135.7  2
+east strip, M2 and M3 row 271.3  102.9  150   1    51.4   135.7  2
+g, M0 and M1 row          271.3  80.2   150   1    40.1   135.7  2
+east strip, M0 and M1 row 271.3  102.9  150   1    51.4   135.7  2
+total                                                          128
+========================= ====== ====== ===== ==== ====== ====== ======
+
+The band heights here are the free heights between the halos, a little less
+than the floorplan's shares above. The 128 groups hold 2,432 cells and
+28,570 um2, about 1.0% of the core. The plan's first estimate of 80 to 100
+groups took the group as a point. The group's own extent and the snapping
+take 18 um off each reach, and each region is covered on its own, which gives
+the larger count.
+
+Ties, names and flops
+^^^^^^^^^^^^^^^^^^^^^
+
+Instances are named spare_<band>_<group>_<function>, with band one of south,
+vector, mac, r, g and east, and group a two-digit number within the band (for
+example spare_mac_07_nand2_0). Every gate input and the flop's D go to one of
+the group's four tie-low cells, seven loads at most to one, and the flop's
+RESET_B to the group's tie-high cell. Gate outputs are left open. The gates and
+ties are dont_touch, so that no repair step removes or sizes them.
+
+The spare flop is a full scan flop from the start. SCE is on scan_en, SCD and
+Q are in the nearest scan chain, and CLK is on an ungated leaf of clk with at
+most eight sinks. It is not dont_touch, because the tree builder stops on a
+dont_touch sink. A metal-only fix that uses the flop reconnects only D, RESET_B
+and Q, so the clock tree and the chains stay as they are, and the scan flush
+shifts through every spare flop of the base today. With RESET_B tied high, no
+chain ends on a spare flop, because every chain ends on a flop with a reset.
+
+The placement stage makes the spares after global placement. The flops come
+first, so that the chains are stitched with them, and the gates and ties
+follow after the tie cells are shared out, so that the sharing never sees
+them. Each group is put on the rows at the legal origin nearest its grid point
+and held FIRM, and the legalizer places the other cells around it. Legalizing
+the spares with the rest scattered the groups by up to 125 um (runs/15). The
+tree builder hung one isolated spare flop in the east strip on a branch net,
+so the clock tree stage moves such a flop to the nearest ungated leaf with room
+within 100 um, or onto a new leaf beside it. Because the spares come after the
+floorplan has sized the core from the synthesized cells, the outline, the
+starting utilization of 54% and the die area do not change.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A metal-only change keeps every cell where it is, fill included, and the
+clock tree, the pins, the pin order, the outline and the power grid. It
+changes only the wires and vias of Metal1 to Metal5: it takes spare inputs off
+their ties, connects them and the spare outputs to the nets of the fix, and
+routes the touched nets again. Its sign-off configuration is revision A's (or
+B's) with a frozen table like this one, where start is the signed-off database
+of the base:
+
+::
+
+   [frozen]
+   start = "build/flow/final.odb"
+   keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+   layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+   reason = "a metal-only fix on the spare cells of the base"
+
+No metal-only change has been made, so this table has not been run.
+
+A fix through a spare gate d um away adds a wire out to the spare and back,
+2d um driven by a size-1 gate, and a load of d um of wire and one input on the
+tapped net. At the slow corner, with the 5% derate, that costs the path
+0.391 ns at 100 um and 0.545 ns at 150 um (make slack-share). At 100 um
+that is 0.105 ns on the tapped net, 0.280 ns in the spare gate and 0.006 ns of
+wire delay. A path needs that much setup slack before a metal-only fix can go
+on it. The share of register endpoints (flop D pins and SRAM inputs) that have
+it, on revision A's final database (runs/16):
+
+================ ========= =========== ============= =============
+unit             endpoints worst slack >= 0.391 ns   >= 0.545 ns
+================ ========= =========== ============= =============
+u_mac_engine     1,023     0.157 ns    94.7%         83.2%
+u_vector_unit    1,575     0.169 ns    92.9%         87.6%
+u_regs           38        0.316 ns    81.6%         57.9%
+u_sequencer      252       2.114 ns    100%          100%
+u_matrix_mem     340       1.247 ns    100%          100%
+u_stream_in      94        1.686 ns    100%          100%
+u_stream_out     145       2.798 ns    100%          100%
+u_axil_if        50        1.388 ns    100%          100%
+u_clock_reset    6         7.651 ns    100%          100%
+top-level names  1,683     0.106 ns    99.6%         98.6%
+SRAM inputs      529       3.967 ns    100%          100%
+block            5,735     0.106 ns    96.9%         92.9%
+================ ========= =========== ============= =============
+
+The unit is the first part of the instance name. Synthesis names some
+registers after nets of the top level (cfg_*, host_*), so those stand in
+their own row. The figures are the flow's extraction of the final database.
+
+The paths that lack it are cycle B of the loop, the vector lanes' adds and
+some register reads. In release 1.0 cycle B and the vector lanes signed off
+with less than 0.05 ns, and in release 1.1 they keep 0.16 to 0.17 ns in the
+flow, still well under the 0.391 ns a fix 100 um away needs. A change there
+cannot be made in metal alone, and the base holds no margin for one: it needs
+a base-layer ECO like revision B's (Design review, M1).
 
 Revision B: rounding and the saturation flag
 --------------------------------------------
@@ -570,7 +765,8 @@ flow's timing keeps 0.069 ns there, but sign-off's extraction keeps only
 (runs/11). The ECO wins the difference back inside revision B: it sizes up
 gates of revision A on the worst cycle B paths where the larger cell fits at
 the same origin (runs/12), and revision B signs off with +0.011 ns
-(runs/13). Revision A itself keeps 0.041 ns, not the planned 0.4 ns.
+(runs/13). With that, the 0.4 ns reserve of the first plan is retired, and
+revision A keeps whatever its closure leaves on cycle B.
 
 Saturation flag
 ^^^^^^^^^^^^^^^

@@ -1,6 +1,6 @@
 # Mooring-QP final database, DEF, netlist and parasitics
 source flow/common.tcl
-read_stage 11_repair_final
+read_stage 12_repair_last
 
 # Checks
 check_placement
@@ -49,7 +49,7 @@ adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
 write_spef $build/final_fast.spef
 
 # Figures
-puts $report [string trim [read [open $build/11_repair_final_report.txt]]]
+puts $report [string trim [read [open $build/12_repair_last_report.txt]]]
 write_stage_summary $report
 close $report
 puts [read [open $build/final_report.txt]]

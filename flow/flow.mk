@@ -36,7 +36,7 @@ global-route: $(B)/7_global_route.odb
 detail-route: $(B)/8_detail_route.odb
 route-repair: $(B)/9_route_repair.odb
 repair-eco: $(B)/10_repair_eco.odb
-repair-final: $(B)/11_repair_final.odb
+repair-final: $(B)/11_repair_final.odb $(B)/12_repair_last.odb
 final: $(B)/final.gds
 flow: final
 flow-ci: place check-targets
@@ -163,9 +163,20 @@ $(B)/11_repair_final.odb: $(B)/11_repair_final.stamp
 	$(call run_stage,REPAIR_FROM=10_repair_eco FLOW_STAGE=11_repair_final $(OPENROAD_RUN) flow/route_repair.tcl,11_repair_final)
 	@cat $(B)/11_repair_final_report.txt
 
+# A fourth pass for what the third pass's reroutes left: a size-1 driver over its capacitance limit
+$(B)/12_repair_last.stamp: flow/route_repair.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+		$(FLOW_SDC) $(B)/11_repair_final.odb FORCE
+	$(stamp)
+$(B)/12_repair_last.odb: $(B)/12_repair_last.stamp
+	$(call run_stage,FLOW_STAGE=11_repair_final $(OPENROAD_RUN) flow/extract.tcl,11_repair_final_extract)
+	$(call timing_reports,11_repair_final)
+	@cat $(B)/11_repair_final_timing.txt
+	$(call run_stage,REPAIR_FROM=11_repair_final FLOW_STAGE=12_repair_last $(OPENROAD_RUN) flow/route_repair.tcl,12_repair_last)
+	@cat $(B)/12_repair_last_report.txt
+
 # The final stage writes the database, DEF, netlist and parasitics, and KLayout streams the GDS from the DEF.
 $(B)/final.stamp: flow/final.tcl flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
-		$(B)/11_repair_final.odb FORCE
+		$(B)/12_repair_last.odb FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,$(OPENROAD_RUN) flow/final.tcl,final)

@@ -123,6 +123,22 @@ cell area                                   749,627 um2    780,569 um2    780,71
 utilization                                 58.28 %        59.41 %        59.41 %
 =========================================== ============== ============== ============
 
+The sign-off command's run on that database passed slack (39 of 39 items)
+and every other group it reached, but failed electrical on one net that the
+third pass had routed again::
+
+   FAIL  electrical   11 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst _45018_/A 3.852 ns (at most 2.507), _45017_/A 3.851 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _44881_/Y 407.9 fF (at most 300)
+
+_44881_ is a size-1 NAND2 at the south edge whose net spans 640 um to four
+NOR2 gates and a buffer. Its load had been under the 0.27 pF that the repair
+sizes up before the third pass moved one load and routed the net again. A
+fourth pass (12_repair_last), the same repair on the third pass's extraction,
+buffered it (2 buffers in 3 nets, 10 nets routed again), and the final
+extraction then showed no slew, capacitance or fanout miss, with setup
++0.106 ns and hold +0.015 ns as before.
+
 The worst path is still the stream-in tready path (+0.11 ns), then cycle B
 (+0.16 ns). The flop's place across the M2 row from its port is the cause of
 that path's length, and the repair only covers it. Placing the flop and its
