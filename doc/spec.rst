@@ -655,7 +655,7 @@ it, on revision A's final database (runs/16):
 unit             endpoints worst slack >= 0.391 ns   >= 0.545 ns
 ================ ========= =========== ============= =============
 u_mac_engine     1,023     0.157 ns    94.7%         83.2%
-u_vector_unit    1,575     0.169 ns    92.9%         87.6%
+u_vector_unit    1,575     0.170 ns    92.9%         87.6%
 u_regs           38        0.316 ns    81.6%         57.9%
 u_sequencer      252       2.114 ns    100%          100%
 u_matrix_mem     340       1.247 ns    100%          100%

@@ -21,3 +21,6 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 11c,revision B second repair pass on its own extraction (stopped at the flag's D),-1.967,,,,,,,11_revision_b_eco.rst
 12,revision B with AOI event logic and in-place sizing of cycle B; make signoff in a fresh clone,+0.041 (sign-off +0.011),0.000,+0.013,,0,47958,751260,12_revision_b_signoff.rst
 13,both revisions in one make signoff from a fresh clone of f9e6876; --release on both,+0.030 (sign-off A +0.0175; B +0.041 flow / +0.0114 sign-off),0.000,+0.0129 (A) / +0.0130 (B),,0,47790 (A) / 47958 (B),749627 (A) / 751260 (B),13_release_1_0.rst
+14,hand-off read-back of release 1.0 views with three parasitics sets (Via3 found),,,-0.0076 (flow SPEF) / +0.0260 (sign-off SPEF),,,,,14_handoff_shift_hold.rst
+15,release 1.1 base with spares: second repair pass (final),-0.084,-0.084,+0.015,0,0,50408,780569,15_spare_cells.rst
+16,release 1.1 base with spares: four repair passes (final; repository build),+0.106,0.000,+0.015,0,0,50431,780729,16_release_1_1_build.rst

@@ -1,0 +1,77 @@
+Run 16: release 1.1 base in the repository's build
+==================================================
+
+The scripts of commit b795284 build revision A's base with spare cells. These
+figures come from the repository's own build, in which the stages from route
+repair on were run again after each change of runs/15, with make's content
+stamps reusing the stages before. This is not the clean-clone run that a
+release needs, which has not been made on these scripts.
+
+Flow, final database
+--------------------
+
+::
+
+   func   slow  setup WNS   0.106 ns  TNS     0.000 ns  hold WNS   0.162 ns  TNS     0.000 ns
+   func   fast  setup WNS   2.958 ns  TNS     0.000 ns  hold WNS   0.052 ns  TNS     0.000 ns
+   shift  slow  setup WNS   7.651 ns  TNS     0.000 ns  hold WNS   0.162 ns  TNS     0.000 ns
+   shift  fast  setup WNS   8.347 ns  TNS     0.000 ns  hold WNS   0.015 ns  TNS     0.000 ns
+
+The project's checks on that database::
+
+   spare-check: PASS leaf: 128 spare flops on 92 ungated leaves of 1 to 8 sinks (limit 8), 9 to 12 buffers below clk
+   spare-check: PASS reach: 0 of 47709 cells out of reach, worst fanout3689 at 98.1 um against 100 um
+   spare-check: PASS 128 groups complete at the final stage, gates, ties, flops, leaves and reach as planned
+   check_targets: PASS chains: lengths 668 667 667 667 668 667 667 667 (128 of 128 spare flops chained), 0 scan flops outside a chain, 0 plain flops,
+
+Reports
+-------
+
+make clock-report, functional mode, flow's extraction (ns)::
+
+   band     clock     registers  earliest    latest      mean     (slow)
+   south    clk            1001     1.575     2.362     2.097
+   south    axil_clk         96     1.436     1.963     1.795
+   vector   clk            1912     1.240     2.168     1.853
+   mac      clk            2159     1.405     2.140     1.867
+   r        clk             170     1.228     1.804     1.630
+   block    clk            5242     1.228     2.362     1.898
+   block    axil_clk         96     1.436     1.963     1.795
+   sram     clk               7     1.273     1.642     1.484
+
+   band     clock     registers  earliest    latest      mean     (fast)
+   south    clk            1001     0.643     0.936     0.845
+   south    axil_clk         96     0.606     0.824     0.756
+   vector   clk            1912     0.518     0.874     0.762
+   mac      clk            2159     0.576     0.866     0.759
+   r        clk             170     0.521     0.754     0.683
+   block    clk            5242     0.518     0.936     0.774
+   block    axil_clk         96     0.606     0.824     0.756
+   sram     clk               7     0.535     0.667     0.610
+
+make slack-share, slow corner::
+
+   reach       load each  tap delay wire delay gate delay       need
+   100 um        22.0 fF   0.105 ns   0.006 ns   0.280 ns   0.391 ns
+   150 um        31.6 fF   0.149 ns   0.012 ns   0.383 ns   0.545 ns
+
+   block                 5735     0.106 ns            96.9%            92.9%
+
+The table by unit is in the specification (Spare cells, Metal-only changes).
+
+Before and after
+----------------
+
+================================ =================== ===================
+revision A, final database       release 1.0 (run 13) release 1.1 (this run)
+================================ =================== ===================
+setup WNS, flow                  +0.030 ns           +0.106 ns
+hold WNS, flow                   -0.008 ns (shift,   +0.015 ns (shift,
+                                 Via3 a short)       fast)
+standard cells                   47,790              50,431
+spare groups                     0                   128 (2,432 cells)
+scan flops in the chains         5,210               5,338
+================================ =================== ===================
+
+Not yet run on this database: the sign-off command's whole run, the hand-off
+views and their check, revision B by make eco, and everything of revision B.

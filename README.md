@@ -8,54 +8,62 @@ vector unit and seven SRAM macros, in IHP SG13G2 at 115 MHz. Problem frames
 arrive on a 64-bit AXI4-Stream, the input trajectory leaves on another, and a
 32-bit AXI4-Lite port holds the configuration and status.
 
-![routed layout of revision A](runs/layout.png)
+![routed layout of revision A with spare cells](runs/layout.png)
 
-The picture is revision A's routed database (KLayout view of the final
-stage, Metal2 to Metal5), which the scripts of commit 4d93eea build.
-Revision B differs from it by 168 added cells (148 logic cells and 20
-antenna diodes), 16 cells resized in place, and their wires.
+The picture is revision A's routed database with the spare cells of release
+1.1 (KLayout view of the final stage, Metal2 to Metal5, copied from
+build/flow/final_layout.png), as the scripts of commit b795284 build it
+(runs/16). The small groups east of R and along every band are the spare
+cells.
 
-## Release 1.0
+## Releases
 
-**Release 1.0 is commit f9e6876.** It ships two revisions: A, the base
-design, and B, the one functional ECO of the specification (MAC results
-rounded to nearest even, and a sticky saturation flag in STATUS bit 15),
-made on revision A's final database.
-
-Both revisions are **signed off** at that commit (runs/13): in a fresh clone
-placed beside the repository so that the locked limits were compared, with
-an empty build folder and nothing changed during the run, one
-`make signoff SIGNOFF_RECORD=--record` built revision A to GDS, made
-revision B by the ECO on its database, wrote the hand-off views of both, and
-gave
+**Release 1.0 is commit f9e6876**, signed off on both revisions (runs/13).
+It ships two revisions: A, the base design, and B, the one functional ECO of
+the specification (MAC results rounded to nearest even, and a sticky
+saturation flag in STATUS bit 15), made on revision A's final database. In a
+fresh clone with an empty build folder, one
+`make signoff SIGNOFF_RECORD=--record` gave
 
     SIGNOFF PASS mooring_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS mooring_qp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and the project's own checks of both passed in the same make (scan flush,
-four-state reset, floorplan and scan targets, the ECO's cell count and the
-new flop's leaf and chain, each with its bad case). `signoff run --release`
-then passed on both configurations in the same clone:
+with the project's own checks of both passing, and `signoff run --release`
+passed on both (30 and 31 checks).
 
-    SIGNOFF PASS mooring_qp: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS mooring_qp_eco: 31 passed; not applicable: rebuilt, levels, faults
+**Release 1.1 is not signed off yet.** It adds spare cells to the base, so
+that a later fix can be made in metal alone (specification, Spare cells), and
+nothing else of the design changes. Its base layers differ from release 1.0's,
+so it reopens revision A's netlist freeze for the reason of the spare-cell
+review (Design review, M1 to M5), and revision B is made again by `make eco`
+on the new base. The RTL does not change.
 
-The commits after f9e6876 change records and documents only. The figures
-below are that run's (runs/13) unless the run column names another.
+**Netlist freeze** is declared again at the base that the scripts of commit
+b795284 build: the release 1.0 design with 128 spare groups, the flow's
+extraction with Via3's resistance (runs/14), and two more route repair passes
+that close revision A again (runs/15). From there revision A's netlist and
+scripts change only for a reason from a report, a review or a failing test.
+Release 1.0's frozen RTL (commit 436c585, with the carry-select change of
+runs/03) is unchanged.
 
-**Closed:** every row of the table below but the cycle B reserve, on both
-revisions, with each revision's bench against its own frozen traces; the
-ECO's limits (at most 300 cells changed, SRAM placement and clock tree
-frozen, the new flop on an existing ungated leaf and in an existing chain);
-the hand-off views of both revisions, built and read back by make.
+**Closed for release 1.1**, in the repository's own build (runs/15, runs/16):
+the spare cells as the specification gives them, made in the placement stage
+and held by `make spare-check`, which passes on the placed, clock tree and
+final databases and fails on each of its bad inputs; revision A's closure
+again (flow setup +0.106 ns, hold +0.015 ns); the logic checks of the sign-off
+command on the first netlists with spares; the clock arrival and slack share
+reports; the hand-off parasitics' Via3 fix, which the views' read-back check
+now holds.
 
-**Open:** one item, loop_reserve in signoff/pending. The plan reserved
-0.4 ns of cycle B of the MAC loop in revision A for the rounding change;
-revision A keeps 0.041 ns at sign-off. Revision B needed 0.054 ns for its
-taps and won the difference back by sizing 16 of revision A's gates in
-place, so revision B meets timing, but revision A does not hold the
-reserve that the plan asked for. It does not fail a check of the sign-off
-command; it stands as the project's own row.
+**Open for release 1.1:**
+- One whole `make signoff` of both revisions in a fresh clone at one commit,
+  and `signoff run --release` on both, have not been run on the final
+  scripts. A clean-clone run started at commit 2b7148d was stopped after its
+  flow, because revision A missed setup there (runs/15), and the fixes that
+  followed have been run only in the repository's own build.
+- Revision B on the new base, its sign-off and its own checks (runs/16).
+
+The rows below are release 1.0's signed-off figures (runs/13).
 
 ### Targets against measured results
 
@@ -85,19 +93,15 @@ mode), both on the sign-off command's own extraction.
 | ECO size | at most 300 cells added, removed, resized or moved | n/a | 148 added, 0 removed, 16 resized, 0 moved (frozen check); 184 changed in the project's count, which also takes the repair's diodes | 13 | closed |
 | ECO frozen items | SRAM placement, clock tree, pins, pin order, outline, ports | n/a | 0 changes each | 13 | closed |
 | ECO flop | existing ungated leaf within fanout 8, existing chain | n/a | leaf clknet_leaf_70_clknet_band_2 (3 of 8 sinks), flop 286 of chain 5 | 13 | closed |
-| loop cycle B reserve for the rounding change | 0.4 ns (plan) | +0.069 ns in the flow, +0.041 ns in sign-off | needs 0.054 ns; closes at +0.011 ns by sizing in place | 09, 10, 12 | open (loop_reserve in signoff/pending) |
+| loop cycle B reserve for the rounding change | retired in the specification | +0.069 ns in the flow, +0.041 ns in sign-off | needs 0.054 ns; closes at +0.011 ns by sizing in place | 09, 10, 12 | retired; revision B's sign-off slack is the measure |
 | DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 13 | closed (the kit's SRAM layouts are black boxes, as the command notes) |
 | bench, traces, coverage, mutants, gatesim, equivalence | pass | pass; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass against its own frozen traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | 13 | closed |
 
-**Netlist freeze.** Revision A's netlist is frozen at the database that the
-scripts of commit 4d93eea build (`make final`); the flow's inputs have not
-changed since, and run 13's figures equal run 10's. From there revision A's
-RTL, netlist and scripts change only for a reason from a report, a review or
-a failing test, and revision B starts from that database. The RTL was
-frozen at commit 436c585. One change has been made since, for the reason in
-runs/03: the carry-select add in cycle B of the MAC loop (commit 3b76194).
-The die outline above is the one that 54% starting utilization gives for
-that RTL; the frozen RTL gave 1900.80 x 1519.56 um (2.888 mm2).
+**Release 1.0's netlist freeze** was at the database that the scripts of
+commit 4d93eea build. The die outline above is the one that 54% starting
+utilization gives for the frozen RTL with the carry-select change of runs/03;
+the RTL as first frozen gave 1900.80 x 1519.56 um (2.888 mm2). The spare cells
+come after the floorplan, so release 1.1 keeps that outline.
 
 ## Revision B
 
@@ -147,8 +151,10 @@ views, 47 for the two sign-off runs side by side and 5 for the own checks.
 | `make sim` | every bench run in Verilator (`make cases`, `make trace` regenerate the inputs and the frozen traces) |
 | `make flow-ci` | synthesis, scan, floorplan, power grid, global placement, target check |
 | `make final` | the rest of the flow to the final database, netlist and GDS |
-| `make handoff` | abstract, timing models, SPEF, SDC, netlist, GDS and pin order, each read back |
+| `make handoff` | abstract, timing models, SPEF, SDC, netlist, GDS and pin order, each read back; `make handoff-views` builds them without the check |
 | `make scan-flush`, `make reset-x` | the scan shift simulation and the four-state reset simulation |
+| `make spare-check`, `make spare-check-fails` | the spare cells by cell kind, and the check on its four bad inputs |
+| `make clock-report`, `make slack-share` | reports: register clock arrival by band, and the share of endpoints with the slack a metal-only fix needs (eco-clock-report, eco-slack-share for revision B) |
 | `make eco` | revision B: the patched RTL's synthesis (the equivalence reference), and the ECO on revision A's final database to its own final database, netlist and GDS in build/eco/flow |
 | `make eco-handoff` | revision B's hand-off views |
 | `make eco-sim`, `make eco-signoff-function` | revision B's bench in Verilator, and its bench, coverage and mutants in the sign-off command |
