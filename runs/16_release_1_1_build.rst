@@ -24,6 +24,25 @@ The project's checks on that database::
    spare-check: PASS 128 groups complete at the final stage, gates, ties, flops, leaves and reach as planned
    check_targets: PASS chains: lengths 668 667 667 667 668 667 667 667 (128 of 128 spare flops chained), 0 scan flops outside a chain, 0 plain flops,
 
+Sign-off of revision A
+----------------------
+
+``make signoff-run SIGNOFF_RECORD=--record`` on that database, beside the
+ECO's build::
+
+   SIGNOFF PASS mooring_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... synth_cells=37667 cell_area_um2=7.8073e+05 wire_length_um=3.46e+06 power_mw=39.006 setup_slack_ns=0.1296 hold_slack_ns=0.030238
+
+   slack pass 0.1296 ns (at least 0), s_axis_tvalid to s_axis_tready$_DFF_PN0_/D
+   ir pass 0.0245 % (at most 2.5), 0.294 mV at wire14495 (530.837, 472.952)
+   ir pass 0.024833 % (at most 2.5), 0.298 mV at wire14455 (862.037, 718.502)
+   clocks pass 129.36 ps (at most 150), read_data[3]$_SDFFE_PN0P_/CLK; 0 of 5338 pins over
+   electrical pass 0 pins over; worst _32634_/Y 8 (at most 8)
+
+The record step rewrote runs/signoff.csv for mooring_qp with these figures.
+With Via3 in the flow's extraction, sign-off now reads setup 0.024 ns above
+the flow (run 13: 0.013 ns below) and hold 0.015 ns above it.
+
 Reports
 -------
 
@@ -62,16 +81,24 @@ The table by unit is in the specification (Spare cells, Metal-only changes).
 Before and after
 ----------------
 
-================================ =================== ===================
+================================ ==================== ======================
 revision A, final database       release 1.0 (run 13) release 1.1 (this run)
-================================ =================== ===================
-setup WNS, flow                  +0.030 ns           +0.106 ns
-hold WNS, flow                   -0.008 ns (shift,   +0.015 ns (shift,
-                                 Via3 a short)       fast)
-standard cells                   47,790              50,431
-spare groups                     0                   128 (2,432 cells)
-scan flops in the chains         5,210               5,338
-================================ =================== ===================
+================================ ==================== ======================
+setup WNS, sign-off              +0.0175 ns           +0.1296 ns
+hold WNS, sign-off               +0.0129 ns           +0.0302 ns
+setup WNS, flow                  +0.030 ns            +0.106 ns
+hold WNS, flow                   -0.008 ns            +0.015 ns
+standard cells                   47,790               50,431
+cell area                        749,627 um2          780,729 um2
+spare groups                     0                    128 (2,432 cells)
+scan flops in the chains         5,210                5,338
+power, workload, typical         38.03 mW             39.01 mW
+IR drop, worst rail              0.025 %              0.025 %
+wire length, sign-off            3.36 m               3.46 m
+run time, flow to GDS            134 min (clean)      not measured whole
+================================ ==================== ======================
 
-Not yet run on this database: the sign-off command's whole run, the hand-off
-views and their check, revision B by make eco, and everything of revision B.
+The flow's hold figure of release 1.0 took Via3 as a short (runs/14).
+
+Not yet run on this database: the hand-off views and their check, and
+everything of revision B. make eco was running when this record was written.
