@@ -20,6 +20,9 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {[string match ${group}_* [$inst getName]]} {
         lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+        $inst setPlacementStatus $status
     }
 }
