@@ -7,10 +7,14 @@ macro, connects its supply on TopMetal2 and times it with the Liberty models or
 with its netlist and parasitics. The block ships in two revisions, A (the
 base) and B (the functional ECO, see Revision B below), with the same outline,
 pins and pin order. The views below are written from each revision's final
-routed database. Revision A's figures come from the database that the scripts
-of commit 4d93eea build, on which the sign-off command's whole run was made
-(runs/10). Read back through these views,
-functional mode has a setup WNS of +0.030 ns at the slow corner.
+routed database. From release 1.1 the block contains 128 groups of spare cells
+for metal-only changes (specification, Spare cells). They sit inside the
+outline on the block's own rows, supply and clock, and the chip top needs
+nothing for them. Revision A's figures below are read from the views of the
+release 1.1 base that the scripts of commit b795284 build, written by
+`make handoff` in the build of runs/16, on which the sign-off command's run
+passed. Read back through these views, functional mode has a setup WNS of
++0.105 ns at the slow corner.
 
 Views
 -----
@@ -73,9 +77,9 @@ the netlist and the fast parasitics.
 ====================== ==================== ==================== =========================
 corner                 clk insertion, min   clk insertion, max   clk to m_axis_tdata[0]
 ====================== ==================== ==================== =========================
-slow_1p08V_125C        1.400 ns             2.214 ns             2.745 ns
-typ_1p20V_25C          0.914 ns             1.377 ns             1.718 ns
-fast_1p32V_m40C        0.609 ns             0.890 ns             1.106 ns
+slow_1p08V_125C        1.254 ns             2.211 ns             2.498 ns
+typ_1p20V_25C          0.809 ns             1.376 ns             1.570 ns
+fast_1p32V_m40C        0.532 ns             0.879 ns             1.015 ns
 ====================== ==================== ==================== =========================
 
 Insertion delays are for a rising clk. The clock-to-output figure is for a
@@ -130,9 +134,9 @@ and parasitics, is:
 ====== ======== ========================================================= =========== ===========
 mode   clock    reference pin                                             slow        fast
 ====== ======== ========================================================= =========== ===========
-func   clk      u_mac_engine.init_word[24]$_DFF_P_/CLK                    2.145 ns    0.876 ns
-func   axil_clk s_axil_rdata[4]$_DFF_PN0_/CLK                             2.102 ns    0.882 ns
-shift  clk      u_vector_unit.g_lane[1].u_lane.reference[2]$_DFF_P_/CLK   2.143 ns    0.877 ns
+func   clk      matrix_data[70]$_DFF_P_/CLK                               1.993 ns    0.813 ns
+func   axil_clk s_axil_rdata[4]$_DFF_PN0_/CLK                             1.897 ns    0.800 ns
+shift  clk      u_mac_engine.product_carry[0][16]$_DFF_P_/CLK             1.990 ns    0.813 ns
 ====== ======== ========================================================= =========== ===========
 
 The top must therefore deliver clk to the block's pin earlier than to its own
@@ -168,8 +172,8 @@ VDD    TopMetal1 37      53.16 to 1867.56        14.90 to 1508.85
 VSS    TopMetal1 37      27.96 to 1842.36        14.49 to 1508.44
 ====== ========= ======= ======================= ===========================
 
-The three straps of each net west of x = 160 um stop at y = 1361.70 um, below
-the keep-out. Inside the block, TopMetal1 feeds Metal5 straps and Metal1
+The three straps of each net west of x = 160 um stop at y = 1361.70 um, 1.64 um
+below the keep-out. Inside the block, TopMetal1 feeds Metal5 straps and Metal1
 rails, and denser Metal5 straps over the SRAMs. The block has no shape on
 TopMetal2 or TopVia2, and its abstract leaves TopMetal2 free. The top connects
 the block with horizontal TopMetal2 straps and TopVia2 where they cross these
@@ -180,7 +184,7 @@ Keep-out
 --------
 
 The keep-out is the 160 x 160 um square at the northwest corner of the block
-(x = 0 to 160 um, y = 1359.56 to 1519.56 um in block coordinates). It is left
+(x = 0 to 160 um, y = 1363.34 to 1523.34 um in block coordinates). It is left
 for the eFuse bank, which sits by the die edge at its programming supply. The
 block has no cell, wire, pin or supply strap there, only its boundary outline.
 The abstract cuts the square out of its obstructions on Metal1 to TopMetal1 and
@@ -237,14 +241,15 @@ under the same file names as revision A's, with the same checks. It runs the
 rules of `make handoff` on revision B's build (`make eco` first builds that
 from revision A's final database).
 
-`make eco-handoff` ran in the clean-clone run of runs/13 (commit f9e6876),
-on the revision B database that the same make had built, and its check
-passed: the same 255 pins in the same order, the same abstract size, pins,
+The figures of revision B below are those of release 1.0. Revision B of
+release 1.1 has not been built into views yet. `make eco-handoff` ran in the
+clean-clone run of runs/13 (commit f9e6876), on the revision B database that
+the same make had built, and its check passed: the same 255 pins in the same order, the same abstract size, pins,
 supplies and obstructions, 257 pins and 754 arcs at every corner, and these
 figures against revision A's:
 
 ========================================= ===================== =====================
-figure                                    revision A            revision B
+figure, release 1.0                       revision A            revision B
 ========================================= ===================== =====================
 clock to output, m_axis_tdata[0] (ns)     2.745, 1.718, 1.106   2.747, 1.719, 1.106
 clock insertion, clk late (ns)            2.214, 1.377, 0.890   2.216, 1.378, 0.890
@@ -280,25 +285,28 @@ abstract supplies           VDD and VSS, 37 TopMetal1 straps each, as in the pin
 abstract obstructions       Metal1 to TopMetal1, none on TopMetal2, none in the keep-out
 models                      257 pins (the supplies as pg_pins) and 754 arcs at every corner
 model arcs                  the same arcs at every corner
-clock to output             m_axis_tdata[0] 2.745, 1.718 and 1.106 ns (slow, typ, fast)
-clock insertion             clk, late, 2.214, 1.377 and 0.890 ns (slow, typ, fast)
-netlist, SPEF and SDC       link, and constrain every endpoint in both modes at slow and fast
+clock to output             m_axis_tdata[0] 2.498, 1.570 and 1.015 ns (slow, typ, fast)
+clock insertion             clk, late, 2.211, 1.376 and 0.879 ns (slow, typ, fast)
+netlist, SPEF and SDC       link, constrain every endpoint and show no negative slack in both
+                            modes at slow and fast
 =========================== ===================================================================
 
 Read back through the netlist, SPEF and SDC views, the block gives these
-figures. They equal the flow's own timing of the final database. The shift-mode
-hold figure at the fast corner, -0.008 ns on the s_axil_wstrb[1] input, is the
-flow's reading; the sign-off command's own extraction and timing of the same
-database passed hold in both modes, with +0.013 ns on that input at worst
-(runs/10).
+figures, within 1 ps of the flow's own timing of the final database. The
+sign-off command's own extraction and timing of the same database read setup
++0.1296 ns and hold +0.0302 ns at worst over both modes and all corners
+(runs/16). The SPEF files take Via3 at 20 ohm, which the kit's technology LEF
+leaves out. Release 1.0's files took it as a short, and their read-back showed
+-0.008 ns of hold in shift mode at the fast corner where sign-off read
++0.013 ns (runs/14).
 
 ====== ====== ================ ================ ===============
 mode   corner setup WNS (ns)   setup TNS (ns)   hold WNS (ns)
 ====== ====== ================ ================ ===============
-func   slow   0.030            0.000            0.164
-func   fast   2.952            0.000            0.051
-shift  slow   7.611            0.000            0.120
-shift  fast   8.333            0.000            -0.008
+func   slow   0.105            0.000            0.162
+func   fast   2.958            0.000            0.053
+shift  slow   7.651            0.000            0.162
+shift  fast   8.347            0.000            0.015
 ====== ====== ================ ================ ===============
 
 The GDS was checked by hand in KLayout: its top cell is `mooring_qp` with the
