@@ -49,11 +49,17 @@ runs/03) is unchanged.
 **Closed for release 1.1**, in the repository's own build (runs/15, runs/16):
 the spare cells as the specification gives them, made in the placement stage
 and held by `make spare-check`, which passes on the placed, clock tree and
-final databases and fails on each of its bad inputs; revision A's closure
-again (flow setup +0.106 ns, hold +0.015 ns); the logic checks of the sign-off
-command on the first netlists with spares; the clock arrival and slack share
-reports; the hand-off parasitics' Via3 fix, which the views' read-back check
-now holds.
+final databases and fails on each of its bad inputs; revision A closed again
+and signed off on its final database:
+
+    SIGNOFF PASS mooring_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.1296 ns and hold +0.0302 ns on the command's extraction; the
+logic checks of the sign-off command on the first netlists with spares; the
+clock arrival and slack share reports; the hand-off views of revision A, whose
+read-back now uses parasitics with Via3's resistance and shows no negative
+slack in either mode at any corner (shift-mode hold +0.015 ns at the fast
+corner, where release 1.0's views read -0.008 ns).
 
 **Open for release 1.1:**
 - One whole `make signoff` of both revisions in a fresh clone at one commit,
