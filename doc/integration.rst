@@ -241,29 +241,25 @@ under the same file names as revision A's, with the same checks. It runs the
 rules of `make handoff` on revision B's build (`make eco` first builds that
 from revision A's final database).
 
-The figures of revision B below are those of release 1.0. Revision B of
-release 1.1 has not been built into views yet. `make eco-handoff` ran in the
-clean-clone run of runs/13 (commit f9e6876), on the revision B database that
-the same make had built, and its check passed: the same 255 pins in the same order, the same abstract size, pins,
-supplies and obstructions, 257 pins and 754 arcs at every corner, and these
-figures against revision A's:
+`make eco-handoff` ran on revision B of release 1.1 in the build of runs/16,
+on the revision B database that `make eco` had made from revision A's final
+database there, and its check passed: the same 255 pins in the same order, the
+same abstract size, pins, supplies and obstructions, 257 pins and 754 arcs at
+every corner, and these figures against revision A's:
 
 ========================================= ===================== =====================
-figure, release 1.0                       revision A            revision B
+figure                                    revision A            revision B
 ========================================= ===================== =====================
-clock to output, m_axis_tdata[0] (ns)     2.745, 1.718, 1.106   2.747, 1.719, 1.106
-clock insertion, clk late (ns)            2.214, 1.377, 0.890   2.216, 1.378, 0.890
-func, slow: setup WNS (ns)                0.030                 0.041
-func, fast: hold WNS (ns)                 0.051                 0.051
-shift, slow: hold WNS (ns)                0.120                 0.122
-shift, fast: hold WNS (ns)                -0.008                -0.009
+clock to output, m_axis_tdata[0] (ns)     2.498, 1.570, 1.015   2.502, 1.573, 1.017
+clock insertion, clk late (ns)            2.211, 1.376, 0.879   2.215, 1.379, 0.880
+func, slow: setup WNS (ns)                0.105                 0.160
+func, fast: hold WNS (ns)                 0.053                 0.053
+shift, slow: hold WNS (ns)                0.162                 0.162
+shift, fast: hold WNS (ns)                0.015                 0.015
 ========================================= ===================== =====================
 
 The corner triples run slow, typical, fast. The timing rows are the views'
-own read-back, as for revision A below. The shift-mode hold figure at the fast
-corner is the flow's reading (its endpoint was not looked up for revision B);
-the sign-off command's own extraction and timing passed hold on both
-revisions (runs/13).
+own read-back, as for revision A below.
 
 Checks
 ------
