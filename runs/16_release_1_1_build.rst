@@ -100,5 +100,39 @@ run time, flow to GDS            134 min (clean)      not measured whole
 
 The flow's hold figure of release 1.0 took Via3 as a short (runs/14).
 
-Not yet run on this database: the hand-off views and their check, and
-everything of revision B. make eco was running when this record was written.
+Revision B
+----------
+
+make eco on that database, then make eco-handoff-views and
+``make eco-signoff-run SIGNOFF_RECORD=--record``::
+
+   SIGNOFF PASS mooring_qp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: synth_cells=38473 cell_area_um2=7.8234e+05 wire_length_um=3.4893e+06 power_mw=38.975 setup_slack_ns=0.11656 hold_slack_ns=0.031091
+   frozen: cells_added=149 cells_removed=0 cells_resized=4 cells_moved=0 nets_rerouted=469
+
+The flow read revision B at setup +0.160 ns and hold +0.015 ns. The project's
+own checks of both revisions passed, each bad case failing as it must::
+
+   eco-count: PASS 175 cells changed (171 added, 0 removed, 4 resized, 0 moved), within the limit of 300
+   eco-flop: PASS u_mac_engine.saturation_flag$_DFF_PN0_ on ungated leaf clknet_leaf_added_4 (5 of 8 sinks), flop 285 of chain 5, wired to its neighbours
+   scan-flush: PASS 8 chains, 5339 flops, 1368 shift cycles at 40 ns    (revision B; revision A 5338)
+   reset-x: PASS 17 control outputs known for 200 cycles after reset
+   spare-check: PASS 128 groups complete at the final stage, gates, ties, flops, leaves and reach as planned   (both)
+   handoff: 0 failed    (both; read-back shift hold at fast +0.015 ns on each)
+
+The spares are not part of revision B's change: the frozen check and
+eco-count both count only the ECO's own cells. The empty-database case of
+eco-count had to clear dont_touch first, because odb refuses to destroy the
+spares' dont_touch tie nets.
+
+=============================== ==================== ======================
+revision B                      release 1.0 (run 13) release 1.1 (this run)
+=============================== ==================== ======================
+setup WNS, sign-off             +0.0114 ns           +0.1166 ns
+hold WNS, sign-off              +0.0130 ns           +0.0311 ns
+cells added, resized (frozen)   148, 16              149, 4
+power, workload, typical        38.00 mW             38.98 mW
+=============================== ==================== ======================
+
+Not run on these scripts: one make signoff in a fresh clone and
+``signoff run --release`` on both configurations.

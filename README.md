@@ -67,7 +67,10 @@ corner, where release 1.0's views read -0.008 ns).
   scripts. A clean-clone run started at commit 2b7148d was stopped after its
   flow, because revision A missed setup there (runs/15), and the fixes that
   followed have been run only in the repository's own build.
-- Revision B on the new base, its sign-off and its own checks (runs/16).
+- Revision B was made again on the new base and signed off in the same
+  build (SIGNOFF PASS mooring_qp_eco: 30 passed; setup +0.1166 ns, hold
+  +0.0311 ns; 149 cells added and 4 resized; its own checks pass, runs/16),
+  but not yet in a clean-clone run.
 
 The rows below are release 1.0's signed-off figures (runs/13).
 
