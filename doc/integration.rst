@@ -13,7 +13,8 @@ outline on the block's own rows, supply and clock, and the chip top needs
 nothing for them. Revision A's figures below are read from the views of the
 release 1.1 base that the scripts of commit b795284 build, written by
 `make handoff` in the build of runs/16, on which the sign-off command's run
-passed. Read back through these views, functional mode has a setup WNS of
+passed. The release 1.1 build from a fresh clone of commit 2516c93 (runs/17)
+wrote a check file byte for byte the same for each revision. Read back through these views, functional mode has a setup WNS of
 +0.105 ns at the slow corner.
 
 Views

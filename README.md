@@ -10,101 +10,90 @@ arrive on a 64-bit AXI4-Stream, the input trajectory leaves on another, and a
 
 ![routed layout of revision A with spare cells](runs/layout.png)
 
-The picture is revision A's routed database with the spare cells of release
-1.1 (KLayout view of the final stage, Metal2 to Metal5, copied from
-build/flow/final_layout.png), as the scripts of commit b795284 build it
-(runs/16). The small groups east of R and along every band are the spare
-cells.
+The picture is revision A's routed database in release 1.1 (KLayout view of
+the final stage, Metal2 to Metal5, copied from build/flow/final_layout.png).
+The fresh-clone build of commit 2516c93 (runs/17) made the same file byte for
+byte. The small groups east of R and along every band are the spare cells.
 
 ## Releases
 
-**Release 1.0 is commit f9e6876**, signed off on both revisions (runs/13).
-It ships two revisions: A, the base design, and B, the one functional ECO of
-the specification (MAC results rounded to nearest even, and a sticky
-saturation flag in STATUS bit 15), made on revision A's final database. In a
-fresh clone with an empty build folder, one
-`make signoff SIGNOFF_RECORD=--record` gave
+**Release 1.1 is commit 2516c93**, signed off on both revisions (runs/17).
+It adds 128 groups of spare cells to the base, so that a later fix can be
+made in metal alone (specification, Spare cells), and nothing else of the
+design changes; the RTL is release 1.0's. Revision B is made again by
+`make eco` on the new base. In a fresh clone with an empty build folder, one
+`make signoff SIGNOFF_RECORD=--record` (4 hours 53 minutes) gave
 
     SIGNOFF PASS mooring_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS mooring_qp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-with the project's own checks of both passing, and `signoff run --release`
-passed on both (30 and 31 checks).
+with the project's own checks of both passing (hand-off read-back, scan
+flush, reset simulation, target check, spare check, and for revision B the
+ECO count and the new flop's leaf and chain), and `signoff run --release`
+passed on both (30 and 31 checks). The record step wrote the figures that
+runs/signoff.csv already held, so the file is unchanged.
 
-**Release 1.1 is not signed off yet.** It adds spare cells to the base, so
-that a later fix can be made in metal alone (specification, Spare cells), and
-nothing else of the design changes. Its base layers differ from release 1.0's,
-so it reopens revision A's netlist freeze for the reason of the spare-cell
-review (Design review, M1 to M5), and revision B is made again by `make eco`
-on the new base. The RTL does not change.
+**Release 1.0 is commit f9e6876**, signed off on both revisions in the same
+way (runs/13). It has no spare cells. Its hand-off views read shift-mode hold
+at the fast corner at -0.008 ns through their own parasitics, which took
+Via3 as a short (runs/14); release 1.1's views read +0.015 ns.
 
-**Netlist freeze** is declared again at the base that the scripts of commit
-b795284 build: the release 1.0 design with 128 spare groups, the flow's
-extraction with Via3's resistance (runs/14), and two more route repair passes
-that close revision A again (runs/15). From there revision A's netlist and
-scripts change only for a reason from a report, a review or a failing test.
-Release 1.0's frozen RTL (commit 436c585, with the carry-select change of
-runs/03) is unchanged.
+**Netlist freeze** is at the base that the scripts of commit b795284 build
+(unchanged to 2516c93): the release 1.0 design with 128 spare groups, the
+flow's extraction with Via3's resistance (runs/14), and four route repair
+passes (runs/15). From there revision A's netlist and scripts change only for
+a reason from a report, a review or a failing test. Release 1.0's frozen RTL
+(commit 436c585, with the carry-select change of runs/03) is unchanged.
 
-**Closed for release 1.1**, in the repository's own build (runs/15, runs/16):
-the spare cells as the specification gives them, made in the placement stage
-and held by `make spare-check`, which passes on the placed, clock tree and
-final databases and fails on each of its bad inputs; revision A closed again
-and signed off on its final database:
-
-    SIGNOFF PASS mooring_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-with setup +0.1296 ns and hold +0.0302 ns on the command's extraction; the
-logic checks of the sign-off command on the first netlists with spares; the
-clock arrival and slack share reports; the hand-off views of revision A, whose
-read-back now uses parasitics with Via3's resistance and shows no negative
-slack in either mode at any corner (shift-mode hold +0.015 ns at the fast
-corner, where release 1.0's views read -0.008 ns).
-
-**Open for release 1.1:**
-- One whole `make signoff` of both revisions in a fresh clone at one commit,
-  and `signoff run --release` on both, have not been run on the final
-  scripts. A clean-clone run started at commit 2b7148d was stopped after its
-  flow, because revision A missed setup there (runs/15), and the fixes that
-  followed have been run only in the repository's own build.
-- Revision B was made again on the new base and signed off in the same
-  build (SIGNOFF PASS mooring_qp_eco: 30 passed; setup +0.1166 ns, hold
-  +0.0311 ns; 149 cells added and 4 resized; its own checks pass, runs/16),
-  but not yet in a clean-clone run.
-
-The rows below are release 1.0's signed-off figures (runs/13).
+**Open and known weaknesses:**
+- Revision A's worst path, s_axis_tvalid to the stream-in tready flop
+  (+0.13 ns at sign-off), is long because the flop sits in the vector band,
+  some 400 um south of its port across the M2 row, beside its next-state
+  logic among the sequencer's cells. The repair passes only cover it; moving
+  the flop and its logic to the port changes the whole placement and was not
+  tried (runs/15, runs/17).
+- The release runs' mutant draws leave three survivors on each revision, all
+  in the verification document's list of survivors that no port can show.
+- The DRC of the sign-off command treats the kit's SRAM layouts as black
+  boxes and does not check density, as its notes say.
 
 ### Targets against measured results
 
-Setup is at the slow corner (1.08 V, 125 C) in functional mode, hold the
-worst over both modes and all corners (both at the fast corner in shift
-mode), both on the sign-off command's own extraction.
+Release 1.1, from the sign-off runs of runs/17. Setup is at the slow corner
+(1.08 V, 125 C) in functional mode, hold the worst over both modes and all
+corners (both at the fast corner in shift mode), both on the sign-off
+command's own extraction.
 
 | target (specification) | bound | revision A | revision B | run | status |
 |---|---|---|---|---|---|
-| core clock 115 MHz, setup with 5% OCV | slack >= 0 | +0.0175 ns (vector lane 3, kind_delay to held_sum); +0.030 ns in the flow | +0.0114 ns (product_sum to broadcast in the MAC engine); +0.041 ns in the flow | 13 | closed |
-| hold at every corner, both modes | slack >= 0 | +0.0129 ns (shift, fast, s_axil_wstrb[1] input); func +0.055 ns | +0.0130 ns (same input); func +0.055 ns | 13 | closed |
-| AXI4-Lite clock 57.5 MHz from clk, scan shift 25 MHz | in the SDC | sdc, constrained, exceptions pass | the same | 13 | closed |
-| uncertainty 3% setup, 50 ps hold; port budgets | as specified | sdc check passes | the same | 13 | closed |
-| slew and capacitance | kit limits | electrical passes, 19 of 19 items | the same | 13 | closed |
-| clock-pin slew at typical | 150 ps | clocks passes, 13 of 13 items (137 ps) | the same (142 ps) | 13 | closed |
-| modes func and shift, full scan, clock gating | 8 chains | 5,210 scan flops in 8 chains, scan flush passes on the final netlist | 5,211 (the flag in chain 5), scan flush passes | 13 | closed |
-| rectangle 1.25:1 at 54% starting utilization | 54%; die area at most 2,898,500 um2 (goal) | 1902.72 x 1523.34 um, 2,898,489 um2, 53.96% | same outline | 13 | closed |
-| 160 x 160 um keep-out at the northwest corner | clear | check-targets passes | frozen outline, placement and pins | 13 | closed |
-| pin edges (west, east, south, none north) | as specified | check-targets passes | pins and pin order frozen, 0 changes | 13 | closed |
-| signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | routing passes | 13 | closed |
-| static IR drop per rail | 2.5% | 0.025% (VSS), 0.024% (VDD) at 38.03 mW | 0.025% (VSS), 0.024% (VDD) at 38.00 mW | 13 | closed |
+| core clock 115 MHz, setup with 5% OCV | slack >= 0 | +0.1296 ns (s_axis_tvalid to s_axis_tready); +0.106 ns in the flow | +0.1166 ns (vector lane 0 feed_weighted to lane 2 held_sum); +0.160 ns in the flow | 17 | closed |
+| hold at every corner, both modes | slack >= 0 | +0.0302 ns (shift, fast, s_axil_wdata[12] input); func +0.052 ns; views read back +0.015 ns | +0.0311 ns (the same input); func +0.053 ns; views read back +0.015 ns | 17 | closed |
+| AXI4-Lite clock 57.5 MHz from clk, scan shift 25 MHz | in the SDC | sdc, constrained, exceptions pass | the same | 17 | closed |
+| uncertainty 3% setup, 50 ps hold; port budgets | as specified | sdc check passes; port skew 0.388 ns (at most 0.5) | the same; 0.391 ns | 17 | closed |
+| slew and capacitance | kit limits | electrical passes, 19 of 19 items | the same | 17 | closed |
+| clock-pin slew at typical | 150 ps | clocks passes, 13 of 13 items (129 ps) | the same (129 ps) | 17 | closed |
+| modes func and shift, full scan, clock gating | 8 chains | 5,338 scan flops in 8 chains (128 spares among them), scan flush passes on the final netlist | 5,339 (the flag in chain 5), scan flush passes | 17 | closed |
+| spare cells for metal-only changes | specification, Spare cells | 128 groups of 19 cells, spare check passes on the final database | the same groups, untouched by the ECO | 17 | closed |
+| rectangle 1.25:1 at 54% starting utilization | 54%; die area at most 2,898,500 um2 (goal) | 1902.72 x 1523.34 um, 2,898,489 um2, 53.96% | same outline | 17 | closed |
+| 160 x 160 um keep-out at the northwest corner | clear | check-targets passes | frozen outline, placement and pins | 17 | closed |
+| pin edges (west, east, south, none north) | as specified | check-targets passes | pins and pin order frozen, 0 changes | 17 | closed |
+| signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | routing passes | 17 | closed |
+| static IR drop per rail | 2.5% | 0.0248% (VSS), 0.0245% (VDD) at 39.01 mW | 0.025% (VSS), 0.0247% (VDD) at 38.97 mW | 17 | closed |
 | iteration cycles | 1,400 | 1,091 | 1,091 | bench workload | closed |
 | forward stage cycles | 37 | 32 | 32 | bench workload | closed |
 | solve cycles, 16 iterations | 22,425 | 17,737 | 17,737 | bench workload | closed |
 | update cycles | 28,750 | 19,833 | 19,833 | bench workload | closed |
-| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 47,790 in the final database | 38,457 synthesized, 47,958 in the final database | 13 | closed (the planned size is corrected in the specification) |
-| ECO size | at most 300 cells added, removed, resized or moved | n/a | 148 added, 0 removed, 16 resized, 0 moved (frozen check); 184 changed in the project's count, which also takes the repair's diodes | 13 | closed |
-| ECO frozen items | SRAM placement, clock tree, pins, pin order, outline, ports | n/a | 0 changes each | 13 | closed |
-| ECO flop | existing ungated leaf within fanout 8, existing chain | n/a | leaf clknet_leaf_70_clknet_band_2 (3 of 8 sinks), flop 286 of chain 5 | 13 | closed |
-| loop cycle B reserve for the rounding change | retired in the specification | +0.069 ns in the flow, +0.041 ns in sign-off | needs 0.054 ns; closes at +0.011 ns by sizing in place | 09, 10, 12 | retired; revision B's sign-off slack is the measure |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 13 | closed (the kit's SRAM layouts are black boxes, as the command notes) |
-| bench, traces, coverage, mutants, gatesim, equivalence | pass | pass; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass against its own frozen traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | 13 | closed |
+| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 50,431 in the final database | 38,457 synthesized, 50,602 in the final database | 17 | closed (the planned size is corrected in the specification) |
+| ECO size | at most 300 cells added, removed, resized or moved | n/a | 149 added, 0 removed, 4 resized, 0 moved (frozen check); 175 changed in the project's count, which also takes the repair's 22 diodes | 17 | closed |
+| ECO frozen items | SRAM placement, clock tree, pins, pin order, outline, ports | n/a | 0 changes each | 17 | closed |
+| ECO flop | existing ungated leaf within fanout 8, existing chain | n/a | leaf clknet_leaf_added_4 (5 of 8 sinks), flop 285 of chain 5 | 17 | closed |
+| loop cycle B reserve for the rounding change | retired in the specification | retired | revision B's sign-off slack is the measure | 15, 16 | retired |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 17 | closed (the kit's SRAM layouts are black boxes, as the command notes) |
+| bench, traces, coverage, mutants, gatesim, equivalence | pass | pass; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass against its own frozen traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | 17 | closed |
+
+Release 1.0's figures, beside release 1.1's, are in runs/17 (Before and
+after): setup +0.0175 and +0.0114 ns, hold +0.0129 and +0.0130 ns, 47,790
+and 47,958 cells, 38.03 and 38.00 mW on revisions A and B.
 
 **Release 1.0's netlist freeze** was at the database that the scripts of
 commit 4d93eea build. The die outline above is the one that 54% starting
@@ -150,10 +139,11 @@ database, writes the hand-off views of both, runs the sign-off command on
 both configurations and the project's own checks on both; `make signoff
 SIGNOFF_RECORD=--record` also writes the runs' figures into runs/signoff.csv.
 `make release` then runs the release bars on both. The flow runs at 7 threads
-and the sign-off command at 8. Run 13 took 4 hours 33 minutes for the whole `make signoff`: 134 minutes
-to revision A's GDS, 10 for its views, 67 for the ECO, 9 for revision B's
-views, 47 for the two sign-off runs side by side and 5 for the own checks.
-`make release` takes about 25 minutes a configuration.
+and the sign-off command at 8. Run 17 took 4 hours 53 minutes for the whole
+`make signoff`: 177 minutes to revision A's GDS (detailed routing 48, the
+four route repair passes 98), 5 for its views, 58 for the ECO, 5 for revision
+B's views, 40 for the two sign-off runs side by side and 8 for the reports
+and own checks. `make release` takes about 17 minutes a configuration (runs/17).
 
 | target | what it does |
 |---|---|
