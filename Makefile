@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/mooring_qp.toml
 SIGNOFF_THREADS ?= 8
+PYTHON_EXE ?= python3
 
 .PHONY: all ci signoff-function signoff-early
 all: flow-ci
@@ -11,6 +12,9 @@ include tb/sim.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/eco_flow.mk
+include eco/b1/b1.mk
+include flow/b1_flow.mk
+include scripts/adder_reach.mk
 
 # CI: the bench with mutants and coverage of both revisions, the flow through global placement with the
 # floorplan and scan targets, the early sign-off run on the placed database, and the project's own checks
@@ -35,14 +39,35 @@ signoff-early: $(FLOW_BUILD)/5_place.odb
 	  --out build/signoff/early
 
 # Full sign-off from a clean checkout: revision A through the flow to GDS, revision B by the ECO on
-# revision A's final database, the hand-off views of both, the sign-off command on both configurations,
-# the project's own checks on both, and the clock and slack reports of both
-.PHONY: signoff signoff-run own-checks eco-signoff-run eco-own-checks reports release
-# The two sign-off runs go side by side, then the reports and the project's own checks of both.
-signoff: final handoff-views eco eco-handoff-views eco-design
-	$(MAKE) -j 2 signoff-run eco-signoff-run
+# revision A's final database, revision B1 by the metal-only change on revision B's, the hand-off views of
+# all three, the sign-off command on each configuration, the project's own checks on each, and the clock and
+# slack reports of A and B
+.PHONY: signoff signoff-run own-checks eco-signoff-run eco-own-checks b1-signoff-run b1-own-checks reports release
+.PHONY: signoff-a-side signoff-b-side signoff-b1-side
+# Steps that do not depend on each other go side by side: revision A's sign-off beside revision B's ECO,
+# revision B's sign-off beside revision B1's change, and revision B1's sign-off beside the own checks of A
+# and B.
+signoff: final
+	$(MAKE) -j 2 signoff-a-side signoff-b-side
+	$(MAKE) -j 2 eco-signoff-run signoff-b1-side
+	$(MAKE) -j 2 b1-signoff-run own-checks-ab
 	$(MAKE) reports
-	$(MAKE) own-checks eco-own-checks
+	$(MAKE) b1-own-checks
+
+signoff-a-side: final
+	$(MAKE) handoff-views
+	$(MAKE) signoff-run
+
+signoff-b-side: final
+	$(MAKE) eco eco-handoff-views eco-design
+
+signoff-b1-side:
+	$(MAKE) b1 b1-handoff-views b1-design
+
+.PHONY: own-checks-ab
+own-checks-ab:
+	$(MAKE) own-checks
+	$(MAKE) eco-own-checks
 
 reports:
 	$(MAKE) clock-report eco-clock-report slack-share eco-slack-share
@@ -56,10 +81,14 @@ signoff-run:
 eco-signoff-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out build/signoff/mooring_qp_eco
 
-# The release bars on both configurations, after make signoff
+b1-signoff-run:
+	signoff run $(B1_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out build/signoff/mooring_qp_b1
+
+# The release bars on all three configurations, after make signoff
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release_eco
+	signoff run $(B1_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release_b1
 
 own-checks:
 	$(MAKE) handoff
@@ -73,3 +102,12 @@ eco-own-checks:
 	$(MAKE) eco-count eco-count-fails eco-flop eco-flop-fails eco-scan-flush eco-reset-x
 	$(MAKE) spare-check SPARE_DB=build/eco/flow/final.odb SPARE_CHAINS=build/eco/flow/final_scan_chains.txt \
 		SPARE_STAGE=final SPARE_CHECK_DIR=$(CHECKS_BUILD)/eco_spare_check
+
+b1-own-checks:
+	$(MAKE) b1-handoff
+	$(MAKE) b1-scan-flush b1-reset-x b1-spare-check b1-spare-check-fails b1-mask-list
+
+# The masks in which revision B1's GDS differs from revision B's: a report, not a check
+.PHONY: b1-mask-list
+b1-mask-list: $(B1_FLOW)/final.gds $(ECO_FLOW)/final.gds
+	$(PYTHON_EXE) scripts/mask_list.py $(ECO_FLOW)/final.gds $(B1_FLOW)/final.gds $(B1_FLOW)/mask_list.txt

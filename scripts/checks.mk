@@ -236,3 +236,34 @@ slack-share:
 
 eco-slack-share:
 	$(call slack_share,eco-slack-share,$(ECO_SLACK_SHARE_DB),$(ECO_SLACK_SHARE_SPEF),$(CHECKS_BUILD)/eco_slack_share)
+
+# Revision B1: the same checks on the metal-only change's final database and synthesized netlist. The spare
+# check holds the spares that the change's script listed to their new connections, and every other spare
+# to the base's plan.
+B1_DB ?= build/b1/flow/final.odb
+B1_CHAINS ?= build/b1/flow/final_scan_chains.txt
+B1_SYNTH ?= build/b1/flow/1_synth.v
+B1_USED ?= build/b1/flow/b1_spares.txt
+B1_SPARE_ENV = SPARE_DB=$(B1_DB) SPARE_CHAINS=$(B1_CHAINS) SPARE_GRID=$(SPARE_GRID) SPARE_STAGE=final SPARE_USED=$(B1_USED)
+B1_UNLISTED_FAULTS := 'gates: [0-9]* faults*: spare_south_03_a21oi/A1 on [^ ]* not a tie of spare_south_03'
+B1_STILL_TIED_FAULTS := 'used: [0-9]* faults*: spare_south_03_xor2/A is still on the tie spare_south_03_tielo_0'
+
+.PHONY: b1-scan-flush b1-reset-x b1-spare-check b1-spare-check-fails
+
+b1-scan-flush:
+	@CHECK_THREADS=$(CHECK_THREADS) bash scripts/scan_flush.sh $(B1_DB) $(B1_CHAINS) $(CHECKS_BUILD)/b1_scan_flush
+
+b1-reset-x:
+	@bash scripts/reset_x.sh $(B1_SYNTH) $(CHECKS_BUILD)/b1_reset_x
+
+b1-spare-check:
+	@mkdir -p $(CHECKS_BUILD)/b1_spare_check
+	@$(call eco_check,spare-check,scripts/spare_check.tcl,$(CHECKS_BUILD)/b1_spare_check/openroad.log,$(B1_SPARE_ENV))
+
+b1-spare-check-fails:
+	@mkdir -p $(CHECKS_BUILD)/b1_spare_check_bad
+	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(CHECKS_BUILD)/b1_spare_check_bad/unlisted.log,\
+		$(B1_SPARE_ENV) SPARE_CASE=tests/cases/spare_unlisted_bad.tcl,$(B1_UNLISTED_FAULTS))
+	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(CHECKS_BUILD)/b1_spare_check_bad/still_tied.log,\
+		$(B1_SPARE_ENV) SPARE_CASE=tests/cases/spare_still_tied_bad.tcl,$(B1_STILL_TIED_FAULTS))
+	@echo "b1-spare-check-fails: PASS the check failed on an unlisted used spare and on a listed spare still tied"

@@ -93,6 +93,25 @@ if {$grid_total eq "" || $grid_total != [tcl::mathop::+ 0 {*}[dict values $grid]
     fail "grid report $grid_path: the regions do not add up to its total of groups"
 }
 
+# Spares used by a metal-only change, as its script lists them: name, master and each pin's net
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {![file isfile $::env(SPARE_USED)]} {
+        fail "used spares list $::env(SPARE_USED) not found"
+    }
+    set file [open $::env(SPARE_USED)]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[catch {lassign $line name master pins} message] || [llength $line] != 3 || [llength $pins] % 2} {
+            fail "used spares list: unread line $line"
+        }
+        dict set used $name [list $master $pins]
+    }
+    close $file
+    if {![dict size $used]} {
+        fail "used spares list $::env(SPARE_USED) is empty"
+    }
+}
+
 # Bad case
 if {[info exists ::env(SPARE_CASE)] && $::env(SPARE_CASE) ne ""} {
     source $::env(SPARE_CASE)
@@ -205,7 +224,7 @@ dict for {prefix cells} $groups {
         if {[[$inst getMaster] getName] ne $master_name} {
             lappend problems "[$inst getName] is [[$inst getMaster] getName] not $master_name"
         }
-        if {[$inst isDoNotTouch] != ($function ne "flop")} {
+        if {[$inst isDoNotTouch] != ($function ne "flop" && ![dict exists $used [$inst getName]])} {
             lappend problems "[$inst getName] [expr {[$inst isDoNotTouch] ? "is" : "is not"}] dont_touch"
         }
     }
@@ -228,6 +247,9 @@ set gate_count 0
 dict for {prefix cells} $groups {
     dict for {function inst} $cells {
         if {$function eq "flop" || [string match tie* $function] || ![dict exists $functions $function]} {
+            continue
+        }
+        if {[dict exists $used [$inst getName]]} {
             continue
         }
         incr gate_count
@@ -256,7 +278,7 @@ dict for {prefix cells} $groups {
 if {!$gate_count} {
     lappend problems "no spare gates"
 }
-judge gates $problems "$gate_count spare gates, every input on a tie of its group, every output open"
+judge gates $problems "$gate_count unused spare gates, every input on a tie of its group, every output open"
 
 # Ties
 set problems {}
@@ -321,8 +343,11 @@ dict for {prefix cells} $groups {
     set name [$flop getName]
     lappend flops $flop
 
-    # Ties and scan enable
+    # Ties and scan enable; a used flop's D and RESET_B are judged with the used spares
     foreach {pin pattern} [list D ${prefix}_tielo_* RESET_B ${prefix}_tiehi] {
+        if {[dict exists $used $name]} {
+            continue
+        }
         set driver [net_driver [pin_net $flop $pin]]
         if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} {
             lappend problems "$name/$pin not on [string map {* N} $pattern]"
@@ -373,6 +398,43 @@ if {![llength $flops]} {
 }
 judge flops $problems \
     "[llength $flops] spare flops with D and RESET_B on their ties, SCE on $scan_enable_port, each wired in its chain"
+
+# Used spares
+# Each holds exactly the connections that the change's script listed, on every signal pin.
+if {[dict size $used]} {
+    set problems {}
+    dict for {name entry} $used {
+        lassign $entry master pins
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match spare_* $name]} {
+            lappend problems "$name is no spare of the database"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend problems "$name is [[$inst getMaster] getName] not $master"
+        }
+        set listed [dict create {*}$pins]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+            set expected [expr {[dict exists $listed $pin] ? [dict get $listed $pin] : ""}]
+            if {$actual ne $expected} {
+                lappend problems "$name/$pin on [expr {$actual eq "" ? "no net" : $actual}] not on\
+                    [expr {$expected eq "" ? "no net" : $expected}]"
+            } elseif {$actual ne "" && [$iterm isInputSignal]} {
+                set driver [net_driver $net]
+                if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    lappend problems "$name/$pin is still on the tie [[$driver getInst] getName]"
+                }
+            }
+        }
+    }
+    judge used $problems "[dict size $used] used spares hold the connections that the change listed"
+}
 
 # Clock leaves
 set clock_net [[$block findBTerm $clock_port] getNet]

@@ -1,0 +1,181 @@
+# Mooring-QP revision B1, first stage: the spares' new connections on a copy of revision B's final database
+source flow/common.tcl
+source flow/settings/b1.tcl
+source flow/b1_find.tcl
+read_kit
+read_db $::env(B1_START)
+set block [ord::get_db_block]
+set nets [b1_find]
+
+# Spares of the change
+proc spare {name} {
+    set inst [b1_inst $name]
+    if {![string match spare_* $name]} {
+        utl::error FLW 320 "revision B1: $name is not a spare"
+    }
+    return $inst
+}
+
+set flop [spare ${b1_group}_flop]
+set mux [spare ${b1_group}_mux2]
+set done_nand [spare ${b1_group}_nand2_0]
+set flag_nand [spare ${b1_group}_nand2_1]
+set flag_nor [spare ${b1_group}_nor2_0]
+set frame_inv [spare ${b1_group}_inv_0]
+set request_nor [spare ${b1_group}_nor2_1]
+set warm_inv [spare ${b1_group}_inv_1]
+set read_gate [spare ${b1_group}_a21oi]
+set flag_buffer [spare ${b1_flag_group}_$b1_flag_buffer]
+set used [list $flop $mux $done_nand $flag_nand $flag_nor $frame_inv $request_nor $warm_inv $read_gate $flag_buffer]
+
+# Each used gate input and the flop's D must still be on a tie, and each gate output open
+foreach inst $used {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCE SCD}} {
+            set driver [[b1_driver [$iterm getNet]] getInst]
+            if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+                utl::error FLW 321 "revision B1: [$inst getName]/[[$iterm getMTerm] getName] is not on a tie"
+            }
+        }
+        if {[$iterm isOutputSignal] && $inst ne $flop && [$iterm getNet] ne "NULL"} {
+            utl::error FLW 322 "revision B1: [$inst getName]/[[$iterm getMTerm] getName] is not open"
+        }
+    }
+}
+
+# Only the used spares and their tie nets lose dont_touch, since odb refuses to disconnect a dont_touch pin
+set touched [dict create]
+foreach inst $used {
+    $inst setDoNotTouch false
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [string match sg13g2_tie* [[[[b1_driver $net] getInst] getMaster] getName]]} {
+            $net setDoNotTouch false
+            dict set touched [$net getName] tie
+        }
+    }
+}
+
+# Connections
+# A tap keeps its net's wiring, which the route only extends. Nets that lose a pin and new nets are routed
+# whole.
+proc connect {inst pin net role} {
+    global touched taps
+    set iterm [b1_pin $inst $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $role
+    }
+    if {$role eq "tap"} {
+        lappend taps [list [$net getName] [$inst getName] $pin]
+    }
+}
+set taps {}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 323 "revision B1: net $name exists"
+    }
+    return $net
+}
+
+set enable [b1_pin_net $flop Q]
+set enable_d [new_net b1_enable_d]
+set done_term [new_net b1_done_term]
+set flag [new_net b1_flag]
+set flag_term [new_net b1_flag_term]
+set flag_request [new_net b1_flag_request]
+set frame_n [new_net b1_frame_n]
+set request_term [new_net b1_request_term]
+set warm_n [new_net b1_warm_n]
+set read_term [new_net b1_read_term]
+
+# IRQ_ENABLE.sat and its load mux, which holds it while the write select is high
+connect $mux S [dict get $nets select] tap
+connect $mux A0 [dict get $nets write_data] tap
+connect $mux A1 $enable tap
+connect $mux X $enable_d new
+connect $flop D $enable_d new
+connect $flop RESET_B [dict get $nets reset] tap
+
+# Interrupt term: the frame error term's NAND is ANDed with !(sat & done & idle & enable)
+# The OAI gate of the group is not used, because a held Metal2 wire covers its output pin.
+connect $flag_buffer A [dict get $nets flag_read] tap
+connect $flag_buffer X $flag new
+connect $done_nand A $enable tap
+connect $done_nand B [dict get $nets done] tap
+connect $done_nand Y $done_term new
+connect $flag_nand A $flag new
+connect $flag_nand B [dict get $nets idle] tap
+connect $flag_nand Y $flag_term new
+connect $flag_nor A $done_term new
+connect $flag_nor B $flag_term new
+connect $flag_nor Y $flag_request new
+connect $frame_inv A [dict get $nets frame_term] cut
+connect $frame_inv Y $frame_n new
+connect $request_nor A $frame_n new
+connect $request_nor B $flag_request new
+connect $request_nor Y $request_term new
+connect [[dict get $nets request_pin] getInst] [[[dict get $nets request_pin] getMTerm] getName] $request_term new
+dict set touched [[dict get $nets frame_term] getName] cut
+
+# Read-back: the CTRL.warm term of read data bit 2 is ANDed with !(address 2 & enable)
+connect $warm_inv A [dict get $nets warm_term] cut
+connect $warm_inv Y $warm_n new
+connect $read_gate A1 $enable tap
+connect $read_gate A2 [dict get $nets address2] tap
+connect $read_gate B1 $warm_n new
+connect $read_gate Y $read_term new
+connect [[dict get $nets warm_pin] getInst] [[[dict get $nets warm_pin] getMTerm] getName] $read_term new
+dict set touched [[dict get $nets warm_term] getName] cut
+
+# Wiring of nets that lost a pin
+# Their old wires still reach the pin they left, so they are routed again whole. Every such net lies on
+# Metal1 to Metal3 in revision B.
+foreach {name role} $touched {
+    if {$role in {tie cut}} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# Records of the change
+set file [open $::env(FLOW_BUILD)/b1_nets.txt w]
+foreach {name role} $touched {
+    puts $file [list $role $name]
+}
+close $file
+set file [open $::env(FLOW_BUILD)/b1_taps.txt w]
+foreach tap $taps {
+    puts $file $tap
+}
+close $file
+set file [open $::env(FLOW_BUILD)/b1_spares.txt w]
+foreach inst $used {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+        }
+    }
+    puts $file [list [$inst getName] [[$inst getMaster] getName] $pins]
+}
+close $file
+# dont_touch as it stands after the untie, for the final database, which is read from DEF
+set file [open $::env(FLOW_BUILD)/b1_dont_touch.txt w]
+foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} {
+        puts $file [list [expr {[string match *dbInst* $object] ? "inst" : "net"}] [$object getName]]
+    }
+}
+close $file
+utl::info FLW 324 "revision B1: [llength $used] spares used, [dict size $touched] nets touched"
+
+write_db $::env(FLOW_BUILD)/b1_connect.odb
+write_def $::env(FLOW_BUILD)/b1_connect.def

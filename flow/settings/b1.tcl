@@ -1,0 +1,23 @@
+# Mooring-QP revision B1 (metal-only change) settings
+
+# Spare groups
+# The group beside u_regs carries the register, its load mux and the gates of the interrupt and read-back
+# terms. The group beside the STATUS read gate buffers the saturation flag toward it, so that the flag's
+# read net gains one short branch and the long wire hangs on a spare buffer.
+set b1_group spare_south_03
+set b1_flag_group spare_south_06
+set b1_flag_buffer buf2_0
+
+# Layers of the new wiring
+set b1_layers {Metal1 Metal2 Metal3}
+
+# Cost of a tap at the slow corner with the 5% derate, per 100 um of new wire on the tapped net, and of a
+# path through a spare gate 100 um away (specification, Metal-only changes)
+set b1_tap_cost 0.105
+set b1_spare_cost 0.391
+
+# Route of the touched nets
+# Each branch's pin abuts the held pieces of its own net, which the router counts as shorts it cannot
+# mend, so it always runs every iteration.
+set b1_route_iterations 16
+set b1_neighbour_margin 1.0
