@@ -16,12 +16,12 @@ include eco/b1/b1.mk
 include flow/b1_flow.mk
 include scripts/adder_reach.mk
 
-# CI: the bench with mutants and coverage of both revisions, the flow through global placement with the
+# CI: the bench with mutants and coverage of all three revisions, the flow through global placement with the
 # floorplan and scan targets, the early sign-off run on the placed database, and the project's own checks
 # there, the spare check among them
 # Each step runs even after a failure, and the closing line counts the steps that ran.
-CI_STEPS := signoff-function eco-signoff-function flow-ci signoff-early check-targets-fails scan-flush reset-x \
-	spare-check spare-check-fails
+CI_STEPS := signoff-function eco-signoff-function b1-signoff-function flow-ci signoff-early check-targets-fails \
+	scan-flush reset-x spare-check spare-check-fails adder-reach adder-reach-fails
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -8,7 +8,11 @@ The plan for revision B, the functional ECO, was reviewed in the same way,
 with revision A's RTL of the loop and the vector lane and its timing records,
 and gave findings E1 to E4. The plan for spare cells in the base of release
 1.1 was given, with the requirements, the whole plan, the flow scripts and the
-run records, to one more reviewer, and gave findings M1 to M5.
+run records, to one more reviewer, and gave findings M1 to M5. The plan for
+revision B1, a metal-only change on the spare cells of revision B's base, was
+given with the requirements, the whole plan and the built design (registers,
+revision B's patch, the interface, the specification, the run records and the
+sign-off configuration) to another reviewer, and gave findings N1 to N5.
 Each finding below has been fixed in the plan and the specification, and names
 the test or run that covers it.
 
@@ -166,3 +170,49 @@ the test or run that covers it.
      - A fix that taps a net already at 8 loads needs a buffer to take one load over (21 of revision B's taps did), and one buffer a group allows at most two such taps.
      - Each group has two size-2 buffers beside its size-4 buffer.
      - the specification's count of what one group can carry, and make spare-check, part groups
+   * - N1
+     - high
+     - A start clears STATUS.sat but not STATUS.done. With IRQ_ENABLE = 0x4 and a driver that never clears done after an unsaturated solve, a term done & sat & IRQ_ENABLE.sat raised irq at the first saturating result of the next solve, up to about 195 us before its output existed.
+     - The term also requires that no solve or its output is running, so a saturated solve interrupts once its output is done. A request left unserviced ends when the next solve starts, as STATUS.sat does.
+     - revision B1's bench, step stale of sat_flag (a done left from an unsaturated solve, then a saturated solve, with irq watched through the solve and its output), make b1-sim
+   * - N2
+     - high
+     - layers in the frozen table of the sign-off configuration names the layers that must stay unchanged. The plan and the specification's template (Metal-only changes) put the changed layers, Metal1 to Metal5, there, so every new wire of a correct change would fail the frozen check.
+     - layers names Metal4 and every layer above it. Revision B1's sign-off configuration (signoff/mooring_qp_b1.toml) starts its frozen table from revision B's final database, keeps base_layers, clock_tree, pins, pin_order, outline and ports, and lists Metal4, Via4, Metal5 and the top metals and vias in layers. The specification's template is corrected, and the run record of the change lists the masks that differ from revision B's GDS.
+     - revision B1's sign-off, frozen check
+   * - N3
+     - medium
+     - The spare gates, ties and tie nets are dont_touch, and the database refuses to disconnect their pins, so the change's script stopped at the first untie. On a routed database the router also moves neighbouring wires and clock trunks, so a plain incremental route would change Metal4, Metal5 and the clock tree.
+     - Only the spares that the change uses and their tie nets lose dont_touch. The script holds every untouched net as special wiring from revision B's DEF, routes the touched nets on Metal1 to Metal3 alone, and splices their wiring back into the change's own DEF.
+     - revision B1's sign-off, frozen check (with clock_tree kept and the layers above Metal3) and routing check
+   * - N4
+     - medium
+     - The new flop's D sits on a tie today, so its slack measures nothing. Its real path is that of IRQ_ENABLE bits 0 and 1, from axil_clken (3.9 ns input delay) through the write select, in a unit whose worst slack is 0.316 ns (7 of 38 endpoints under 0.391 ns). Each tap also slows every other endpoint of the tapped net by about 0.105 ns at 100 um, the 32 read_data bits of the read decode among them.
+     - Before the change, the D is judged from the slack of bits 0 and 1 less the cost at the spare's reach, and every endpoint of each tapped net against the tap's added load. A tap that leaves an endpoint short goes through a spare buffer beside the driver. A write path that is still short is staged through a second spare flop, or else the change needs a base-layer ECO.
+     - the slack read-out on revision B's final database before the change (make b1-readout, in the run record) and revision B1's sign-off timing
+   * - N5
+     - medium
+     - Revision B's saturation case writes 0xFFFFFFFF to IRQ_ENABLE and expects 0x3 back. Revision B1 returns 0x7, so its first bench run would fail.
+     - Revision B's cases take their register expectations from revision B1's model, and revision B's frozen traces stay the reference for the output stream.
+     - make b1-cases (revision B's cases written by revision B1's model) and make b1-sim (each of revision B's runs held to revision B's trace up to its base end)
+
+Checked and found to hold for revision B1:
+
+- The write select already includes axil_clken and the AXI4-Lite reset copy,
+  so bit 2 is taken once, at any time.
+- A write of 1 to done in the cycle in which done rises leaves done and irq set.
+- rst_n alone clears the new bit asynchronously, and shift mode holds it out of
+  reset. axil_rst_n alone clears irq, which follows the flags again afterwards.
+- done, sat and the new bit are reset before the reset copy that clears
+  read_data and irq_request, so no new crossing appears.
+- The new flop keeps its clock and scan connections, and its output drives
+  three loads.
+- At three bits IRQ_ENABLE stays under the clock-gating threshold of four
+  flops, so the reference netlist also has an ungated flop with a hold mux.
+- A size-1 input allows about 215 um of minimum-width wire at the antenna
+  ratio, more than the 150 um reach.
+- Eight to twelve cells from two groups are enough.
+
+Not shown either way is hold into the new flop's D if write_data[2] is tapped
+ahead of its neighbours' hold buffers. Revision B1's sign-off hold check
+covers it.

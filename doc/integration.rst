@@ -262,6 +262,40 @@ shift, fast: hold WNS (ns)                0.015                 0.015
 The corner triples run slow, typical, fast. The timing rows are the views'
 own read-back, as for revision A below.
 
+Revision B1
+-----------
+
+Revision B1 is revision B with one metal-only change on the base's spare
+cells (specification, Revision B1): IRQ_ENABLE bit 2 lets a saturated solve
+raise irq once its output is done. The top sees the same abstract, the same
+255 pins in the same order, the same supplies and obstructions, and the same
+clock and port timing to within a picosecond. Only the register map gains a
+bit. Software finds it by writing 1 to IRQ_ENABLE bit 2 and reading it back:
+revision B1 returns the bit, revisions A and B return 0 (interface,
+Saturation interrupt). A driver that writes all ones to IRQ_ENABLE reads 0x7
+on revision B1 and 0x3 on A and B, and it then also gets the saturation
+interrupt, so a driver for all three revisions should write the bits it
+means.
+
+`make b1-handoff` ran on revision B1's final database in the repository's
+build, and its check passed with these figures against revision B's:
+
+========================================= ===================== =====================
+figure                                    revision B            revision B1
+========================================= ===================== =====================
+clock to output, m_axis_tdata[0] (ns)     2.502, 1.573, 1.017   2.502, 1.573, 1.017
+clock insertion, clk late (ns)            2.215, 1.379, 0.880   2.215, 1.379, 0.880
+func, slow: setup WNS (ns)                0.160                 0.160
+func, fast: hold WNS (ns)                 0.053                 0.053
+shift, slow: hold WNS (ns)                0.162                 0.162
+shift, fast: hold WNS (ns)                0.015                 0.013
+========================================= ===================== =====================
+
+The shift-mode hold at the fast corner moves by 2 ps on paths that cross the
+routed nets of the change. A top built for revision B takes revision B1's
+views without other changes, since the masks that differ lie inside the block
+and below Metal4.
+
 Checks
 ------
 

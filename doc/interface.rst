@@ -5,7 +5,12 @@ Mooring-QP takes a problem frame on its input stream, solves it, and sends the
 input trajectory on its output stream. A host configures it and reads its
 status over AXI4-Lite. This document gives everything that is seen at the
 ports, so that a testbench or a driver can be written from it alone. The
-arithmetic and the method are in the specification (spec.rst).
+arithmetic and the method are in the specification.
+
+The block ships in three revisions. Revision A is the base design, revision B
+rounds MAC results to nearest even and adds the saturation flag STATUS.sat,
+and revision B1 is revision B with one more interrupt enable, IRQ_ENABLE.sat.
+Everything below holds for all three unless the text names a revision.
 
 Ports
 -----
@@ -171,7 +176,7 @@ offset  name         access   reset        fields
 ======= ============ ======== ============ =====================================================
 0x00    CTRL         RW       0            0 start (write 1, reads 0), 1 run, 2 warm
 0x04    STATUS       RO, W1C  see below    see below
-0x08    IRQ_ENABLE   RW       0            0 done, 1 frame_error
+0x08    IRQ_ENABLE   RW       0            0 done, 1 frame_error, 2 sat (revision B1 only)
 0x0C    ITER_LIMIT   RW       16           4:0 iteration limit, 1 to 16
 0x10    TOL          RW       0            15:0 TOL_PRIMAL, 31:16 TOL_DUAL (unsigned)
 0x14    RHO          RW       0x1000       15:0 rho
@@ -207,7 +212,7 @@ bits  field              access  meaning
 6     problem_valid      RO      matrix_valid and reference_valid and state_valid
 7     warm_valid         RO      a warm start would run warm
 12:8  iterations         RO      iterations of the last solve
-15    sat                RO      revision B: a saturation in the running or last solve (revision A: reserved, reads 0)
+15    sat                RO      revisions B and B1: a saturation in the running or last solve (revision A: reserved, reads 0)
 16    matrix_valid       RO
 17    reference_valid    RO
 18    state_valid        RO
@@ -215,17 +220,25 @@ bits  field              access  meaning
 
 Every field resets to 0. Unlisted bits read 0.
 
-irq is 1 while (STATUS.done and IRQ_ENABLE.done) or (STATUS.frame_error and
-IRQ_ENABLE.frame_error). The handler clears the cause by writing 1 to it in
-STATUS.
+irq is 1 while any of these terms is 1:
+
+::
+
+   STATUS.done & IRQ_ENABLE.done
+   STATUS.frame_error & IRQ_ENABLE.frame_error
+   STATUS.done & STATUS.sat & IRQ_ENABLE.sat & !running     (revision B1 only)
+
+Here running is 1 from the start of a solve to its last output beat, that is
+STATUS.busy without the open frame. The handler clears the cause by writing 1
+to it in STATUS. The third term is described under Saturation interrupt below.
 
 Saturation flag
 ^^^^^^^^^^^^^^^
 
-In revision B, STATUS.sat tells the host whether the solve saturated anywhere.
-It is set by a MAC result that saturates and by a saturating add or subtract
-in a vector lane, as the specification defines them (Revision B, Saturation
-flag). A clamp to the box bounds is not a saturation. In revision A the bit is
+In revisions B and B1, STATUS.sat tells the host whether the solve saturated
+anywhere. It is set by a MAC result that saturates and by a saturating add or
+subtract in a vector lane, as the specification defines them (Revision B,
+Saturation flag). A clamp to the box bounds is not a saturation. In revision A the bit is
 reserved and reads 0.
 
 sat is set in the clk cycle of the event and reads 1 from the next clk edge.
@@ -233,8 +246,56 @@ It is cleared when a solve starts, in the cycle of the solve_start pulse one
 clk cycle after the start is accepted, and it is cleared by rst_n. axil_rst_n
 leaves it alone. It then holds until the next solve starts, so after done it
 describes the last solve, and a warm start clears it like any other start. It
-can be read at any time, busy included. It raises no interrupt and has no bit
-in IRQ_ENABLE, and a write to STATUS leaves it alone.
+can be read at any time, busy included. A write to STATUS leaves it alone. In
+revision B it raises no interrupt and has no bit in IRQ_ENABLE, so the host
+must poll it.
+
+Saturation interrupt
+^^^^^^^^^^^^^^^^^^^^
+
+Revision B1 lets a saturated solve raise the interrupt. It adds bit 2 (sat) to
+IRQ_ENABLE and the third term of irq above, and changes nothing else. The
+output stream and every cycle count are those of revision B. The bit is made
+from spare cells of revision B's base as a change in metal only
+(specification, Revision B1).
+
+IRQ_ENABLE.sat behaves like the other two bits of the register:
+
+=================== ================================================ =====================
+item                revision B1                                      revisions A and B
+=================== ================================================ =====================
+reset               0, cleared by rst_n like bits 0 and 1            no bit
+write               from bit 2 of a write to 0x08 with lane 0        ignored
+                    enabled (WSTRB bit 0), taken at any time, busy
+                    included
+read                IRQ_ENABLE (0x08) bit 2                          reads 0
+=================== ================================================ =====================
+
+Software can therefore find out which revision it runs on by writing 1 to the
+bit and reading IRQ_ENABLE back. A write of 0xFFFFFFFF, for example, reads back
+0x7 on revision B1 and 0x3 on revisions A and B.
+
+With IRQ_ENABLE.sat set, a solve that saturated raises irq when its output is
+done, at the same time as IRQ_ENABLE.done would. The running term keeps a done
+that the driver left set from an earlier solve from raising irq too early. Say
+IRQ_ENABLE is 0x4, an unsaturated solve ends, and done is not cleared. If the
+next solve runs 16 iterations and saturates in the first, STATUS.sat and
+STATUS.done are both 1 about 195 us before its trajectory exists, but irq
+rises only when its output is done. An open input frame is not running, so a frame that
+does not start a solve leaves irq as it is.
+
+The handler clears the request by writing 1 to STATUS.done, as in the other
+revisions. STATUS.sat cannot be cleared by a write. A request left unserviced
+ends when the next solve starts, because that solve is running and its start
+clears STATUS.sat. STATUS.done stays 1, so with IRQ_ENABLE.done also set irq
+stays high through the first term.
+
+Each reset alone acts on the bit as on bits 0 and 1. rst_n clears
+IRQ_ENABLE.sat at once, together with STATUS.done and STATUS.sat, and irq falls.
+In shift mode the bit is held out of reset like every other flop. axil_rst_n
+leaves the bit as it is and holds irq at 0, and once the interface has left
+reset irq follows the flags and enables again, so a request that was standing
+shows again.
 
 Access rules
 ^^^^^^^^^^^^
@@ -244,6 +305,8 @@ Access rules
 - Writes to CTRL, ITER_LIMIT, TOL, RHO, Q, R and the bounds while busy answer
   SLVERR and change nothing.
 - Writes to STATUS (write 1 to clear) and IRQ_ENABLE are taken at any time.
+  IRQ_ENABLE ignores bits 31:2 of the write data in revisions A and B, and bits
+  31:3 in revision B1.
 - A write to ITER_LIMIT whose bits 4:0 are 0 or more than 16 answers SLVERR and
   changes nothing. Bits 31:5 are ignored.
 - A write to RESIDUALS, SOLVE_CYCLES or PERF, and any access to an address not
@@ -271,6 +334,15 @@ read of STATUS one cycle after a start is accepted              sat reads the la
 read of STATUS together with a CTRL.start that starts a solve   the write is done first, and the read returns sat = 0
 sat set and cleared in one cycle                                cannot happen, because saturation events come only from a
                                                                 running solve and a start is refused while busy
+write of IRQ_ENABLE in the cycle in which done rises            the write acts first, and irq follows the written bits with
+                                                                no pulse of the old ones. This holds up to one clk edge
+                                                                after done rises. A clear taken later leaves irq high for
+                                                                at least one axil_clk cycle. The bits read back as written.
+solve start while a saturation request stands                   in revision B1 the request ends at the start. STATUS.done
+                                                                stays 1, so irq stays high if IRQ_ENABLE.done is set
+done left set by an unsaturated solve, then a saturated solve   in revision B1 with IRQ_ENABLE = 0x4, irq stays low while
+                                                                the saturated solve and its output run, and rises when its
+                                                                output is done
 =============================================================== ===========================================================
 
 Latencies
@@ -307,9 +379,9 @@ synchronizers, so a reset takes effect at once and ends a few clock cycles after
 its pin rises.
 
 rst_n alone returns the solver, both streams and every register of qp_regs to
-their reset values, including the stage offset, the valid flags and, in
-revision B, STATUS.sat. The contents of the SRAMs are kept but are no longer
-valid. While it is asserted, s_axis_tready and m_axis_tvalid are 0, an output
+their reset values, including the stage offset, the valid flags, STATUS.sat
+in revisions B and B1, and IRQ_ENABLE.sat in revision B1. The contents of the
+SRAMs are kept but are no longer valid. While it is asserted, s_axis_tready and m_axis_tvalid are 0, an output
 beat not yet taken is abandoned, and the AXI4-Lite port takes no transfer
 (AWREADY, WREADY and ARREADY are 0 from the moment rst_n falls). An access that was taken before
 rst_n fell and not yet answered is answered with SLVERR (read data 0), and has

@@ -625,22 +625,23 @@ Metal-only changes
 ^^^^^^^^^^^^^^^^^^
 
 A metal-only change keeps every cell where it is, fill included, and the
-clock tree, the pins, the pin order, the outline and the power grid. It
-changes only the wires and vias of Metal1 to Metal5: it takes spare inputs off
-their ties, connects them and the spare outputs to the nets of the fix, and
-routes the touched nets again. Its sign-off configuration is revision A's (or
-B's) with a frozen table like this one, where start is the signed-off database
-of the base:
+clock tree, the pins, the pin order, the outline and the power grid. It takes
+spare inputs off their ties, connects them and the spare outputs to the nets
+of the fix, and routes the touched nets again, on as few metal layers as it
+can. Its sign-off configuration is the base's with a frozen table like this
+one, where start is the signed-off database of the base. The table's `layers`
+names the layers that must stay unchanged, so it lists the layers above the
+change's own (here a change on Metal1 to Metal3):
 
 ::
 
    [frozen]
-   start = "build/flow/final.odb"
+   start = "build/eco/flow/final.odb"
    keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-   layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-   reason = "a metal-only fix on the spare cells of the base"
+   layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   reason = "a metal-only change on the spare cells of the base"
 
-No metal-only change has been made, so this table has not been run.
+Revision B1 below is such a change, and its sign-off runs this table.
 
 A fix through a spare gate d um away adds a wire out to the spare and back,
 2d um driven by a size-1 gate, and a load of d um of wire and one input on the
@@ -863,3 +864,123 @@ therefore held to this rule:
 
 The reference model has a rounding mode for revision B, and every bench run of
 revision B checks its values against it.
+
+Revision B1: the saturation interrupt, in metal only
+----------------------------------------------------
+
+Revision B's saturation flag must be polled. Revision B1 lets it raise the
+interrupt: IRQ_ENABLE bit 2 (sat) enables a request while STATUS.done and
+STATUS.sat are 1 and no solve or its output is running (interface, Saturation
+interrupt). Everything else, the output stream and every cycle count included,
+is revision B's. Revision B1 is made as a change after revision B's base
+layers are fixed would be made: on revision B's final database, with the spare
+cells of the base, in metal only. Revisions A and B ship unchanged beside it.
+
+Cells
+^^^^^
+
+The change uses ten spares of two groups. spare_south_03 lies about 70 um from
+the register unit's IRQ_ENABLE flops and the interrupt request flop, and
+spare_south_06 beside the STATUS read gate, where revision B's read buffer of
+the saturation flag ends.
+
+=========================== ======================================================================
+spare                       use
+=========================== ======================================================================
+spare_south_03_flop         IRQ_ENABLE.sat; D from the mux, RESET_B on the reset net of IRQ_ENABLE
+                            bits 0 and 1; CLK, SCE and SCD as before, Q in its chain with three
+                            new loads
+spare_south_03_mux2         holds the bit while the write select of bits 0 and 1 is high, else
+                            loads write data bit 2
+spare_south_03_nand2_0      !(sat enable & done)
+spare_south_06_buf2_0       the saturation flag, from the read buffer's net to the register unit
+spare_south_03_nand2_1      !(flag & idle), idle being the existing NOR of solving and sending
+spare_south_03_nor2_0       the saturation request, NOR of the two terms above
+spare_south_03_inv_0        the frame error term of the request, inverted
+spare_south_03_nor2_1       the request gate's frame error input: the frame error term and no
+                            saturation request, which ORs the request into irq_request's D
+spare_south_03_inv_1        the CTRL.warm read term of read data bit 2, inverted
+spare_south_03_a21oi        that term's input to the read AND tree: the warm term and not
+                            (address 2 & sat enable), which reads the bit back at 0x08
+=========================== ======================================================================
+
+The group's OAI gate would have saved one cell, but a held Metal2 wire of
+another net covers its output pin. The script finds every net by function
+(flow/b1_find.tcl): the hold mux of IRQ_ENABLE bit 0 gives the write select,
+the NAND pair under the interrupt request's D gives the done and frame error
+terms, the partner of IRQ_ENABLE bit 0 in its read gate gives the read decode
+of address 2, and the read gate of CTRL.warm must reach read data bit 2. It
+stops where the netlist does not have that structure.
+
+Timing read-out
+^^^^^^^^^^^^^^^
+
+The new flop's D sits on a tie in revision B, so its slack says nothing. Its
+path is that of IRQ_ENABLE bits 0 and 1 (the write select from axil_clken),
+and we read that, the two endpoints whose logic changes and every tapped net
+on revision B's final database before the change (make b1-readout, the flow's
+extraction, each mode and corner in a run of its own). Worst setup at the slow
+corner and hold at the fast corner, functional mode:
+
+====================================== ======== ====== ======= ========== ==========
+endpoint or tapped net                 setup    hold   loads   reach (um) tap cost
+====================================== ======== ====== ======= ========== ==========
+IRQ_ENABLE bit 0 D                     1.667    0.293
+IRQ_ENABLE bit 1 D                     1.650    0.273
+irq_request D                          6.242    0.234
+read data bit 2 D                      0.595    0.266
+write select of bits 0 and 1           1.650    0.492  3       55         0.058
+write data bit 2                       15.987   0.220  3       101        0.106
+reset net of bits 0 and 1              4.471    1.138  5       71         0.075
+done                                   3.290    0.209  4       74         0.077
+idle (NOR of solving and sending)      3.591    0.584  1       311        0.327
+saturation flag, read buffer's net     6.230    0.478  2       32         0.033
+read decode of address 2               2.101    1.340  1       54         0.057
+frame error term of the request        7.332    0.234  1       62         0.065
+CTRL.warm read term                    1.741    1.010  1       42         0.044
+====================================== ======== ====== ======= ========== ==========
+
+The write path has 1.65 ns against the 0.391 ns that a spare 100 um away
+costs, so the flop loads directly and no staging flop is needed. Read data bit
+2's worst path (0.595 ns) does not pass the CTRL.warm term, whose own paths
+keep 1.741 ns against two spare gates at 42 um. Every tapped net keeps more
+than its tap cost on every endpoint, and none is near the fanout limit of 8,
+so no spare buffer sits beside a driver. The idle net gains the longest
+branch, about 310 um, on a path with 3.6 ns. Hold is met on the new paths by
+the cells' own delay: the new flop's D path is bit 0's, which holds 0.29 ns.
+
+Routing and masks
+^^^^^^^^^^^^^^^^^
+
+The router moves neighbouring wires and clock trunks on a routed design,
+whatever their wire type, so the change routes a held copy (make b1):
+
+1. b1_connect, on a copy of revision B's final database: only the ten used
+   spares and their six tie nets lose dont_touch, since the database refuses
+   to disconnect a dont_touch pin. The script checks that each used input is
+   still on a tie and each output open, makes the connections above, and
+   lists the spares used with every pin's net (b1_spares.txt) and the
+   touched nets with their role.
+2. b1_hold, on the change's DEF: every net the change leaves alone becomes
+   special wiring, box for box. Nets on Metal1 to Metal3 only whose wires
+   cross a used spare may be moved aside and are routed again whole (27 nets),
+   as are the new nets, the nets that lost a pin (the two cut terms and the
+   tie nets) and the tapped nets that lie on Metal1 to Metal3 (4). The four
+   tapped nets that reach Metal4 (the write select, write data bit 2, done and
+   the saturation flag's read net) keep their wiring as held wiring and gain
+   a branch: their new loads form a net of their own whose pin is cut out of
+   the nearest straight Metal2 or Metal3 piece of the tapped net.
+3. b1_route: global and detailed route of those nets on Metal1 to Metal3. The
+   only violations the router may leave are the abutments of each branch pin
+   with its own net's held pieces (b1_route_check fails on any other).
+4. b1_splice: each routed net takes its new wiring, each branch's paths join
+   its net's unchanged wiring, and every other net keeps revision B's DEF
+   text. b1_final reads the result into the final database, restores
+   dont_touch on the unused spares, checks antennas (no diode may be added)
+   and writes the netlist, scan chains, parasitics and timing.
+
+The frozen check of revision B1's sign-off then holds the base layers, the
+clock tree, pins, outline and every layer from Metal4 up to revision B's. The
+masks in which revision B1's GDS differs from revision B's are listed by make
+b1-mask-list (the run record has the counts): Metal1, Via1, Metal2, Via2 and
+Metal3. Revision B1's own sign-off configuration is signoff/mooring_qp_b1.toml.

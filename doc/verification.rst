@@ -105,6 +105,12 @@ make spare-check             holds the spare cells to the specification by cell 
                              ties, flops, clock leaves, the groups and the reach from every cell
 make handoff                 reads every hand-off view back, including the netlist with each
                              corner's SPEF and each mode's SDC, which must show no negative slack
+make adder-reach             proves by SAT queries that no one- or two-beat row lets the
+                             surviving upper-adder mutant of revision B change the adder's sum
+                             (Revision B below)
+make adder-reach-fails       runs that proof on a mutation that a beat reaches, which must be
+                             reported as reachable, and with one second a query, which must end
+                             undecided
 ============================ ==================================================================
 
 The first four have a target (scan-flush-fails, reset-x-fails,
@@ -238,13 +244,42 @@ the sign-off draw are revision A's too: upper_ones bit 4, the core reset copy's
 first stage stuck at 1, and the upper matrix pair read in idle cycles (listed
 above). We ran two more draws (signoff run signoff/mooring_qp_eco.toml --only
 mutants --seed 1, and --seed 2). Seed 1 caught 28 of 30 and 20 of 20 in
-control logic, seed 2 30 of 30 and 17 of 20. Their survivors are in the list
-above but one. That one sits in the upper 14-bit adder of cycle B, where bit 12
-of the first propagate level is stuck at 1 at the next level. It can only show
-when a carry passes bits 35 and 36 of the carry-save pair while bits 37 and 38
-neither both propagate nor generate a carry, and we have not shown whether the
-reduction tree can produce such a pair, so it is left open. No mutant in
-revision B's new logic survived any draw.
+control logic, seed 2 30 of 30 and 17 of 20. The survivors of seed 2 and one
+of the two of seed 1 are in the list above. The other survivor of seed 1 sits
+in the upper 14-bit adder of cycle B (the copy for a carry in of 0), where bit
+12 of the first propagate level is stuck at 1 at the next level. It can only
+show when a carry passes bits 35 and 36 of the carry-save pair while bits 37
+and 38 neither both propagate nor generate a carry. No mutant in revision B's
+new logic survived any draw.
+
+We have proved that no row gives the adder such a pair (make adder-reach). The
+check applies the mutation to a copy of revision B's RTL
+(tests/cases/adder_reach_stuck.patch), places an unchanged copy of the adder
+beside the mutated one on the same carry-save pair, and asks the SAT solver of
+yosys (sat -seq 7 -prove) whether any input makes the two sums differ in the
+seven cycles after reset. One row is issued in the first cycle, so its beats
+reach cycle B in the sixth and seventh. The matrix data, the P read data and
+every other control input of the engine are free in every cycle, so the
+operand registers and the row's initial value can hold anything the engine
+can load. Neither a one-beat nor a two-beat row makes the sums differ (no
+model, after 51 s and 45 s), and for each a second query finds a run in which
+the row's last beat does reach cycle B, so the proof does not hold vacuously.
+The whole check takes about five minutes. The survivor therefore cannot change
+a port, no test can catch it, and it stays a survivor. make
+adder-reach-fails runs the same check on bit 8 of that level stuck at 1
+(tests/cases/adder_reach_bad.patch), which it reports as reachable after about
+50 s with the beat that shows it, and on the survivor with one second a query,
+which ends undecided. A time-out, a query without an answer or a constraint
+that no row can meet fails the check.
+
+The proof rests on one assumption, which we read from the sequencer's RTL and
+did not prove: a row is one beat with its first and last flags set together,
+or two beats with first on the first beat and last on the second. With the
+accumulator left free instead (ADDER_REACH_ACCUMULATOR=free), the solver does
+find a one-beat pair that changes the sum, so the result depends on that
+assumption. Note also that the proof compares the adder's sum with the
+unchanged copy's, not the engine's outputs. Because the mutation lies inside
+the adder, equal sums are enough to show that no output can change.
 
 Revision B's layout is checked against revision A's final database by four
 targets of our own. `make eco-count` matches the cells of the two databases by
@@ -269,3 +304,125 @@ chain reordered, and the flop on a new leaf of 9 sinks with its own chain
 reordered and its scan input and output wired past it. Each of these targets
 passes only when the check fails and names every planted fault in its last
 line.
+
+Revision B1
+-----------
+
+Revision B1 lets a saturated solve raise the interrupt through IRQ_ENABLE.sat
+(interface, Saturation interrupt). We verify it as we verify revision B, with
+revision B's testbench, model and cases patched once more, on revision B1's
+RTL. make b1-src makes revision B's copy first, copies it to build/b1/src and
+applies eco/b1/rtl.patch and eco/b1/tests.patch there. Like eco-src, it makes
+the copy again whenever the content of a copied file or a patch changes, and
+it refuses while the copy holds edits that eco/b1/tests.patch lacks (make
+b1-patch saves them). make b1-design writes build/b1/design.json, which
+signoff/mooring_qp_b1.toml reads. make b1-cases runs the model's self-test,
+writes revision B1's scripts and run list, and fails if the patched model
+writes any of revision A's or revision B's scripts differently. make b1-trace
+freezes revision B1's traces from passing runs, and make b1-signoff-function
+runs the lock, design, bench, coverage and mutant checks of revision B1's
+sign-off.
+
+The model's revision switch gains B1. IRQ_ENABLE keeps bit 2, and irq gets
+the saturation term, with a solve counted as running from its start to its
+last output beat. The self-test checks the read-back of 0x7 (0x3 in revision
+B), the interrupt of a saturated solve once it is done and not while it runs,
+none for an unsaturated solve, the clear by rst_n, and that revision B raises
+no saturation interrupt.
+
+The sign-off bench takes at most twelve runs, and revision B already has
+twelve. Revision B1's cases are therefore parts of those runs and not runs of
+their own. Each run first plays revision B's run, with its register reads
+expecting revision B1's values, up to a base end record. Up to that record
+every event must equal the event of revision B's frozen trace in kind, cycle
+and data, output beats included, which holds revision B1's output stream and
+cycle counts to revision B's. irq could differ from revision B's only where a
+run sets IRQ_ENABLE.sat with IRQ_ENABLE.done clear, and the generator asserts
+that none of revision B's runs does. After the base end comes a part of
+revision B1's own, which the run's own trace in tests/cases/revb1/ governs.
+make b1-trace froze those traces from the first revision B1 RTL that passed.
+
+========== ======================================================================
+run        revision B1's part after the base end
+========== ======================================================================
+sat_flag   irq after saturated and unsaturated solves with IRQ_ENABLE at 0x0, 0x1,
+           0x4 and 0x5, held low through every solve and its output; the clear by
+           a write of 1 to STATUS.done, while a write of every other STATUS bit
+           leaves irq high; a standing request ended by the next start; and a
+           done left set by an unsaturated solve, then a saturated solve (step
+           stale)
+registers  read-back of the bit under each strobe, and with a read presented
+           together with the write; a write that clears IRQ_ENABLE swept over
+           14 cycles across the rise of done after a saturated solve
+reset_core rst_n alone with the bit set, while irq is high and a frame arrives,
+           during a saturating solve, during its output, and with a write of
+           the bit in flight; the first access after each reset reads or writes
+           the bit, and a saturated solve raises irq again afterwards
+reset_axil axil_rst_n alone with the bit set, while irq is high and a frame
+           arrives, during a saturating solve with a write of the bit cut by it,
+           and during the output; irq is 0 during each reset and follows the
+           flags after it, and the first access after each reset reads or
+           writes the bit
+others     IRQ_ENABLE.sat set and cleared again and read back, with irq and
+           STATUS as the model has them (the other eight runs)
+========== ======================================================================
+
+The directed parts use one problem at ITER_LIMIT 1, loaded with CTRL.run
+clear. Its -K columns saturate the MAC in every lane when x_0 is 1.0 in
+elements 7 and 8, and nothing when x_0 is 0, so a frame of x_0 alone chooses a
+saturated or an unsaturated solve. The bench expects the interrupt within eight
+cycles of the last output beat. The testbench gained a watch on irq for these
+parts: a check can start a watch, and a later check fails if irq left its
+level in between, so a part can show that irq stayed low through a whole solve
+and its output. In the sweep the outcome of each step is whether irq stayed
+low, and the sweep must change outcome exactly once.
+
+=================================== ========================================== ==========================
+figure                              revision B1                                command
+=================================== ========================================== ==========================
+runs passing                        12 of 12, 507,642 cycles in about 4 s      make b1-sim
+runs failing on revision B's RTL    12 of 12                                   make b1-sim-fails
+revision B's trace, one beat wrong  fails at event 1 (late) and 2 (data)       make b1-sim-fails
+lines covered                       99.743% (1,163 of 1,166)                   make b1-signoff-function
+branches covered                    98.887% (533 of 539)                       make b1-signoff-function
+mutants caught                      28 of 30, and 19 of 20 in control logic    make b1-signoff-function
+iteration and forward stage cycles  1,091 and 32, as in revision B             make b1-signoff-function
+solve and update cycles             17,737 and 19,833, as in revision B        make b1-signoff-function
+=================================== ========================================== ==========================
+
+On revision B's RTL each run fails at its first read-back of IRQ_ENABLE.sat or
+its first saturation interrupt. The failing comparisons plant a late and a
+changed output beat of cold_reference in a copy of revision B's trace
+(tests/cases/revb1/late_bad.sed and data_bad.sed). The lines and branches not
+reached are the same as in revision B, all in revision A's code. The three
+survivors of the sign-off draw are already in the list above: upper_ones bit
+4, the core reset copy's first stage stuck at 1, and bit 1 of issue_next.read
+stuck at 1.
+
+Because no drawn mutant fell in the new logic, ten faults were planted by hand
+in revision B1's RTL and run against this bench: bit 2 stuck at 0 or 1 on the
+write, bit 2 reset to 1, the read-back of bit 2 stuck at 0, the saturation term
+without each of its five inputs in turn, and the term stuck at 0. The bench
+caught all ten, also with the comparison with the frozen traces switched off.
+Dropping the solving or the sending input is caught only by the stale-done step
+of sat_flag. These runs were made outside the repository and are not a
+committed check.
+
+The weak points are these:
+
+- No mutant of the sign-off draw fell in revision B1's new logic (the write,
+  read-back and interrupt term of IRQ_ENABLE.sat), so the mutant figures
+  above say nothing about it. No draw with another seed was run.
+- The four directed parts load the problem again after every reset, about
+  2,000 input beats each.
+- The sweep's outcome changes between its first and second step, at the low
+  end of the sweep rather than near its middle. Which step puts the write
+  exactly in the cycle in which done rises was not traced.
+- The sweep of a write of IRQ_ENABLE against the rise of done covers a clear
+  of bit 2 only, not a set.
+- The parts after the base end are held to revision B1's own trace, which was
+  frozen from its RTL. Where the model checks irq only at chosen points, the
+  exact cycle of an edge of irq is checked by that trace alone.
+- These runs are on RTL. The netlist of the change, its equivalence and its
+  layout checks belong to revision B1's full sign-off, which has not been run
+  yet.
