@@ -12,8 +12,8 @@ B1_PYTHON = FLOW_BUILD=$(B1F) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	B1_LAYERS="Metal1 Metal2 Metal3" B1_NEIGHBOUR_MARGIN=1.0 $(OPENROAD) -python -no_splash -exit
 B1_SETTINGS := $(SETTINGS_9) flow/settings/b1.tcl
 
-.PHONY: b1 b1-synth b1-readout b1-handoff b1-handoff-views
-b1: $(B1F)/final.gds $(B1F)/1_synth.v $(B1F)/b1_readout.txt
+.PHONY: b1 b1-synth b1-readout b1-paths b1-handoff b1-handoff-views
+b1: $(B1F)/final.gds $(B1F)/1_synth.v $(B1F)/b1_readout.txt $(B1F)/b1_paths.txt
 
 # Hand-off views of revision B1: the same rules as revision A's, run on B1_FLOW
 B1_OUTPUTS := final.odb final.gds final.v final.def final_slow.spef final_fast.spef
@@ -25,6 +25,7 @@ b1-handoff-views: $(B1F)/final.gds
 ifneq ($(FLOW_BUILD),$(B1_FLOW))
 b1-synth: $(B1F)/1_synth.v
 b1-readout: $(B1F)/b1_readout.txt
+b1-paths: $(B1F)/b1_paths.txt
 
 define b1_stamp
 	@mkdir -p $(B1F)
@@ -97,6 +98,17 @@ $(B1F)/final.odb: $(B1F)/final.stamp
 	@cat $(B1F)/final_func_slow.txt $(B1F)/final_func_fast.txt $(B1F)/final_shift_slow.txt $(B1F)/final_shift_fast.txt \
 		> $(B1F)/final_timing.txt
 	@cat $(B1F)/final_timing.txt
+# Slack through each used spare on the final database, one mode and corner a run
+$(B1F)/b1_paths.txt: $(B1F)/final.odb flow/b1_paths.tcl
+	@for mode in func shift; do for corner in slow fast; do \
+		echo "b1: slack through the spares, $$mode $$corner"; \
+		FLOW_BUILD=$(B1F) FLOW_MODE=$$mode FLOW_CORNERS=$$corner $(OPENROAD_RUN) flow/b1_paths.tcl \
+			> $(B1F)/b1_paths_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(B1F)/b1_paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(B1F)/b1_paths_func_slow.txt $(B1F)/b1_paths_func_fast.txt $(B1F)/b1_paths_shift_slow.txt \
+		$(B1F)/b1_paths_shift_fast.txt > $@
+	@cat $@
+
 $(B1F)/final.gds: $(B1F)/final.odb
 	$(call b1_stage,$(KLAYOUT) -zz -rd def_file=$(B1F)/final.def -rd gds_file=$(B1F)/final_partial.gds -r flow/stream.py,final_gds)
 	@mv -f $(B1F)/final_partial.gds $@
