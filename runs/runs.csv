@@ -25,3 +25,4 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 15,release 1.1 base with spares: second repair pass (final),-0.084,-0.084,+0.015,0,0,50408,780569,15_spare_cells.rst
 16,release 1.1 base with spares: four repair passes (final; repository build),+0.106,0.000,+0.015,0,0,50431,780729,16_release_1_1_build.rst
 17,both revisions of release 1.1 in one make signoff from a fresh clone of 2516c93; --release on both,+0.106 (sign-off A +0.1296; B +0.160 flow / +0.1166 sign-off),0.000,+0.0302 (A) / +0.0311 (B),0,0,50431 (A) / 50602 (B),780729 (A) / 782342 (B),17_release_1_1.rst
+18,revision B1: metal-only change on revision B's spares (repository build),+0.160 (flow) / +0.1166 (sign-off),0.000,+0.0296 (sign-off),0,0 (6 branch-pin abutments accepted by b1_route_check),50602,782342,18_revision_b1.rst

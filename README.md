@@ -17,6 +17,21 @@ byte. The small groups east of R and along every band are the spare cells.
 
 ## Releases
 
+**Revision B1 (for release 1.2)** is built and signed off in the repository's
+build at commit ef976f4 (runs/18), setup +0.1166 ns and hold +0.0296 ns, with
+its own checks passing. It lets STATUS.sat raise the interrupt through IRQ_ENABLE
+bit 2 and is a metal-only change on revision B's spare cells: ten spares of
+two groups, no cell added, removed, resized or moved, and new wiring on
+Metal1 to Metal3 only. Its mask list against revision B is Metal1, Via1,
+Metal2, Via2 and Metal3 (GDS layers 8, 19, 10, 29 and 30); every other layer
+and every cell placement is revision B's. Revisions A and B are unchanged.
+
+    SIGNOFF PASS mooring_qp_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.2 is not cut yet: the one `make signoff` of revisions A, B and B1
+at one commit from a fresh clone, and `signoff run --release` on all three,
+have not been run (see Open below).
+
 **Release 1.1 is commit 2516c93**, signed off on both revisions (runs/17).
 It adds 128 groups of spare cells to the base, so that a later fix can be
 made in metal alone (specification, Spare cells), and nothing else of the
@@ -46,6 +61,15 @@ a reason from a report, a review or a failing test. Release 1.0's frozen RTL
 (commit 436c585, with the carry-select change of runs/03) is unchanged.
 
 **Open and known weaknesses:**
+- Release 1.2: the whole `make signoff SIGNOFF_RECORD=--record` of all three
+  revisions in a fresh clone at one commit, and `make release` on all three,
+  have not run. The make is written to put independent steps side by side
+  and is expected to take about five and a half hours; it has not been timed.
+- Revision B1's branches: each of the four tapped nets that reach Metal4 is
+  joined by a pin cut out of its own wire in the held copy, so the router
+  reports six abutments of those pins with their own nets, which a check of
+  ours accepts by name. The merged layout passes the sign-off routing, DRC and
+  LVS checks.
 - Revision A's worst path, s_axis_tvalid to the stream-in tready flop
   (+0.13 ns at sign-off), is long because the flop sits in the vector band,
   some 400 um south of its port across the M2 row, beside its next-state
@@ -59,37 +83,38 @@ a reason from a report, a review or a failing test. Release 1.0's frozen RTL
 
 ### Targets against measured results
 
-Release 1.1, from the sign-off runs of runs/17. Setup is at the slow corner
+Release 1.1 (revisions A and B) from the sign-off runs of runs/17, and revision
+B1 from its sign-off run in the repository's build (runs/18). Setup is at the slow corner
 (1.08 V, 125 C) in functional mode, hold the worst over both modes and all
 corners (both at the fast corner in shift mode), both on the sign-off
 command's own extraction.
 
-| target (specification) | bound | revision A | revision B | run | status |
-|---|---|---|---|---|---|
-| core clock 115 MHz, setup with 5% OCV | slack >= 0 | +0.1296 ns (s_axis_tvalid to s_axis_tready); +0.106 ns in the flow | +0.1166 ns (vector lane 0 feed_weighted to lane 2 held_sum); +0.160 ns in the flow | 17 | closed |
-| hold at every corner, both modes | slack >= 0 | +0.0302 ns (shift, fast, s_axil_wdata[12] input); func +0.052 ns; views read back +0.015 ns | +0.0311 ns (the same input); func +0.053 ns; views read back +0.015 ns | 17 | closed |
-| AXI4-Lite clock 57.5 MHz from clk, scan shift 25 MHz | in the SDC | sdc, constrained, exceptions pass | the same | 17 | closed |
-| uncertainty 3% setup, 50 ps hold; port budgets | as specified | sdc check passes; port skew 0.388 ns (at most 0.5) | the same; 0.391 ns | 17 | closed |
-| slew and capacitance | kit limits | electrical passes, 19 of 19 items | the same | 17 | closed |
-| clock-pin slew at typical | 150 ps | clocks passes, 13 of 13 items (129 ps) | the same (129 ps) | 17 | closed |
-| modes func and shift, full scan, clock gating | 8 chains | 5,338 scan flops in 8 chains (128 spares among them), scan flush passes on the final netlist | 5,339 (the flag in chain 5), scan flush passes | 17 | closed |
-| spare cells for metal-only changes | specification, Spare cells | 128 groups of 19 cells, spare check passes on the final database | the same groups, untouched by the ECO | 17 | closed |
-| rectangle 1.25:1 at 54% starting utilization | 54%; die area at most 2,898,500 um2 (goal) | 1902.72 x 1523.34 um, 2,898,489 um2, 53.96% | same outline | 17 | closed |
-| 160 x 160 um keep-out at the northwest corner | clear | check-targets passes | frozen outline, placement and pins | 17 | closed |
-| pin edges (west, east, south, none north) | as specified | check-targets passes | pins and pin order frozen, 0 changes | 17 | closed |
-| signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | routing passes | 17 | closed |
-| static IR drop per rail | 2.5% | 0.0248% (VSS), 0.0245% (VDD) at 39.01 mW | 0.025% (VSS), 0.0247% (VDD) at 38.97 mW | 17 | closed |
-| iteration cycles | 1,400 | 1,091 | 1,091 | bench workload | closed |
-| forward stage cycles | 37 | 32 | 32 | bench workload | closed |
-| solve cycles, 16 iterations | 22,425 | 17,737 | 17,737 | bench workload | closed |
-| update cycles | 28,750 | 19,833 | 19,833 | bench workload | closed |
-| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 50,431 in the final database | 38,457 synthesized, 50,602 in the final database | 17 | closed (the planned size is corrected in the specification) |
-| ECO size | at most 300 cells added, removed, resized or moved | n/a | 149 added, 0 removed, 4 resized, 0 moved (frozen check); 175 changed in the project's count, which also takes the repair's 22 diodes | 17 | closed |
-| ECO frozen items | SRAM placement, clock tree, pins, pin order, outline, ports | n/a | 0 changes each | 17 | closed |
-| ECO flop | existing ungated leaf within fanout 8, existing chain | n/a | leaf clknet_leaf_added_4 (5 of 8 sinks), flop 285 of chain 5 | 17 | closed |
-| loop cycle B reserve for the rounding change | retired in the specification | retired | revision B's sign-off slack is the measure | 15, 16 | retired |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 17 | closed (the kit's SRAM layouts are black boxes, as the command notes) |
-| bench, traces, coverage, mutants, gatesim, equivalence | pass | pass; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass against its own frozen traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | 17 | closed |
+| target (specification) | bound | revision A | revision B | revision B1 | run | status |
+|---|---|---|---|---|---|---|
+| core clock 115 MHz, setup with 5% OCV | slack >= 0 | +0.1296 ns (s_axis_tvalid to s_axis_tready); +0.106 ns in the flow | +0.1166 ns (vector lane 0 feed_weighted to lane 2 held_sum); +0.160 ns in the flow | +0.1166 ns (the same path); +0.160 ns in the flow | 17; 18 | closed |
+| hold at every corner, both modes | slack >= 0 | +0.0302 ns (shift, fast, s_axil_wdata[12] input); func +0.052 ns; views read back +0.015 ns | +0.0311 ns (the same input); func +0.053 ns; views read back +0.015 ns | +0.0296 ns (the same input); func +0.053 ns; views read back +0.013 ns | 17; 18 | closed |
+| AXI4-Lite clock 57.5 MHz from clk, scan shift 25 MHz | in the SDC | sdc, constrained, exceptions pass | the same | the same | 17; 18 | closed |
+| uncertainty 3% setup, 50 ps hold; port budgets | as specified | sdc check passes; port skew 0.388 ns (at most 0.5) | the same; 0.391 ns | the same; 0.391 ns | 17; 18 | closed |
+| slew and capacitance | kit limits | electrical passes, 19 of 19 items | the same | the same | 17; 18 | closed |
+| clock-pin slew at typical | 150 ps | clocks passes, 13 of 13 items (129 ps) | the same (129 ps) | the same (129 ps) | 17; 18 | closed |
+| modes func and shift, full scan, clock gating | 8 chains | 5,338 scan flops in 8 chains (128 spares among them), scan flush passes on the final netlist | 5,339 (the flag in chain 5), scan flush passes | 5,339 (IRQ_ENABLE.sat is a spare flop, in its chain as before), scan flush passes | 17; 18 | closed |
+| spare cells for metal-only changes | specification, Spare cells | 128 groups of 19 cells, spare check passes on the final database | the same groups, untouched by the ECO | 10 spares of two groups used; spare check holds them to their listed connections and the rest to the plan | 17; 18 | closed |
+| rectangle 1.25:1 at 54% starting utilization | 54%; die area at most 2,898,500 um2 (goal) | 1902.72 x 1523.34 um, 2,898,489 um2, 53.96% | same outline | same outline | 17; 18 | closed |
+| 160 x 160 um keep-out at the northwest corner | clear | check-targets passes | frozen outline, placement and pins | frozen outline and base layers | 17; 18 | closed |
+| pin edges (west, east, south, none north) | as specified | check-targets passes | pins and pin order frozen, 0 changes | pins and pin order frozen, 0 changes | 17; 18 | closed |
+| signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | routing passes | routing passes; new wiring on Metal1 to Metal3 only | 17; 18 | closed |
+| static IR drop per rail | 2.5% | 0.0248% (VSS), 0.0245% (VDD) at 39.01 mW | 0.025% (VSS), 0.0247% (VDD) at 38.97 mW | 0.0251% (VSS), 0.0247% (VDD) at 38.94 mW | 17; 18 | closed |
+| iteration cycles | 1,400 | 1,091 | 1,091 | 1,091 | bench workload; 18 | closed |
+| forward stage cycles | 37 | 32 | 32 | 32 | bench workload; 18 | closed |
+| solve cycles, 16 iterations | 22,425 | 17,737 | 17,737 | 17,737 | bench workload; 18 | closed |
+| update cycles | 28,750 | 19,833 | 19,833 | 19,833 | bench workload; 18 | closed |
+| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 50,431 in the final database | 38,457 synthesized, 50,602 in the final database | 37,587 synthesized, 50,602 in the final database (revision B's cells) | 17; 18 | closed (the planned size is corrected in the specification) |
+| ECO size | at most 300 cells added, removed, resized or moved | n/a | 149 added, 0 removed, 4 resized, 0 moved (frozen check); 175 changed in the project's count, which also takes the repair's 22 diodes | 0 added, 0 removed, 0 resized, 0 moved (metal-only); 10 spares reconnected, 51 nets rerouted | 17; 18 | closed |
+| ECO frozen items | SRAM placement, clock tree, pins, pin order, outline, ports | n/a | 0 changes each | base layers, clock tree, pins, pin order, outline, ports, and Metal4 to TopMetal2: 0 changes each | 17; 18 | closed |
+| ECO flop | existing ungated leaf within fanout 8, existing chain | n/a | leaf clknet_leaf_added_4 (5 of 8 sinks), flop 285 of chain 5 | n/a (the spare flop keeps its leaf and chain place) | 17; 18 | closed |
+| loop cycle B reserve for the rounding change | retired in the specification | retired | revision B's sign-off slack is the measure | retired | 15, 16 | retired |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 17; 18 | closed (the kit's SRAM layouts are black boxes, as the command notes) |
+| bench, traces, coverage, mutants, gatesim, equivalence | pass | pass; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass against its own frozen traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass, output stream equal to revision B's traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | 17; 18 | closed |
 
 Release 1.0's figures, beside release 1.1's, are in runs/17 (Before and
 after): setup +0.0175 and +0.0114 ns, hold +0.0129 and +0.0130 ns, 47,790
@@ -113,6 +138,21 @@ incrementally, repairs in both modes at both corners, and sizes up gates of
 revision A on the worst cycle B paths where the larger cell fits at the same
 origin, so that no cell of revision A moves (runs/11, runs/12).
 
+## Revision B1
+
+Revision B1 is made by `make b1` on revision B's final database, in metal
+only (specification, Revision B1). It reads the slack of the paths it will
+touch first (`make b1-readout`), connects ten spares of the groups
+spare_south_03 and spare_south_06 to nets it finds by function, holds every
+other net as special wiring, routes the touched nets on Metal1 to Metal3,
+branches the four tapped nets that reach Metal4 off their own wires so that
+their Metal4 and Metal5 stay, and splices the routed wiring into revision B's
+DEF. Its sign-off configuration, signoff/mooring_qp_b1.toml, has the same
+locked limits and a [frozen] table that keeps revision B's base layers, clock
+tree, pins and outline and every layer from Metal4 up (runs/18). Software
+finds the new bit by writing IRQ_ENABLE bit 2 and reading it back; revisions
+A and B read it as 0 (interface, Saturation interrupt).
+
 ## Documents
 
 - doc/spec.rst: the specification (method, arithmetic, memories, schedule,
@@ -130,15 +170,22 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command on the bench, coverage and mutants, the flow
+It runs the sign-off command on the bench, coverage and mutants of all three
+revisions, the proof that the upper-adder mutant survivor cannot be reached
+(`make adder-reach` and its bad cases), the flow
 through global placement with its target check, the sign-off command's early
 run on the placed database, and the project's own checks, and prints a count
-of the steps that passed and failed. `make signoff` rebuilds revision A from a
-clean checkout to GDS, makes revision B by the ECO on revision A's final
-database, writes the hand-off views of both, runs the sign-off command on
-both configurations and the project's own checks on both; `make signoff
-SIGNOFF_RECORD=--record` also writes the runs' figures into runs/signoff.csv.
-`make release` then runs the release bars on both. The flow runs at 7 threads
+of the steps that passed and failed. In a clean clone of commit f4cf532 it
+passed 12 of 12 steps in 30 minutes, beside a sign-off run. `make signoff`
+rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
+on revision A's final database and revision B1 by the metal-only change on
+revision B's, writes the hand-off views of all three, runs the sign-off
+command on the three configurations and the project's own checks on each,
+with revision A's sign-off beside revision B's ECO, revision B's beside
+revision B1's change and revision B1's beside the other two revisions' own
+checks; `make signoff SIGNOFF_RECORD=--record` also writes the runs' figures
+into runs/signoff.csv. `make release` then runs the release bars on all
+three. The flow runs at 7 threads
 and the sign-off command at 8. Run 17 took 4 hours 53 minutes for the whole
 `make signoff`: 177 minutes to revision A's GDS (detailed routing 48, the
 four route repair passes 98), 5 for its views, 58 for the ECO, 5 for revision
@@ -158,10 +205,14 @@ and own checks. `make release` takes about 17 minutes a configuration (runs/17).
 | `make eco-handoff` | revision B's hand-off views |
 | `make eco-sim`, `make eco-signoff-function` | revision B's bench in Verilator, and its bench, coverage and mutants in the sign-off command |
 | `make eco-own-checks` | the ECO's cell count, the new flop's leaf and chain, and revision B's scan flush and reset simulation, each with its bad cases |
-| `make signoff` | everything, then `signoff run` on signoff/mooring_qp.toml and signoff/mooring_qp_eco.toml |
-| `make release` | `signoff run --release` on both configurations |
+| `make b1` | revision B1: the slack read-out, the spares' connections, the held route, the splice and the final database, netlist and GDS in build/b1/flow |
+| `make b1-handoff`, `make b1-own-checks` | revision B1's hand-off views, and its scan flush, reset simulation, spare check with its two bad cases and the mask list |
+| `make b1-sim`, `make b1-signoff-function` | revision B1's bench in Verilator, and its bench, coverage and mutants in the sign-off command |
+| `make adder-reach`, `make adder-reach-fails` | the SAT proof that revision B's upper-adder survivor changes no sum, and the proof on a reachable mutation and with a time-out |
+| `make signoff` | everything, then `signoff run` on signoff/mooring_qp.toml, signoff/mooring_qp_eco.toml and signoff/mooring_qp_b1.toml |
+| `make release` | `signoff run --release` on the three configurations |
 
 Tools the project needs: the `signoff` command (the project's sign-off, configured in
-signoff/mooring_qp.toml and, for revision B, signoff/mooring_qp_eco.toml), Yosys with read_slang, OpenROAD, Verilator, Icarus
+signoff/mooring_qp.toml and, for revisions B and B1, signoff/mooring_qp_eco.toml and signoff/mooring_qp_b1.toml), Yosys with read_slang, OpenROAD, Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK under
 `$PDK_ROOT` with the flow platform under `$FLOW_HOME`.
