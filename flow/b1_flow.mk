@@ -7,6 +7,8 @@ B1_FLOW := build/b1/flow
 B1F := $(B1_FLOW)
 B1_THREADS ?= 8
 B1_OPENROAD = FLOW_BUILD=$(B1F) B1_START=$(E)/final.odb $(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit
+# The held copy's script reads its layers and the margin around the used spares, within which nets on those
+# layers may move, from here.
 B1_PYTHON = FLOW_BUILD=$(B1F) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	MACRO_MASTERS="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist" \
 	B1_LAYERS="Metal1 Metal2 Metal3" B1_NEIGHBOUR_MARGIN=1.0 $(OPENROAD) -python -no_splash -exit

@@ -20,4 +20,3 @@ set b1_spare_cost 0.391
 # Each branch's pin abuts the held pieces of its own net, which the router counts as shorts it cannot
 # mend, so it always runs every iteration.
 set b1_route_iterations 16
-set b1_neighbour_margin 1.0
