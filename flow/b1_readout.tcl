@@ -50,7 +50,7 @@ set spare [dict create \
     flag_read ${b1_flag_group}_$b1_flag_buffer]
 
 set out [open $::env(B1_OUT) w]
-puts $out "$mode $corner endpoints: setup and hold slack (ns)"
+puts $out "$mode $corner endpoints: setup and hold slack (ns); a path through a spare 100 um away costs $b1_spare_cost ns"
 foreach key {enable0 enable1 request read_data} {
     set d [b1_pin [dict get $nets $key] D]
     puts $out [format "  %-44s setup %7s  hold %7s" [pin_name $d] \
