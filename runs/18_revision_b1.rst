@@ -170,6 +170,19 @@ make time                      58 min (eco)   13 min (b1)
 Not run
 -------
 
+``signoff run signoff/mooring_qp_b1.toml --release`` then passed in the
+same build (20:40 to 21:02)::
+
+   PASS  mutants      2 of 2 items passed, 907 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mooring_qp_b1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its mutant draw left the three survivors of revision B's release draws
+(upper_ones bit 4, the core reset copy's first stage stuck at 1, bit 1 of
+issue_next.read stuck at 1), all in the verification document's list.
+
 The one-make sign-off of revisions A, B and B1 from a fresh clone (make
-signoff at one commit) has not been run, so release 1.2 is not cut. The
-``--release`` run of revision B1 is below if it ran.
+signoff at one commit) has not been run, nor make release on all three
+there, so release 1.2 is not cut. The side-by-side schedule of make signoff
+is therefore untimed.

@@ -28,9 +28,10 @@ and every cell placement is revision B's. Revisions A and B are unchanged.
 
     SIGNOFF PASS mooring_qp_b1: 30 passed; not applicable: rebuilt, levels, faults, record
 
+`signoff run --release` on revision B1 passed in the same build (31 checks).
 Release 1.2 is not cut yet: the one `make signoff` of revisions A, B and B1
-at one commit from a fresh clone, and `signoff run --release` on all three,
-have not been run (see Open below).
+at one commit from a fresh clone, and `make release` on all three there, have
+not been run (see Open below).
 
 **Release 1.1 is commit 2516c93**, signed off on both revisions (runs/17).
 It adds 128 groups of spare cells to the base, so that a later fix can be
