@@ -423,6 +423,6 @@ The weak points are these:
 - The parts after the base end are held to revision B1's own trace, which was
   frozen from its RTL. Where the model checks irq only at chosen points, the
   exact cycle of an edge of irq is checked by that trace alone.
-- These runs are on RTL. The netlist of the change, its equivalence and its
-  layout checks belong to revision B1's full sign-off, which has not been run
-  yet.
+- These runs are on RTL. The netlist of the change is held to the RTL by the
+  equivalence, rtl and gate-level simulation checks of revision B1's sign-off,
+  which passed in the repository's build (runs/18).
