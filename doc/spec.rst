@@ -581,7 +581,7 @@ g, M2 and M3 row          271.3  80.2   150   1    40.1   135.7  2
 east strip, M2 and M3 row 271.3  102.9  150   1    51.4   135.7  2
 g, M0 and M1 row          271.3  80.2   150   1    40.1   135.7  2
 east strip, M0 and M1 row 271.3  102.9  150   1    51.4   135.7  2
-total                                                          128
+total                                                            128
 ========================= ====== ====== ===== ==== ====== ====== ======
 
 The band heights here are the free heights between the halos, a little less

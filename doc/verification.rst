@@ -105,6 +105,12 @@ make spare-check             holds the spare cells to the specification by cell 
                              ties, flops, clock leaves, the groups and the reach from every cell
 make handoff                 reads every hand-off view back, including the netlist with each
                              corner's SPEF and each mode's SDC, which must show no negative slack
+make b1-spare-check          the spare check on revision B1's final database, with the spares
+                             that the change's script listed held to their listed connections
+                             (b1-spare-check-fails: an unlisted used spare, a listed spare still
+                             on its tie)
+make b1-mask-list            a report, not a check: the GDS layers in which revision B1 differs
+                             from revision B, with shape counts
 make adder-reach             proves by SAT queries that no one- or two-beat row lets the
                              surviving upper-adder mutant of revision B change the adder's sum
                              (Revision B below)
