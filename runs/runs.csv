@@ -7,7 +7,7 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 04c,global route (g = 160 um),+0.179,0.000,+0.030,0,,45751,720856,04_first_pass_to_route.rst
 04d,detailed route and sign-off (DRC and LVS clean),-2.173,-307.4,-0.047,0,0,45808,721166,04_first_pass_to_route.rst
 05,route repair and whole sign-off (26 pass; slack electrical clocks open),-0.594,-2.669,-0.0009 (shift),0,0,46364,731408,05_route_repair_and_whole_signoff.rst
-06,second pass: clock-gate leaves, weak drivers, second repair,-0.185,-0.465,-0.013,0,0,49000,769157,06_second_pass_clock_gates_and_weak_drivers.rst
+06,"second pass: clock-gate leaves, weak drivers, second repair",-0.185,-0.465,-0.013,0,0,49000,769157,06_second_pass_clock_gates_and_weak_drivers.rst
 07a,band blockage; route repair stopped (incremental route not converging),-0.687,-69.3,-0.007,0,0,46930,739214,07_band_blockage.rst
 07b,band blockage; route repair at 2.2 ns (second repair not converged),-1.081,-74.6,+0.036,0,0,47139,741346,07_band_blockage.rst
 08a,density 0.62 with corner-spread estimates; stopped after detailed route,-0.883,-13.4,-0.003,0,0,47964,753607,08_corner_estimates.rst
@@ -26,3 +26,4 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 16,release 1.1 base with spares: four repair passes (final; repository build),+0.106,0.000,+0.015,0,0,50431,780729,16_release_1_1_build.rst
 17,both revisions of release 1.1 in one make signoff from a fresh clone of 2516c93; --release on both,+0.106 (sign-off A +0.1296; B +0.160 flow / +0.1166 sign-off),0.000,+0.0302 (A) / +0.0311 (B),0,0,50431 (A) / 50602 (B),780729 (A) / 782342 (B),17_release_1_1.rst
 18,revision B1: metal-only change on revision B's spares (repository build),+0.160 (flow) / +0.1166 (sign-off),0.000,+0.0296 (sign-off),0,0 (6 branch-pin abutments accepted by b1_route_check),50602,782342,18_revision_b1.rst
+19,"revisions A, B and B1 of release 1.2 in one make signoff from a fresh clone of 4401e59; --release on all three",+0.106 (sign-off A +0.1296; B and B1 +0.160 flow / +0.1166 sign-off),0.000,+0.0302 (A) / +0.0311 (B) / +0.0296 (B1),0,0,50431 (A) / 50602 (B and B1),780729 (A) / 782342 (B and B1),19_release_1_2.rst

@@ -10,28 +10,85 @@ arrive on a 64-bit AXI4-Stream, the input trajectory leaves on another, and a
 
 ![routed layout of revision A with spare cells](runs/layout.png)
 
-The picture is revision A's routed database in release 1.1 (KLayout view of
-the final stage, Metal2 to Metal5, copied from build/flow/final_layout.png).
-The fresh-clone build of commit 2516c93 (runs/17) made the same file byte for
-byte. The small groups east of R and along every band are the spare cells.
+The picture is revision A's routed database in releases 1.1 and 1.2
+(KLayout view of the final stage, Metal2 to Metal5, copied from
+build/flow/final_layout.png). The fresh-clone builds of commits 2516c93
+(runs/17) and 4401e59 (runs/19) made the same file byte for byte. The small
+groups east of R and along every band are the spare cells.
 
-## Releases
+## Targets against measured results
 
-**Revision B1 (for release 1.2)** is built and signed off in the repository's
-build at commit ef976f4 (runs/18), setup +0.1166 ns and hold +0.0296 ns, with
-its own checks passing. It lets STATUS.sat raise the interrupt through IRQ_ENABLE
-bit 2 and is a metal-only change on revision B's spare cells: ten spares of
-two groups, no cell added, removed, resized or moved, and new wiring on
-Metal1 to Metal3 only. Its mask list against revision B is Metal1, Via1,
-Metal2, Via2 and Metal3 (GDS layers 8, 19, 10, 29 and 30); every other layer
-and every cell placement is revision B's. Revisions A and B are unchanged.
+Release 1.2 (revisions A, B and B1) from the sign-off runs of runs/19, one
+`make signoff` in a fresh clone of commit 4401e59; revisions A and B gave
+release 1.1's figures (runs/17) in every digit printed. Setup is at the slow corner
+(1.08 V, 125 C) in functional mode, hold the worst over both modes and all
+corners (both at the fast corner in shift mode), both on the sign-off
+command's own extraction.
 
+| target (specification) | bound | revision A | revision B | revision B1 | run | status |
+|---|---|---|---|---|---|---|
+| core clock 115 MHz, setup with 5% OCV | slack >= 0 | +0.1296 ns (s_axis_tvalid to s_axis_tready); +0.106 ns in the flow | +0.1166 ns (vector lane 0 feed_weighted to lane 2 held_sum); +0.160 ns in the flow | +0.1166 ns (the same path); +0.160 ns in the flow | 19 | closed |
+| hold at every corner, both modes | slack >= 0 | +0.0302 ns (shift, fast, s_axil_wdata[12] input); func +0.052 ns; views read back +0.015 ns | +0.0311 ns (the same input); func +0.053 ns; views read back +0.015 ns | +0.0296 ns (the same input); func +0.053 ns; views read back +0.013 ns | 19 | closed |
+| AXI4-Lite clock 57.5 MHz from clk, scan shift 25 MHz | in the SDC | sdc, constrained, exceptions pass | the same | the same | 19 | closed |
+| uncertainty 3% setup, 50 ps hold; port budgets | as specified | sdc check passes; port skew 0.388 ns (at most 0.5) | the same; 0.391 ns | the same; 0.391 ns | 19 | closed |
+| slew and capacitance | kit limits | electrical passes, 19 of 19 items | the same | the same | 19 | closed |
+| clock-pin slew at typical | 150 ps | clocks passes, 13 of 13 items (129 ps) | the same (129 ps) | the same (129 ps) | 19 | closed |
+| modes func and shift, full scan, clock gating | 8 chains | 5,338 scan flops in 8 chains (128 spares among them), scan flush passes on the final netlist | 5,339 (the flag in chain 5), scan flush passes | 5,339 (IRQ_ENABLE.sat is a spare flop, in its chain as before), scan flush passes | 19 | closed |
+| spare cells for metal-only changes | specification, Spare cells | 128 groups of 19 cells, spare check passes on the final database | the same groups, untouched by the ECO | 10 spares of two groups used; spare check holds them to their listed connections and the rest to the plan | 19 | closed |
+| rectangle 1.25:1 at 54% starting utilization | 54%; die area at most 2,898,500 um2 (goal) | 1902.72 x 1523.34 um, 2,898,489 um2, 53.96% | same outline | same outline | 19 | closed |
+| 160 x 160 um keep-out at the northwest corner | clear | check-targets passes | frozen outline, placement and pins | frozen outline and base layers | 19 | closed |
+| pin edges (west, east, south, none north) | as specified | check-targets passes | pins and pin order frozen, 0 changes | pins and pin order frozen, 0 changes | 19 | closed |
+| signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | routing passes | routing passes; new wiring on Metal1 to Metal3 only | 19 | closed |
+| static IR drop per rail | 2.5% | 0.0248% (VSS), 0.0245% (VDD) at 39.01 mW | 0.025% (VSS), 0.0247% (VDD) at 38.97 mW | 0.0251% (VSS), 0.0247% (VDD) at 38.94 mW | 19 | closed |
+| iteration cycles | 1,400 | 1,091 | 1,091 | 1,091 | bench workload; 19 | closed |
+| forward stage cycles | 37 | 32 | 32 | 32 | bench workload; 19 | closed |
+| solve cycles, 16 iterations | 22,425 | 17,737 | 17,737 | 17,737 | bench workload; 19 | closed |
+| update cycles | 28,750 | 19,833 | 19,833 | 19,833 | bench workload; 19 | closed |
+| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 50,431 in the final database | 38,457 synthesized, 50,602 in the final database | 37,587 synthesized, 50,602 in the final database (revision B's cells) | 19 | closed (the planned size is corrected in the specification) |
+| ECO size | at most 300 cells added, removed, resized or moved | n/a | 149 added, 0 removed, 4 resized, 0 moved (frozen check); 175 changed in the project's count, which also takes the repair's 22 diodes | 0 added, 0 removed, 0 resized, 0 moved (metal-only); 10 spares reconnected, 51 nets rerouted | 19 | closed |
+| ECO frozen items | SRAM placement, clock tree, pins, pin order, outline, ports | n/a | 0 changes each | base layers, clock tree, pins, pin order, outline, ports, and Metal4 to TopMetal2: 0 changes each | 19 | closed |
+| ECO flop | existing ungated leaf within fanout 8, existing chain | n/a | leaf clknet_leaf_added_4 (5 of 8 sinks), flop 285 of chain 5 | n/a (the spare flop keeps its leaf and chain place) | 19 | closed |
+| loop cycle B reserve for the rounding change | retired in the specification | retired | revision B's sign-off slack is the measure | retired | 15, 16 | retired |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 19 | closed (the kit's SRAM layouts are black boxes, as the command notes) |
+| bench, traces, coverage, mutants, gatesim, equivalence | pass | pass; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass against its own frozen traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass, output stream equal to revision B's traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | 19 | closed |
+
+Release 1.0's figures, beside release 1.1's, are in runs/17 (Before and
+after): setup +0.0175 and +0.0114 ns, hold +0.0129 and +0.0130 ns, 47,790
+and 47,958 cells, 38.03 and 38.00 mW on revisions A and B.
+
+**Release 1.0's netlist freeze** was at the database that the scripts of
+commit 4d93eea build. The die outline above is the one that 54% starting
+utilization gives for the frozen RTL with the carry-select change of runs/03;
+the RTL as first frozen gave 1900.80 x 1519.56 um (2.888 mm2). The spare cells
+come after the floorplan, so release 1.1 keeps that outline.
+
+## Releases: what is closed and what is open
+
+**Release 1.2 is commit 4401e59**, signed off on revisions A, B and B1
+(runs/19). It adds revision B1, which lets STATUS.sat raise the interrupt
+through IRQ_ENABLE bit 2. Revision B1 is a metal-only change on revision B's
+spare cells: ten spares of two groups, no cell added, removed, resized or
+moved, and new wiring on Metal1 to Metal3 only. Its mask list against
+revision B is Metal1, Via1, Metal2, Via2 and Metal3 (GDS layers 8, 19, 10, 29
+and 30); every other layer and every cell placement is revision B's.
+Revisions A and B are release 1.1's, unchanged. In a fresh clone with an empty
+build folder, one `make signoff SIGNOFF_RECORD=--record` (3 hours 43
+minutes) gave
+
+    SIGNOFF PASS mooring_qp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mooring_qp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS mooring_qp_b1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-`signoff run --release` on revision B1 passed in the same build (31 checks).
-Release 1.2 is not cut yet: the one `make signoff` of revisions A, B and B1
-at one commit from a fresh clone, and `make release` on all three there, have
-not been run (see Open below).
+with the project's own checks of all three passing and their bad cases
+failing as they must (hand-off read-back, scan flush, reset simulation,
+target check, spare check, for revision B the ECO count and the new flop's
+leaf and chain, for revision B1 the spare check with its used list), and
+`signoff run --release` passed on all three (30, 31 and 31 checks). Revision
+B1's frozen check shows 0 changes on revision B's base layers, clock tree,
+pins, pin order, outline, ports and every layer from Metal4 up, with 51 nets
+rerouted. The record steps wrote the figures that runs/signoff.csv already
+held, so the file is unchanged. Later commits add only the run record, its
+row in runs/runs.csv and this text.
 
 **Release 1.1 is commit 2516c93**, signed off on both revisions (runs/17).
 It adds 128 groups of spare cells to the base, so that a later fix can be
@@ -62,10 +119,6 @@ a reason from a report, a review or a failing test. Release 1.0's frozen RTL
 (commit 436c585, with the carry-select change of runs/03) is unchanged.
 
 **Open and known weaknesses:**
-- Release 1.2: the whole `make signoff SIGNOFF_RECORD=--record` of all three
-  revisions in a fresh clone at one commit, and `make release` on all three,
-  have not run. The make is written to put independent steps side by side
-  and is expected to take about five and a half hours; it has not been timed.
 - Revision B1's branches: each of the four tapped nets that reach Metal4 is
   joined by a pin cut out of its own wire in the held copy, so the router
   reports six abutments of those pins with their own nets, which a check of
@@ -80,52 +133,9 @@ a reason from a report, a review or a failing test. Release 1.0's frozen RTL
 - The release runs' mutant draws leave three survivors on each revision, all
   in the verification document's list of survivors that no port can show.
 - The DRC of the sign-off command treats the kit's SRAM layouts as black
-  boxes and does not check density, as its notes say.
-
-### Targets against measured results
-
-Release 1.1 (revisions A and B) from the sign-off runs of runs/17, and revision
-B1 from its sign-off run in the repository's build (runs/18). Setup is at the slow corner
-(1.08 V, 125 C) in functional mode, hold the worst over both modes and all
-corners (both at the fast corner in shift mode), both on the sign-off
-command's own extraction.
-
-| target (specification) | bound | revision A | revision B | revision B1 | run | status |
-|---|---|---|---|---|---|---|
-| core clock 115 MHz, setup with 5% OCV | slack >= 0 | +0.1296 ns (s_axis_tvalid to s_axis_tready); +0.106 ns in the flow | +0.1166 ns (vector lane 0 feed_weighted to lane 2 held_sum); +0.160 ns in the flow | +0.1166 ns (the same path); +0.160 ns in the flow | 17; 18 | closed |
-| hold at every corner, both modes | slack >= 0 | +0.0302 ns (shift, fast, s_axil_wdata[12] input); func +0.052 ns; views read back +0.015 ns | +0.0311 ns (the same input); func +0.053 ns; views read back +0.015 ns | +0.0296 ns (the same input); func +0.053 ns; views read back +0.013 ns | 17; 18 | closed |
-| AXI4-Lite clock 57.5 MHz from clk, scan shift 25 MHz | in the SDC | sdc, constrained, exceptions pass | the same | the same | 17; 18 | closed |
-| uncertainty 3% setup, 50 ps hold; port budgets | as specified | sdc check passes; port skew 0.388 ns (at most 0.5) | the same; 0.391 ns | the same; 0.391 ns | 17; 18 | closed |
-| slew and capacitance | kit limits | electrical passes, 19 of 19 items | the same | the same | 17; 18 | closed |
-| clock-pin slew at typical | 150 ps | clocks passes, 13 of 13 items (129 ps) | the same (129 ps) | the same (129 ps) | 17; 18 | closed |
-| modes func and shift, full scan, clock gating | 8 chains | 5,338 scan flops in 8 chains (128 spares among them), scan flush passes on the final netlist | 5,339 (the flag in chain 5), scan flush passes | 5,339 (IRQ_ENABLE.sat is a spare flop, in its chain as before), scan flush passes | 17; 18 | closed |
-| spare cells for metal-only changes | specification, Spare cells | 128 groups of 19 cells, spare check passes on the final database | the same groups, untouched by the ECO | 10 spares of two groups used; spare check holds them to their listed connections and the rest to the plan | 17; 18 | closed |
-| rectangle 1.25:1 at 54% starting utilization | 54%; die area at most 2,898,500 um2 (goal) | 1902.72 x 1523.34 um, 2,898,489 um2, 53.96% | same outline | same outline | 17; 18 | closed |
-| 160 x 160 um keep-out at the northwest corner | clear | check-targets passes | frozen outline, placement and pins | frozen outline and base layers | 17; 18 | closed |
-| pin edges (west, east, south, none north) | as specified | check-targets passes | pins and pin order frozen, 0 changes | pins and pin order frozen, 0 changes | 17; 18 | closed |
-| signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | routing passes | routing passes; new wiring on Metal1 to Metal3 only | 17; 18 | closed |
-| static IR drop per rail | 2.5% | 0.0248% (VSS), 0.0245% (VDD) at 39.01 mW | 0.025% (VSS), 0.0247% (VDD) at 38.97 mW | 0.0251% (VSS), 0.0247% (VDD) at 38.94 mW | 17; 18 | closed |
-| iteration cycles | 1,400 | 1,091 | 1,091 | 1,091 | bench workload; 18 | closed |
-| forward stage cycles | 37 | 32 | 32 | 32 | bench workload; 18 | closed |
-| solve cycles, 16 iterations | 22,425 | 17,737 | 17,737 | 17,737 | bench workload; 18 | closed |
-| update cycles | 28,750 | 19,833 | 19,833 | 19,833 | bench workload; 18 | closed |
-| cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 50,431 in the final database | 38,457 synthesized, 50,602 in the final database | 37,587 synthesized, 50,602 in the final database (revision B's cells) | 17; 18 | closed (the planned size is corrected in the specification) |
-| ECO size | at most 300 cells added, removed, resized or moved | n/a | 149 added, 0 removed, 4 resized, 0 moved (frozen check); 175 changed in the project's count, which also takes the repair's 22 diodes | 0 added, 0 removed, 0 resized, 0 moved (metal-only); 10 spares reconnected, 51 nets rerouted | 17; 18 | closed |
-| ECO frozen items | SRAM placement, clock tree, pins, pin order, outline, ports | n/a | 0 changes each | base layers, clock tree, pins, pin order, outline, ports, and Metal4 to TopMetal2: 0 changes each | 17; 18 | closed |
-| ECO flop | existing ungated leaf within fanout 8, existing chain | n/a | leaf clknet_leaf_added_4 (5 of 8 sinks), flop 285 of chain 5 | n/a (the spare flop keeps its leaf and chain place) | 17; 18 | closed |
-| loop cycle B reserve for the rounding change | retired in the specification | retired | revision B's sign-off slack is the measure | retired | 15, 16 | retired |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 17; 18 | closed (the kit's SRAM layouts are black boxes, as the command notes) |
-| bench, traces, coverage, mutants, gatesim, equivalence | pass | pass; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass against its own frozen traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | pass, output stream equal to revision B's traces; 99.7% lines, 98.9% branches, 93.3% of mutants killed | 17; 18 | closed |
-
-Release 1.0's figures, beside release 1.1's, are in runs/17 (Before and
-after): setup +0.0175 and +0.0114 ns, hold +0.0129 and +0.0130 ns, 47,790
-and 47,958 cells, 38.03 and 38.00 mW on revisions A and B.
-
-**Release 1.0's netlist freeze** was at the database that the scripts of
-commit 4d93eea build. The die outline above is the one that 54% starting
-utilization gives for the frozen RTL with the carry-select change of runs/03;
-the RTL as first frozen gave 1900.80 x 1519.56 um (2.888 mm2). The spare cells
-come after the floorplan, so release 1.1 keeps that outline.
+  boxes and does not check density, as its notes say. Its release runs also
+  leave out the kit's extra rules at this size; the three sign-off runs of
+  the same make ran them and passed (runs/19).
 
 ## Revision B
 
@@ -187,11 +197,13 @@ revision B1's change and revision B1's beside the other two revisions' own
 checks; `make signoff SIGNOFF_RECORD=--record` also writes the runs' figures
 into runs/signoff.csv. `make release` then runs the release bars on all
 three. The flow runs at 7 threads
-and the sign-off command at 8. Run 17 took 4 hours 53 minutes for the whole
-`make signoff`: 177 minutes to revision A's GDS (detailed routing 48, the
-four route repair passes 98), 5 for its views, 58 for the ECO, 5 for revision
-B's views, 40 for the two sign-off runs side by side and 8 for the reports
-and own checks. `make release` takes about 17 minutes a configuration (runs/17).
+and the sign-off command at 8. Run 19 took 3 hours 43 minutes for the whole
+`make signoff`: 119 minutes to revision A's GDS, then 42 for revision A's
+views and sign-off run beside revision B's ECO and views, 30 for revision B's
+sign-off run beside revision B1's change and views, 26 for revision B1's
+sign-off run beside the own checks of A and B, and 6 for the reports and
+revision B1's own checks. `signoff run --release` took 10 to 11 minutes a
+configuration there (runs/19); `make release` runs the three in turn.
 
 | target | what it does |
 |---|---|
