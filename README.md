@@ -186,8 +186,8 @@ revisions, the proof that the upper-adder mutant survivor cannot be reached
 (`make adder-reach` and its bad cases), the flow
 through global placement with its target check, the sign-off command's early
 run on the placed database, and the project's own checks, and prints a count
-of the steps that passed and failed. In a clean clone of commit b4450f2 with an
-empty HOME it passed 12 of 12 steps in 27 minutes. `make signoff`
+of the steps that passed and failed. In a clean clone of commit ee40f0b with an
+empty HOME, through `.ci/run`, it passed 12 of 12 steps in 15 minutes. `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
 revision B's, writes the hand-off views of all three, runs the sign-off
