@@ -1,34 +1,36 @@
 Run 19: revisions A, B and B1 signed off in one make, and release 1.2
-=====================================================================
+========================================================================== =========== =======
 
-A fresh clone of commit 4401e59, placed beside the repository so that the
-locked limits were there to compare, with an empty build folder, ran
-``make signoff SIGNOFF_RECORD=--record``. Nothing in the clone was changed
-during the run. At 7 threads for the flow and 8 for each sign-off run, the
-one make took 3 hours 43 minutes (22:32 to 02:15 by ``time``, 3:43:09 wall
-clock, 6.9 GB peak memory of one process). The figures below are from that
-clone's build and logs.
+A fresh clone of commit 4401e59, placed beside the repository so that the  
+locked limits were there to compare, with an empty build folder, ran       
+``make signoff SIGNOFF_RECORD=--record``. Nothing in the clone was changed 
+during the run. At 7 threads for the flow and 8 for each sign-off run, the 
+one make took 3 hours 43 minutes (22:32 to 02:15 by ``time``, 3:43:09 wall 
+clock, 6.9 GB peak memory of one process). The figures below are from that 
+clone's build and logs.                                                    
 
-Schedule
---------
+Schedule                                                                   
+--------                                                                   
 
 From the build's file times and the make's log:
 
-============================================================ =========== =========
-step                                                          from-to     minutes
-============================================================ =========== =========
-revision A, synthesis to the final database and GDS           22:32-00:31 119
-  of which global route done at 22:46, detailed route 23:21,
-  the four route repair passes 23:21-00:29 (26, 18, 15, 9)
-side by side: revision A's views and sign-off run             00:31-01:01 30
-              revision B's ``make eco``, views, design file   00:31-01:13 42
-side by side: revision B's sign-off run                       01:13-01:43 30
-              revision B1's ``make b1`` (01:13-01:23), views  01:13-01:26 13
-side by side: revision B1's sign-off run                      01:43-02:09 26
-              own checks of revisions A and B                 01:43-01:47 4
-reports, revision B1's own checks and mask list               02:09-02:15 6
-whole make                                                                223
-============================================================ =========== =========
+================================================================== =========== =======
+step                                                               from-to     minutes
+================================================================== =========== =======
+revision A, synthesis to the final database and GDS                22:32-00:31 119
+phase 1: revision A's views and sign-off run                       00:31-01:01 30
+phase 1, beside it: revision B's ``make eco``, views, design file  00:31-01:13 42
+phase 2: revision B's sign-off run                                 01:13-01:43 30
+phase 2, beside it: revision B1's ``make b1`` (01:13-01:23), views 01:13-01:26 13
+phase 3: revision B1's sign-off run                                01:43-02:09 26
+phase 3, beside it: own checks of revisions A and B                01:43-01:47 4
+reports, revision B1's own checks and mask list                    02:09-02:15 6
+whole make                                                         22:32-02:15 223
+================================================================== =========== =======
+
+Of revision A's 119 minutes, global routing was done at 22:46 and detailed
+routing at 23:21; the four route repair passes took 26, 18, 15 and 9 minutes
+(to 00:29).
 
 Each phase waits for the longer of its two sides: revision B's ECO in the
 first, the sign-off runs of B and B1 in the second and third. The plan's
@@ -140,7 +142,7 @@ Release bars
 ``signoff run --release`` then ran on the three configurations in the same
 clone, the commands of ``make release``, each with its own output folder and
 each started as soon as its configuration's sign-off run in the make had
-passed (A 01:01 to 01:12, B 01:43 to 01:54, B1 02:09 to 02:19)::
+passed (A 01:00 to 01:12, B 01:43 to 01:54, B1 02:09 to 02:19)::
 
    SIGNOFF PASS mooring_qp: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS mooring_qp_eco: 31 passed; not applicable: rebuilt, levels, faults
