@@ -1,16 +1,16 @@
 Run 19: revisions A, B and B1 signed off in one make, and release 1.2
 ========================================================================== =========== =======
 
-A fresh clone of commit 4401e59, placed beside the repository so that the  
-locked limits were there to compare, with an empty build folder, ran       
-``make signoff SIGNOFF_RECORD=--record``. Nothing in the clone was changed 
-during the run. At 7 threads for the flow and 8 for each sign-off run, the 
-one make took 3 hours 43 minutes (22:32 to 02:15 by ``time``, 3:43:09 wall 
-clock, 6.9 GB peak memory of one process). The figures below are from that 
-clone's build and logs.                                                    
+A fresh clone of commit 4401e59, placed beside the repository so that the
+locked limits were there to compare, with an empty build folder, ran
+``make signoff SIGNOFF_RECORD=--record``. Nothing in the clone was changed
+during the run. At 7 threads for the flow and 8 for each sign-off run, the
+one make took 3 hours 43 minutes (22:32 to 02:15 by ``time``, 3:43:09 wall
+clock, 6.9 GB peak memory of one process). The figures below are from that
+clone's build and logs.
 
-Schedule                                                                   
---------                                                                   
+Schedule
+--------
 
 From the build's file times and the make's log:
 
