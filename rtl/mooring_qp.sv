@@ -106,7 +106,7 @@ module mooring_qp (
   logic [3:0][15:0]  cfg_u_max;
 
   // Matrix path
-  logic [1:0]          matrix_read;
+  logic [3:0]          matrix_read;
   logic [8:0]          matrix_address;
   logic [16*LANES-1:0] matrix_data;
   logic [63:0]         p_read_data;

@@ -1,4 +1,5 @@
-// Matrix memory: four 512x64 macros read in pairs, with their pin and read-capture registers.
+// Matrix memory: four 512x64 macros read in pairs, with their pin and read-capture registers. A macro is
+// enabled only on a beat whose word the lanes use, so a beat may read one macro of its pair.
 // Every macro's read data is captured in a flop beside its pins, and one more register stage then carries
 // the beat of the pair that was read to the lanes, four cycles after matrix_read.
 module qp_matrix_mem #(
@@ -12,7 +13,7 @@ module qp_matrix_mem #(
   input  logic [8:0]          host_address,
   input  logic [63:0]         host_data,
 
-  input  logic [1:0]          matrix_read,
+  input  logic [3:0]          matrix_read,
   input  logic [8:0]          matrix_address,
   output logic [16*LANES-1:0] matrix_data
 );
@@ -38,7 +39,7 @@ module qp_matrix_mem #(
       macro_enable <= 4'd1 << host_target[1:0];
       macro_write <= 1'b1;
     end else begin
-      macro_enable <= {matrix_read[1], matrix_read[1], matrix_read[0], matrix_read[0]};
+      macro_enable <= matrix_read;
       macro_write <= 1'b0;
     end
   end
@@ -47,7 +48,7 @@ module qp_matrix_mem #(
     if (host_matrix) begin
       macro_address <= host_address;
       macro_write_data <= host_data;
-    end else if (matrix_read != 2'd0) begin
+    end else if (matrix_read != 4'd0) begin
       macro_address <= matrix_address;
     end
   end
@@ -96,7 +97,7 @@ module qp_matrix_mem #(
       pair_captured <= 2'd0;
     end else begin
       read_pending <= macro_enable & {4{!macro_write}};
-      pair_captured <= {read_pending[2], read_pending[0]};
+      pair_captured <= {read_pending[3] || read_pending[2], read_pending[1] || read_pending[0]};
     end
   end
 

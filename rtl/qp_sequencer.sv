@@ -30,7 +30,7 @@ module qp_sequencer (
   input  logic [3:0]  output_stage,
   output logic        output_data_valid,
 
-  output logic [1:0]  matrix_read,
+  output logic [3:0]  matrix_read,
   output logic [8:0]  matrix_address,
 
   output logic        mac_issue,
@@ -214,6 +214,7 @@ module qp_sequencer (
   vector_word_t word_end;
 
   issue_t       issue_next;
+  logic [3:0]   macro_read;
   request_t     p_mac;
   request_t     p_vector;
   request_t     p_setup;
@@ -458,13 +459,26 @@ module qp_sequencer (
     endcase
   end
 
+  // Macro reads
+  // A macro is read only when the lanes of its half take the word: M0 and M2 feed the lower lanes, M1 and M3
+  // the upper ones, and a half whose select is zero multiplies by zero.
+  always_comb begin
+    logic lower_used;
+    logic upper_used;
+
+    lower_used = issue_next.select_lower != SELECT_ZERO;
+    upper_used = issue_next.select_upper != SELECT_ZERO;
+    macro_read = {issue_next.read[1] && upper_used, issue_next.read[1] && lower_used,
+                  issue_next.read[0] && upper_used, issue_next.read[0] && lower_used};
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       mac_issue <= 1'b0;
       matrix_read <= 2'd0;
     end else begin
       mac_issue <= issue_next.issue;
-      matrix_read <= issue_next.read;
+      matrix_read <= macro_read;
     end
   end
 
