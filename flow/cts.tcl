@@ -244,7 +244,7 @@ foreach gate [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $root_buffer_distance \
-    -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $leaf_buffer \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $tree_leaf_buffer \
     -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
 
 # Band balance
@@ -533,6 +533,94 @@ read_constraints func
 estimate_parasitics -placement
 report_stage_timing 6_cts_before_repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Power recovery sizing
+# A cell off the clock network goes down one drive strength at a time while every path through it keeps
+# recover_margin ns at the slow corner, the slack that a metal-only fix through a spare 150 um away needs.
+# Cycle B and the vector lanes are left alone, since revision B's rounding taps and later fixes draw on them.
+proc clock_network_insts {} {
+    set insts {}
+    set pending [list [[[ord::get_db_block] findBTerm $::clock_port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $insts [$inst getName]]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {$master in $::buffer_cells} {
+                dict set insts [$inst getName] 1
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {$master eq $::clock_gate_cell && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set insts [$inst getName] 1
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $insts
+}
+
+proc pin_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set kept [clock_network_insts]
+set recover_ends [get_pins -of_objects [get_cells $recover_excluded_registers] -filter "name == D"]
+foreach cell [get_fanin -to $recover_ends -flat -only_cells] {
+    dict set kept [get_full_name $cell] 1
+}
+set block [ord::get_db_block]
+set candidates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $kept $name] || [$inst isDoNotTouch] || [string match $spare_pattern $name] ||
+        ![regexp {^(.*)_([0-9]+)$} $master -> base size] || $size < 2} {
+        continue
+    }
+    set smaller {}
+    foreach lib_cell [get_lib_cells -quiet ${base}_*] {
+        set lib_name [get_name $lib_cell]
+        if {[regexp "^${base}_(\\d+)\$" $lib_name -> other] && $other < $size && $lib_name ni $repair_dont_use} {
+            lappend smaller [list $other $lib_name]
+        }
+    }
+    if {[llength $smaller] == 0} {
+        continue
+    }
+    set cell [get_cells $name]
+    set slack [pin_slack $cell]
+    if {$slack > $recover_margin} {
+        lappend candidates [list $slack $name $master [lmap entry [lsort -integer -decreasing -index 0 $smaller] {lindex $entry 1}]]
+    }
+}
+set resized 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack name master smaller
+    set cell [get_cells $name]
+    foreach lib_name $smaller {
+        replace_cell $cell $lib_name
+        if {[pin_slack $cell] < $recover_margin} {
+            replace_cell $cell $master
+            break
+        }
+        set master $lib_name
+    }
+    if {$master ne [lindex $candidate 2]} {
+        incr resized
+    }
+}
+utl::info FLW 78 "power recovery: $resized of [llength $candidates] cells with over $recover_margin ns resized down"
+repair_design
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement

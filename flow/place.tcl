@@ -27,6 +27,48 @@ foreach blockage $band_blockages {
     odb::dbBlockage_destroy $blockage
 }
 
+# Stream-in handshake
+# The placer put the tready flop some 350 um from its ports, at the centroid of its loads, and the path from
+# s_axis_tvalid through its next-state logic then took four route repair passes (runs/19). The flop and the
+# cells of its D cone that the stream ports drive go beside the ports at the core's west edge, and
+# legalization later finds their sites. Their other inputs come from registers, with a whole period.
+set handshake_flop [get_cells $handshake_register]
+set handshake_cone [get_fanin -to [get_pins -of_objects $handshake_flop -filter "name == D"] -flat -only_cells]
+set handshake_driven [get_fanout -from [get_ports $handshake_ports] -flat -only_cells]
+set handshake_cells [list [get_full_name $handshake_flop]]
+foreach cell $handshake_cone {
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || $name in $handshake_cells} {
+        continue
+    }
+    foreach driven $handshake_driven {
+        if {[get_full_name $driven] eq $name} {
+            lappend handshake_cells $name
+            break
+        }
+    }
+}
+if {[llength $handshake_cells] < 2} {
+    utl::error FLW 62 "stream-in handshake: no next-state cell between $handshake_ports and $handshake_register"
+}
+set port_y {}
+foreach port [get_ports $handshake_ports] {
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    lappend port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set handshake_y [expr {round(([tcl::mathfunc::min {*}$port_y] + [tcl::mathfunc::max {*}$port_y]) / 2.0)}]
+set handshake_x [expr {[$core xMin] + round($handshake_inset * $dbu)}]
+set step [expr {round($handshake_pitch * $dbu)}]
+set index 0
+foreach name $handshake_cells {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {$handshake_x + ($index % 4) * $step}] [expr {$handshake_y + ($index / 4 - 1) * $step}]
+    incr index
+}
+utl::info FLW 63 "stream-in handshake: [llength $handshake_cells] cells placed beside the ports at\
+    [format %.1f [expr {double($handshake_y) / $dbu}]] um: [join $handshake_cells]"
+
 # Spare grid and flops
 source flow/spare_cells.tcl
 create_spare_flops

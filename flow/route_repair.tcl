@@ -167,7 +167,13 @@ proc antenna_nets {} {
     return $count
 }
 
-route
+# A pass that changed nothing keeps the routed wires, so the router does not run again.
+if {[dict size $changed_nets] > 0} {
+    route
+} else {
+    utl::info FLW 117 "no net to route again"
+    file delete -force $build/${stage}_drc.rpt
+}
 set antennas [antenna_nets]
 for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
     remove_fillers

@@ -10,6 +10,10 @@ set axil_lead 0.25
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set leaf_buffer sg13g2_buf_4
+# The tree's own leaves drive clock gates and ungated registers at the full rate, and drew 3.1 mW as buf_4
+# in release 1.2, a third of the clock power (runs/20). At eight sinks within cluster_diameter a buf_2 keeps
+# the clock-pin slew under the limit.
+set tree_leaf_buffer sg13g2_buf_2
 set clock_root_buffer sg13g2_buf_16
 set cluster_size 8
 set cluster_diameter 60
@@ -45,3 +49,10 @@ set hold_margin 0.03
 # With 0.03 ns at the clock tree, routing left an AXI4-Lite output at -0.9 ps in shift mode at the fast
 # corner (runs/05), so shift mode keeps a wider margin; the stages after the tree repair only func.
 set shift_hold_margin 0.08
+
+# Power recovery sizing
+# A metal-only fix through a spare 150 um away needs 0.545 ns of setup slack. Cycle B ends at the
+# accumulator, the vector lanes' adds at their own registers.
+set recover_margin 0.545
+set recover_excluded_registers {u_mac_engine.accumulator* u_vector_unit.g_lane*}
+set spare_pattern spare_*

@@ -33,3 +33,9 @@ set spare_snap_allowance 2.0
 # Reach in um from any standard cell to a whole group: 100 where the sequencer, registers and lane control
 # sit, 150 elsewhere.
 set spare_reach {south 150 vector 100 mac 100 r 150 g 150 east 150}
+
+# Stream-in handshake
+set handshake_register {s_axis_tready$_DFF_PN0_}
+set handshake_ports {s_axis_tvalid s_axis_tlast}
+set handshake_inset 6.0
+set handshake_pitch 4.0
