@@ -619,7 +619,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         incr resized
     }
 }
-utl::info FLW 78 "power recovery: $resized of [llength $candidates] cells with over $recover_margin ns resized down"
+utl::info FLW 80 "power recovery: $resized of [llength $candidates] cells with over $recover_margin ns resized down"
 repair_design
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

@@ -26,16 +26,17 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is aspect_ratio wide: with core width w and height h, w + 2 mx = r (h + 2 my), and w h is the
-# core area, so h solves r h^2 + (2 r my - 2 mx) h - area = 0.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set linear [expr {2 * $aspect_ratio * $core_margin_y - 2 * $core_margin_x}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set core_width [expr {$core_area / $core_height}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# The outline is release 1.2's, fixed, and the starting utilization follows from the cells. Sized from the
+# cells at core_utilization, a few hundred um2 more would widen the core by a site and put the die over its
+# area goal, 11 um2 above release 1.2's die.
+lassign $die_outline die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+foreach {length step name} [list $core_width $site_width width $core_height $row_height height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+        utl::error FLW 43 "core $name [format %.2f $length] um is not a whole number of sites or rows"
+    }
+}
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]

@@ -171,7 +171,7 @@ proc antenna_nets {} {
 if {[dict size $changed_nets] > 0} {
     route
 } else {
-    utl::info FLW 117 "no net to route again"
+    utl::info FLW 119 "no net to route again"
     file delete -force $build/${stage}_drc.rpt
 }
 set antennas [antenna_nets]

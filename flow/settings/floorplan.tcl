@@ -5,6 +5,8 @@
 # 1901 x 1520 um. The margins are whole sites and rows, so the core starts on the cell grid.
 set core_utilization 0.54
 set aspect_ratio 1.25
+# Release 1.2's outline, from the frozen RTL at core_utilization and aspect_ratio, is kept for the next base.
+set die_outline {1902.72 1523.34}
 set core_margin_x 15.36
 set core_margin_y 15.12
 set keepout_size 160.0
