@@ -15,6 +15,7 @@ include flow/eco_flow.mk
 include eco/b1/b1.mk
 include flow/b1_flow.mk
 include scripts/adder_reach.mk
+include scripts/power.mk
 
 # CI: the bench with mutants and coverage of all three revisions, the flow through global placement with the
 # floorplan and scan targets, the early sign-off run on the placed database, and the project's own checks

@@ -1,0 +1,56 @@
+# Power measurement of a signed-off build
+
+POWER_SIGNOFF_DIR ?= build/signoff/mooring_qp
+POWER_FLOW_DIR ?= build/flow
+POWER_DIR ?= build/power
+POWER_THREADS := 4
+POWER_STAGES := 2_scan 3_floorplan 4_pdn 5_place 6_cts 7_global_route 8_detail_route 9_route_repair \
+	10_repair_eco 11_repair_final 12_repair_last final
+POWER_SIM := $(POWER_DIR)/sim/obj/Vmooring_qp_tb
+POWER_REPORT_ARGS = --signoff $(POWER_SIGNOFF_DIR) --netlist $(POWER_DIR)/netlist/final.tsv \
+	--stage-names $(POWER_STAGES:%=$(POWER_DIR)/netlist/%.names) --simulation $(POWER_DIR)/sim/workload.log \
+	--rtl rtl --out $(POWER_DIR)
+
+.PHONY: power-report power-report-fails power-netlists power-sim
+
+# The locked bench with the macro monitor bound into the top; the bench's own files are not touched
+$(POWER_SIM): tb/mooring_qp_tb.sv $(TB_RTL) rtl/files.f scripts/power_macro_monitor.sv
+	@test -n "$(PDK_ROOT)" || (echo "PDK_ROOT is not set" && false)
+	verilator --binary --timing -j $(POWER_THREADS) -Wno-fatal +define+FUNCTIONAL \
+	  --top-module mooring_qp_tb -Mdir $(POWER_DIR)/sim/obj \
+	  $(TB_CELL_MODELS) $(TB_SRAM_MODELS) $(TB_RTL) scripts/power_macro_monitor.sv tb/mooring_qp_tb.sv \
+	  > $(POWER_DIR)/sim/build.log 2>&1 || (tail -n 20 $(POWER_DIR)/sim/build.log && false)
+
+# The sign-off run's workload clock is 8.696 ns; the counts do not depend on it
+power-sim: $(POWER_SIM)
+	timeout 300 $(POWER_SIM) +test=workload +period_ns=8.696 > $(POWER_DIR)/sim/workload.log 2>&1 || \
+	  (tail -n 20 $(POWER_DIR)/sim/workload.log && false)
+
+# Every stage's instance names and the final database's connectivity, four databases at a time
+power-netlists:
+	@mkdir -p $(POWER_DIR)/netlist
+	@for stage in $(POWER_STAGES); do test -f $(POWER_FLOW_DIR)/$$stage.odb || \
+	  { echo "power-report: FAIL missing $(POWER_FLOW_DIR)/$$stage.odb"; exit 1; }; done
+	@echo $(POWER_STAGES) | tr ' ' '\n' | xargs -P $(POWER_THREADS) -I{} sh -c \
+	  'POWER_DB=$(POWER_FLOW_DIR)/{}.odb POWER_OUT=$(POWER_DIR)/netlist/{}.names POWER_NAMES_ONLY=1 \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/power_netlist.tcl > $(POWER_DIR)/netlist/{}.log 2>&1 \
+	  || { echo "power-report: FAIL reading {}.odb, log in $(POWER_DIR)/netlist/{}.log"; exit 255; }'
+	@POWER_DB=$(POWER_FLOW_DIR)/final.odb POWER_OUT=$(POWER_DIR)/netlist/final.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/power_netlist.tcl > $(POWER_DIR)/netlist/final.log 2>&1 \
+	  || { echo "power-report: FAIL reading final.odb, log in $(POWER_DIR)/netlist/final.log"; exit 1; }
+
+power-report:
+	@mkdir -p $(POWER_DIR)/sim
+	$(MAKE) power-netlists power-sim
+	$(PYTHON_EXE) scripts/power_report.py $(POWER_REPORT_ARGS)
+
+# The report on a per-instance file with a cell that no rule knows must fail and name it
+power-report-fails:
+	@mkdir -p $(POWER_DIR)
+	@if $(PYTHON_EXE) scripts/power_report.py $(POWER_REPORT_ARGS) \
+	  --instances tests/cases/power_bad_instances.tsv > $(POWER_DIR)/bad.log 2>&1; then \
+	  cat $(POWER_DIR)/bad.log; echo "power-report-fails: FAIL the bad case passed"; exit 1; fi
+	@cat $(POWER_DIR)/bad.log
+	@tail -n 1 $(POWER_DIR)/bad.log | grep -q "^power-report: FAIL unknown cell kind: u_regs.status\[0\]_reg" || \
+	  { echo "power-report-fails: FAIL the report did not name the unknown cell"; exit 1; }
+	@echo "power-report-fails: PASS the report failed on tests/cases/power_bad_instances.tsv"
