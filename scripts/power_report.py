@@ -712,6 +712,20 @@ def main():
     rows = [(label, REPAIR_CLASS[label], count, mw(watts)) for label, (count, watts) in
             sorted(repair_rows.items(), key=lambda item: -item[1][1])]
     out.append(table(["name", "kind", "cells", "mW"], rows, "Repair and hold cells by name"))
+    repair_units = collections.OrderedDict()
+    for name, kind in kind_of.items():
+        if kind[0] != "repair":
+            continue
+        units = [unit for unit in UNITS + ["spares"] if cone[name][0] & bit[unit]] or ["no endpoint"]
+        for unit in units:
+            entry = repair_units.setdefault(unit, collections.Counter())
+            entry[REPAIR_CLASS[kind[1]]] += power[name] / len(units)
+    repair_labels = ["placement repair", "route repair", "hold delay cells", "rebuffer and slew"]
+    rows = [(unit,) + tuple(mw(entry[label]) for label in repair_labels) + (mw(sum(entry.values())),)
+            for unit, entry in sorted(repair_units.items(), key=lambda item: -sum(item[1].values()))
+            if sum(entry.values()) > 0]
+    out.append(table(["unit"] + [label + " mW" for label in repair_labels] + ["total mW"], rows,
+                     "Repair and hold cells by unit (cone rule)"))
 
     # 3. Units
     unit_rows = collections.OrderedDict(
@@ -797,6 +811,18 @@ def main():
                  share(network_w, total)))
     all_flops_w = sum(power[name] for name in flop_clock)
     out.append(table(["part", "cells", "mW", "%"], rows, "Clock tree"))
+    levels = collections.OrderedDict()
+    for name, group in sorted(clock_group.items()):
+        if group == "below the gates":
+            continue
+        label = re.sub(r"_\d+", "_N", name)
+        entry = levels.setdefault(label, [0, 0.0, set()])
+        entry[0] += 1
+        entry[1] += power[name]
+        entry[2].add(instances[name][0].replace("sg13g2_", ""))
+    rows = [(label, ",".join(sorted(entry[2])), entry[0], mw(entry[1])) for label, entry in
+            sorted(levels.items(), key=lambda item: -item[1][1])]
+    out.append(table(["names", "masters", "cells", "mW"], rows, "Clock buffers above the register gates"))
     out.append("The command's clock group is %.3f mW. The flops' clock pins are estimated from the Liberty "
                "CLK-pin energies at %.2f ns slew and the activity file's pin duties, taken independent as "
                "the sign-off's analysis takes them: %.3f mW of the flops' %.3f mW (%.0f %%).\n\n"
