@@ -949,6 +949,9 @@ def main():
     rows = []
     counts_rows = []
     totals = [0.0, 0.0, 0.0, 0.0]
+    parts = collections.OrderedDict((label, 0.0) for label in ("reads", "unused reads (part of the reads)", "writes",
+                                                               "idle clocks with A_REN high",
+                                                               "idle clocks with A_WEN high"))
     for index, name in enumerate(MACROS):
         master = instances[name][0]
         lib = os.path.join(args.signoff, "power", "macro0.lib" if "512x64" in master else "macro1.lib")
@@ -981,6 +984,12 @@ def main():
         totals[2] += physical_w
         totals[3] += corrected
         used = count["used"]
+        if used is not None:
+            parts["unused reads (part of the reads)"] += (count["reads"] - used) * energy[read_state] * 1e-12
+        parts["reads"] += count["reads"] * energy[read_state] * 1e-12
+        parts["writes"] += count["writes"] * energy[write_state] * 1e-12
+        parts["idle clocks with A_REN high"] += count["idle_read"] * energy[idle_read_state] * 1e-12
+        parts["idle clocks with A_WEN high"] += count["idle_write"] * energy[idle_write_state] * 1e-12
         counts_rows.append((MACRO_LABELS[index], count["reads"], used if used is not None else "",
                             count["reads"] - used if used is not None else "", count["writes"],
                             count["idle_read"], count["idle_write"]))
@@ -993,6 +1002,8 @@ def main():
                  mw(totals[3])))
     out.append(table(["macro", "command mW", "clock pin, independent mW", "clock pin, from counts mW",
                       "difference mW", "command with counts mW"], rows, "Macro power"))
+    rows = [(label, "%.1f" % (joules * 1e9), mw(joules / window_s)) for label, joules in parts.items()]
+    out.append(table(["macro clock edges", "nJ", "mW"], rows, "Macro energy from the counts (all seven)"))
     out.append("Window: %d clocks of %.3f ns (%.1f us) in the simulation, %d in the sign-off run. The command's "
                "macro group is %.3f mW.\n\n" % (sim_cycles, period_ns, window_s * 1e6, signoff_cycles,
                                                  figures["macro_power_mw"]))
