@@ -761,13 +761,14 @@ def main():
     out.append(table(["unit", "registers", "registers mW", "cone mW", "macros mW", "other mW", "total mW", "%"],
                      rows, "Power by unit"))
     shared_cells = sum(1 for name in walked if bin(cone[name][0]).count("1") > 1)
+    lost_cells = [name for name in walked if not cone[name][0]]
     out.append("Registers take the unit in their names (%d) or, for %d flattened names, the unit whose output "
                "port drives the net that the register is named after in the top level. Every other logic, "
                "repair, hold and tie cell is walked forward through logic to register D, SCD, SCE and "
                "RESET_B pins, clock gate enables, macro inputs and output ports, and its power is shared "
-               "equally among the units reached (%d of %d cells reach more than one). A clock gate's enable "
-               "counts for the units of its sinks.\n\n" % (naming["name"], naming["rtl"], shared_cells,
-                                                             len(walked)))
+               "equally among the units reached (%d of %d cells reach more than one, %d reach none). A clock "
+               "gate's enable counts for the units of its sinks.\n\n"
+               % (naming["name"], naming["rtl"], shared_cells, len(walked), len(lost_cells)))
 
     # 4. Clock tree
     duty = {}
