@@ -16,6 +16,7 @@ POWER_REPORT_ARGS = --signoff $(POWER_SIGNOFF_DIR) --netlist $(POWER_DIR)/netlis
 # The locked bench with the macro monitor bound into the top; the bench's own files are not touched
 $(POWER_SIM): tb/mooring_qp_tb.sv $(TB_RTL) rtl/files.f scripts/power_macro_monitor.sv
 	@test -n "$(PDK_ROOT)" || (echo "PDK_ROOT is not set" && false)
+	@mkdir -p $(POWER_DIR)/sim
 	verilator --binary --timing -j $(POWER_THREADS) -Wno-fatal +define+FUNCTIONAL \
 	  --top-module mooring_qp_tb -Mdir $(POWER_DIR)/sim/obj \
 	  $(TB_CELL_MODELS) $(TB_SRAM_MODELS) $(TB_RTL) scripts/power_macro_monitor.sv tb/mooring_qp_tb.sv \
@@ -23,6 +24,7 @@ $(POWER_SIM): tb/mooring_qp_tb.sv $(TB_RTL) rtl/files.f scripts/power_macro_moni
 
 # The sign-off run's workload clock is 8.696 ns; the counts do not depend on it
 power-sim: $(POWER_SIM)
+	@mkdir -p $(POWER_DIR)/sim
 	timeout 300 $(POWER_SIM) +test=workload +period_ns=8.696 > $(POWER_DIR)/sim/workload.log 2>&1 || \
 	  (tail -n 20 $(POWER_DIR)/sim/workload.log && false)
 
