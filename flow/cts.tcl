@@ -244,7 +244,7 @@ foreach gate [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $root_buffer_distance \
-    -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $tree_leaf_buffer \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $leaf_buffer \
     -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
 
 # Band balance
@@ -284,6 +284,65 @@ proc band_arrival {net} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Tree leaves
+# The tree's own leaves drive clock gates and ungated registers at the full rate. A leaf goes down to
+# tree_leaf_buffer where its sinks' slew at the slow corner stays within leaf_slew_limit, ahead of the band
+# balance, which then evens out the arrivals.
+proc tree_leaves {} {
+    set leaves {}
+    set pending [list [[[ord::get_db_block] findBTerm $::clock_port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $::buffer_cells} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            set leaf 1
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in $::buffer_cells} {
+                    set leaf 0
+                }
+            }
+            if {$leaf} {
+                lappend leaves $inst
+            } else {
+                lappend pending $output
+            }
+        }
+    }
+    return $leaves
+}
+
+proc sink_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set worst [expr {max($worst, [get_property [sta::find_pin [string map {\\ ""} $name]] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+set leaves [tree_leaves]
+set smaller_leaves 0
+foreach leaf $leaves {
+    if {[[$leaf getMaster] getName] ne $leaf_buffer} {
+        continue
+    }
+    replace_cell [get_cells [$leaf getName]] $tree_leaf_buffer
+    if {[sink_slew $leaf] > $leaf_slew_limit} {
+        replace_cell [get_cells [$leaf getName]] $leaf_buffer
+    } else {
+        incr smaller_leaves
+    }
+}
+utl::info FLW 89 "$smaller_leaves of [llength $leaves] tree leaves are $tree_leaf_buffer"
+
 set balance_count 0
 for {set round 0} {$round < 3} {incr round} {
     set arrivals [lmap tap $band_taps {band_arrival [[$tap findITerm X] getNet]}]
@@ -599,11 +658,11 @@ foreach inst [$block getInsts] {
     }
     set cell [get_cells $name]
     set slack [pin_slack $cell]
-    if {$slack > $recover_margin} {
+    if {$slack > $recover_margin && $slack < 1e29} {
         lappend candidates [list $slack $name $master [lmap entry [lsort -integer -decreasing -index 0 $smaller] {lindex $entry 1}]]
     }
 }
-set resized 0
+set resized [dict create]
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate slack name master smaller
     set cell [get_cells $name]
@@ -616,10 +675,44 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         set master $lib_name
     }
     if {$master ne [lindex $candidate 2]} {
-        incr resized
+        dict set resized $name [lindex $candidate 2]
     }
 }
-utl::info FLW 80 "power recovery: $resized of [llength $candidates] cells with over $recover_margin ns resized down"
+
+# A resized driver whose net now breaks a slew or capacitance limit gets its old cell back, so that the
+# sizing adds no repair buffers.
+set restored 0
+for {set round 0} {$round < 5} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators > $build/6_cts_recover_drv.rpt
+    set text [read [set channel [open $build/6_cts_recover_drv.rpt]]]
+    close $channel
+    set count 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set pin [sta::find_pin $inst_name/$pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set driver [net_driver_pin [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        if {[dict exists $resized $name]} {
+            replace_cell [get_cells $name] [dict get $resized $name]
+            dict unset resized $name
+            incr count
+        }
+    }
+    incr restored $count
+    if {$count == 0} {
+        break
+    }
+}
+utl::info FLW 80 "power recovery: [dict size $resized] of [llength $candidates] cells with over $recover_margin ns\
+    resized down, $restored restored for slew or capacitance"
 repair_design
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

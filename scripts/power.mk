@@ -7,8 +7,11 @@ POWER_THREADS := 4
 POWER_STAGES := 2_scan 3_floorplan 4_pdn 5_place 6_cts 7_global_route 8_detail_route 9_route_repair \
 	10_repair_eco 11_repair_final 12_repair_last final
 POWER_SIM := $(POWER_DIR)/sim/obj/Vmooring_qp_tb
+# The counts come from the RTL of the build measured: the current RTL's run by default, or release 1.2's
+# (make power-base-sim, POWER_SIMULATION=build/power_base/sim/workload.log)
+POWER_SIMULATION ?= $(POWER_DIR)/sim/workload.log
 POWER_REPORT_ARGS = --signoff $(POWER_SIGNOFF_DIR) --netlist $(POWER_DIR)/netlist/final.tsv \
-	--stage-names $(POWER_STAGES:%=$(POWER_DIR)/netlist/%.names) --simulation $(POWER_DIR)/sim/workload.log \
+	--stage-names $(POWER_STAGES:%=$(POWER_DIR)/netlist/%.names) --simulation $(POWER_SIMULATION) \
 	--rtl rtl --out $(POWER_DIR)
 
 .PHONY: power-report power-report-fails power-netlists power-sim
@@ -43,7 +46,7 @@ power-netlists:
 
 power-report:
 	@mkdir -p $(POWER_DIR)/sim
-	$(MAKE) power-netlists power-sim
+	$(MAKE) power-netlists $(if $(filter $(POWER_DIR)/sim/workload.log,$(POWER_SIMULATION)),power-sim)
 	$(PYTHON_EXE) scripts/power_report.py $(POWER_REPORT_ARGS)
 
 # The report on a per-instance file with a cell that no rule knows must fail and name it
@@ -56,3 +59,25 @@ power-report-fails:
 	@tail -n 1 $(POWER_DIR)/bad.log | grep -q "^power-report: FAIL unknown cell kind: u_regs.status\[0\]_reg" || \
 	  { echo "power-report-fails: FAIL the report did not name the unknown cell"; exit 1; }
 	@echo "power-report-fails: PASS the report failed on tests/cases/power_bad_instances.tsv"
+
+# Macro accesses of the release 1.2 RTL against the current RTL, on the same workload: their clock-pin power
+# as counted and by the sign-off analysis's rule, which takes each pin's duty as independent of the others
+POWER_BASE_COMMIT := 4401e59
+POWER_BASE_DIR := build/power_base
+POWER_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: power-base-sim power-macro-estimate
+power-base-sim:
+	@rm -rf $(POWER_BASE_DIR)/src && mkdir -p $(POWER_BASE_DIR)/src/scripts
+	git archive $(POWER_BASE_COMMIT) rtl tb tests/cases | tar -x -C $(POWER_BASE_DIR)/src
+	cp scripts/power_macro_monitor.sv $(POWER_BASE_DIR)/src/scripts/
+	$(MAKE) -C $(POWER_BASE_DIR)/src -f $(CURDIR)/scripts/power.mk power-sim POWER_DIR=$(abspath $(POWER_BASE_DIR)) \
+	  TB_CELL_MODELS="$(TB_CELL_MODELS)" TB_SRAM_MODELS="$(TB_SRAM_MODELS)" \
+	  TB_RTL="$$(cd $(POWER_BASE_DIR)/src && sed -e 's/\#.*//' -e 's|//.*||' rtl/files.f | tr '\n' ' ')"
+
+power-macro-estimate: power-base-sim power-sim
+	$(PYTHON_EXE) scripts/power_macro_estimate.py --before $(POWER_BASE_DIR)/sim/workload.log \
+	  --after $(POWER_DIR)/sim/workload.log \
+	  --lib512 $(POWER_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  --lib256 $(POWER_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  --out $(POWER_DIR)/macro_estimate.rst

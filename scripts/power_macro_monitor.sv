@@ -1,10 +1,12 @@
 // Macro access counts of one bench run, for the power measurement
-module power_macro_monitor (
+module power_macro_monitor #(
+  parameter int READ_BITS = 2
+) (
   input logic       clk,
   input logic [6:0] enable,
   input logic [6:0] write,
   input logic [6:0] read,
-  input logic [1:0] matrix_read,
+  input logic [READ_BITS-1:0] matrix_read,
   input logic [1:0] select_lower,
   input logic [1:0] select_upper
 );
@@ -17,13 +19,17 @@ module power_macro_monitor (
   longint unsigned writes [7];
   longint unsigned idle_read [7];
   longint unsigned idle_write [7];
+  longint unsigned idle [7];
+  longint unsigned enabled_idle [7];
   longint unsigned cycles;
   longint unsigned misaligned;
 
   // The sequencer registers matrix_read and the selects on one edge and the matrix memory's pin register
   // takes matrix_read on the next, so a matrix read seen at the macro pins belongs to the beat whose
-  // selects were on the bus one clock earlier.
-  logic [1:0] beat_read;
+  // selects were on the bus one clock earlier. The sequencer requests a pair of macros (two bits) or each
+  // macro alone (four bits).
+  logic [3:0] macro_request;
+  logic [3:0] beat_read;
   logic [1:0] beat_lower;
   logic [1:0] beat_upper;
 
@@ -38,6 +44,8 @@ module power_macro_monitor (
       writes[m] = 0;
       idle_read[m] = 0;
       idle_write[m] = 0;
+      idle[m] = 0;
+      enabled_idle[m] = 0;
     end
   end
 
@@ -56,38 +64,51 @@ module power_macro_monitor (
       if (!enable[m] && write[m]) begin
         idle_write[m] <= idle_write[m] + 1;
       end
+      if (!read[m] && !write[m]) begin
+        if (enable[m]) begin
+          enabled_idle[m] <= enabled_idle[m] + 1;
+        end else begin
+          idle[m] <= idle[m] + 1;
+        end
+      end
     end
 
     // Used matrix words: M0 and M2 feed the lower lanes, M1 and M3 the upper ones
     for (int m = 0; m < 4; m++) begin
       if (enable[m] && read[m] && !write[m]) begin
-        if (!beat_read[m / 2]) begin
+        if (!beat_read[m]) begin
           misaligned <= misaligned + 1;
         end else if ((m % 2 == 0) ? beat_lower != SELECT_ZERO : beat_upper != SELECT_ZERO) begin
           used[m] <= used[m] + 1;
         end
       end
     end
-    beat_read <= matrix_read;
+    beat_read <= macro_request;
     beat_lower <= select_lower;
     beat_upper <= select_upper;
+  end
+
+  if (READ_BITS == 2) begin : g_pairs
+    assign macro_request = {{2{matrix_read[READ_BITS-1]}}, {2{matrix_read[0]}}};
+  end else begin : g_macros
+    assign macro_request = matrix_read;
   end
 
   final begin
     $display("POWER cycles %0d misaligned %0d", cycles, misaligned);
     for (int m = 0; m < 4; m++) begin
-      $display("POWER macro %0d reads %0d used %0d writes %0d idle_read %0d idle_write %0d",
-               m, reads[m], used[m], writes[m], idle_read[m], idle_write[m]);
+      $display("POWER macro %0d reads %0d used %0d writes %0d idle_read %0d idle_write %0d idle %0d enabled_idle %0d",
+               m, reads[m], used[m], writes[m], idle_read[m], idle_write[m], idle[m], enabled_idle[m]);
     end
     for (int m = 4; m < 7; m++) begin
-      $display("POWER macro %0d reads %0d writes %0d idle_read %0d idle_write %0d",
-               m, reads[m], writes[m], idle_read[m], idle_write[m]);
+      $display("POWER macro %0d reads %0d writes %0d idle_read %0d idle_write %0d idle %0d enabled_idle %0d",
+               m, reads[m], writes[m], idle_read[m], idle_write[m], idle[m], enabled_idle[m]);
     end
   end
 
 endmodule
 
-bind mooring_qp power_macro_monitor u_power_macro_monitor (
+bind mooring_qp power_macro_monitor #(.READ_BITS($bits(matrix_read))) u_power_macro_monitor (
   .clk          (clk),
   .enable       ({u_mem_r.u_macro.A_MEN, u_mem_d.u_macro.A_MEN, u_mem_p.u_macro.A_MEN,
                   u_matrix_mem.u_mem_m3.u_macro.A_MEN, u_matrix_mem.u_mem_m2.u_macro.A_MEN,

@@ -439,13 +439,14 @@ def read_simulation(path):
             if int(match.group(2)):
                 fail("%s: %s matrix reads without a beat one clock earlier" % (path, match.group(2)))
         match = re.fullmatch(r"POWER macro (\d) reads (\d+)( used (\d+))? writes (\d+) idle_read (\d+) "
-                             r"idle_write (\d+)", line)
+                             r"idle_write (\d+) idle (\d+) enabled_idle (\d+)", line)
         if match:
             index = int(match.group(1))
             counts[index] = {"reads": int(match.group(2)),
                              "used": int(match.group(4)) if match.group(4) else None,
                              "writes": int(match.group(5)), "idle_read": int(match.group(6)),
-                             "idle_write": int(match.group(7))}
+                             "idle_write": int(match.group(7)), "idle": int(match.group(8)),
+                             "enabled_idle": int(match.group(9))}
         elif line.startswith("POWER ") and not line.startswith("POWER cycles"):
             fail("%s line %d: unrecognised line %r" % (path, number, line))
     if not passed:
@@ -453,7 +454,8 @@ def read_simulation(path):
     if cycles is None or sorted(counts) != list(range(7)):
         fail("%s: the macro counts are missing" % path)
     for index, count in counts.items():
-        states = count["reads"] + count["writes"] + count["idle_read"] + count["idle_write"]
+        states = (count["reads"] + count["writes"] + count["idle_read"] + count["idle_write"] + count["idle"]
+                  + count["enabled_idle"])
         if states != cycles:
             fail("%s: macro %d's states add up to %d clocks of %d" % (path, index, states, cycles))
     return cycles, counts

@@ -10,10 +10,11 @@ set axil_lead 0.25
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set leaf_buffer sg13g2_buf_4
-# The tree's own leaves drive clock gates and ungated registers at the full rate, and drew 3.1 mW as buf_4
-# in release 1.2, a third of the clock power (runs/20). At eight sinks within cluster_diameter a buf_2 keeps
-# the clock-pin slew under the limit.
+# The tree's own leaves drew 3.1 mW as buf_4 in release 1.2, a third of the clock power (runs/20). Sign-off
+# allows 150 ps of clock-pin slew at the typical corner, about 0.24 ns at the slow one, and a leaf is made
+# smaller only where its sinks keep a quarter of that.
 set tree_leaf_buffer sg13g2_buf_2
+set leaf_slew_limit 0.18
 set clock_root_buffer sg13g2_buf_16
 set cluster_size 8
 set cluster_diameter 60
