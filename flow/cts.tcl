@@ -334,9 +334,9 @@ foreach leaf $leaves {
     if {[[$leaf getMaster] getName] ne $leaf_buffer} {
         continue
     }
-    replace_cell [get_cells [$leaf getName]] $tree_leaf_buffer
+    $leaf swapMaster [[ord::get_db] findMaster $tree_leaf_buffer]
     if {[sink_slew $leaf] > $leaf_slew_limit} {
-        replace_cell [get_cells [$leaf getName]] $leaf_buffer
+        $leaf swapMaster [[ord::get_db] findMaster $leaf_buffer]
     } else {
         incr smaller_leaves
     }

@@ -81,3 +81,31 @@ power-macro-estimate: power-base-sim power-sim
 	  --lib512 $(POWER_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
 	  --lib256 $(POWER_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
 	  --out $(POWER_DIR)/macro_estimate.rst
+
+# What each measure of the next base changes on a routed database: the slow session decides the cells with
+# the flow's rules, the typical session reads the power on the sign-off run's parasitics and activity
+WHATIF_DIR ?= $(POWER_DIR)/whatif
+.PHONY: power-whatif
+power-whatif:
+	@mkdir -p $(WHATIF_DIR)
+	WHATIF_PHASE=decide WHATIF_DB=$(POWER_FLOW_DIR)/final.odb WHATIF_SIGNOFF=$(POWER_SIGNOFF_DIR) \
+	  WHATIF_CHANGES=$(WHATIF_DIR)/changes.txt WHATIF_REPORT=$(WHATIF_DIR)/whatif.txt FLOW_BUILD=$(WHATIF_DIR) \
+	  openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_whatif.tcl \
+	  > $(WHATIF_DIR)/decide.log 2>&1 || { tail -n 20 $(WHATIF_DIR)/decide.log; exit 1; }
+	@grep '^power what-if' $(WHATIF_DIR)/decide.log
+	WHATIF_PHASE=power WHATIF_DB=$(POWER_FLOW_DIR)/final.odb WHATIF_SIGNOFF=$(POWER_SIGNOFF_DIR) \
+	  WHATIF_CHANGES=$(WHATIF_DIR)/changes.txt WHATIF_REPORT=$(WHATIF_DIR)/whatif.txt FLOW_BUILD=$(WHATIF_DIR) \
+	  openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_whatif.tcl \
+	  > $(WHATIF_DIR)/power.log 2>&1 || { tail -n 20 $(WHATIF_DIR)/power.log; exit 1; }
+	@cat $(WHATIF_DIR)/whatif.txt
+
+# Power of the globally routed database on the workload activity of an earlier sign-off run
+STAGE_POWER_ACTIVITY ?= build/signoff/mooring_qp/activity/activity.tcl
+.PHONY: power-stage
+power-stage:
+	@mkdir -p $(POWER_DIR)
+	STAGE_DB=$(POWER_FLOW_DIR)/7_global_route.odb STAGE_SPEF=$(POWER_FLOW_DIR)/7_global_route_slow.spef \
+	  STAGE_ACTIVITY=$(STAGE_POWER_ACTIVITY) STAGE_REPORT=$(POWER_DIR)/7_global_route_power.txt FLOW_BUILD=$(POWER_DIR) \
+	  openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_stage.tcl \
+	  > $(POWER_DIR)/7_global_route_power.log 2>&1 || { tail -n 20 $(POWER_DIR)/7_global_route_power.log; exit 1; }
+	@cat $(POWER_DIR)/7_global_route_power.txt
