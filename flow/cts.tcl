@@ -342,6 +342,7 @@ foreach leaf $leaves {
     }
 }
 utl::info FLW 89 "$smaller_leaves of [llength $leaves] tree leaves are $tree_leaf_buffer"
+estimate_parasitics -placement
 
 set balance_count 0
 for {set round 0} {$round < 3} {incr round} {

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
             continue
         }
-        set name "[$inst getName].[[$iterm getMTerm] getName]"
+        set name [string map {\\ ""} "[$inst getName].[[$iterm getMTerm] getName]"]
         if {[dict exists $activity $name]} {
             sta::set_power_pin_activity [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] \
                 {*}[dict get $activity $name]

@@ -73,7 +73,7 @@ while {[llength $pending]} {
 if {$phase eq "decide"} {
     proc sink_slew {name} {
         set worst 0.0
-        foreach iterm [[[[ord::get_db_block] findInst $name] findITerm X] getNet] getITerms] {
+        foreach iterm [[[[[ord::get_db_block] findInst $name] findITerm X] getNet] getITerms] {
             if {[$iterm isInputSignal]} {
                 set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
                 set worst [expr {max($worst, [get_property [sta::find_pin [string map {\\ ""} $pin]] slew_max])}]
