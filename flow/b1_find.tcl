@@ -73,15 +73,15 @@ proc b1_same_net {net expected what} {
 
 # Nets and pins of the change
 # Returns a dict. Each tap is a net that gains a load; each cut is a pin that leaves its net for a spare's
-# output.
-proc b1_find {} {
+# output. On revision A, which has no saturation flag, the flag and its read net are left out, so that the
+# same paths can be read on a base before revision B is made.
+proc b1_find {{revision B}} {
     set enable0 [b1_register {u_regs.irq_enable\[0\]}]
     set enable1 [b1_register {u_regs.irq_enable\[1\]}]
     set done [b1_register u_regs.done]
     set solving [b1_register u_regs.solving]
     set sending [b1_register u_regs.sending]
     set warm [b1_register u_regs.ctrl_warm]
-    set flag [b1_register u_mac_engine.saturation_flag]
     set request [b1_register irq_request]
     set write_data [b1_register {u_axil_if.write_data\[2\]}]
     set read_data [b1_register {read_data\[2\]}]
@@ -126,15 +126,20 @@ proc b1_find {} {
     }
 
     # The saturation flag near the registers: the output of revision B's read buffer of the flag
-    set flag_read NULL
-    foreach load [b1_loads [b1_pin_net $flag Q]] {
-        set inst [$load getInst]
-        if {[$inst getName] eq "eco_flag_read"} {
-            set flag_read [b1_pin_net $inst X]
+    set flags {}
+    if {$revision eq "B"} {
+        set flag [b1_register u_mac_engine.saturation_flag]
+        set flag_read NULL
+        foreach load [b1_loads [b1_pin_net $flag Q]] {
+            set inst [$load getInst]
+            if {[$inst getName] eq "eco_flag_read"} {
+                set flag_read [b1_pin_net $inst X]
+            }
         }
-    }
-    if {$flag_read eq "NULL"} {
-        utl::error FLW 310 "revision B1: no read buffer on the saturation flag"
+        if {$flag_read eq "NULL"} {
+            utl::error FLW 310 "revision B1: no read buffer on the saturation flag"
+        }
+        set flags [list flag $flag flag_read $flag_read]
     }
 
     # Read decode of address 2: the partner of IRQ_ENABLE bit 0 in its read AND-OR gate
@@ -166,10 +171,10 @@ proc b1_find {} {
         utl::error FLW 313 "revision B1: the read term of CTRL.warm does not reach read data bit 2"
     }
 
-    return [dict create \
-        enable0 $enable0 enable1 $enable1 request $request read_data $read_data flag $flag \
+    return [dict create {*}$flags \
+        enable0 $enable0 enable1 $enable1 request $request read_data $read_data \
         select $select write_data [b1_pin_net $write_data Q] reset [b1_pin_net $enable0 RESET_B] \
-        done [b1_pin_net $done Q] idle $idle flag_read $flag_read address2 $address2 \
+        done [b1_pin_net $done Q] idle $idle address2 $address2 \
         frame_term $frame_term request_pin [b1_pin $request_gate A2] \
         warm_term $warm_term warm_pin $warm_load]
 }

@@ -117,3 +117,21 @@ $(B1F)/final.gds: $(B1F)/final.odb
 	@grep '^stream:' $(B1F)/final_gds.log
 
 endif
+
+# The same read-out on a revision A database, for the slack that revision B1's change would draw on there
+A_READOUT_DB ?= $(FLOW_BUILD)/final.odb
+A_READOUT_SPEF ?= $(FLOW_BUILD)/final
+A_READOUT_DIR ?= build/checks/a_readout
+.PHONY: a-readout
+a-readout:
+	@mkdir -p $(A_READOUT_DIR)
+	@for mode in func shift; do for corner in slow fast; do \
+		echo "a-readout: $$mode $$corner"; \
+		FLOW_BUILD=$(A_READOUT_DIR) FLOW_MODE=$$mode FLOW_CORNERS=$$corner B1_BASE_REVISION=A \
+			B1_START=$(A_READOUT_DB) B1_START_SPEF=$(A_READOUT_SPEF) B1_OUT=$(A_READOUT_DIR)/readout_$${mode}_$$corner.txt \
+			$(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit flow/b1_readout.tcl > $(A_READOUT_DIR)/readout_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(A_READOUT_DIR)/readout_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(A_READOUT_DIR)/readout_func_slow.txt $(A_READOUT_DIR)/readout_func_fast.txt \
+		$(A_READOUT_DIR)/readout_shift_slow.txt $(A_READOUT_DIR)/readout_shift_fast.txt > $(A_READOUT_DIR)/readout.txt
+	@cat $(A_READOUT_DIR)/readout.txt

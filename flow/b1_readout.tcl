@@ -10,7 +10,9 @@ read_wire_rc
 read_spef $::env(B1_START_SPEF)_$corner.spef
 set ::clock_tree_built 1
 read_constraints $mode
-set nets [b1_find]
+# B1_BASE_REVISION=A reads the same paths on a revision A database
+set revision [expr {[info exists ::env(B1_BASE_REVISION)] ? $::env(B1_BASE_REVISION) : "B"}]
+set nets [b1_find $revision]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -58,6 +60,9 @@ foreach key {enable0 enable1 request read_data} {
 }
 puts $out "$mode $corner tapped nets: worst slack through the net, loads, reach to the spare (um), tap cost (ns)"
 foreach key {select write_data reset done idle flag_read address2 frame_term warm_term} {
+    if {![dict exists $nets $key]} {
+        continue
+    }
     set net [dict get $nets $key]
     set driver [pin_name [b1_driver $net]]
     set inst [b1_inst [dict get $spare $key]]
