@@ -550,8 +550,20 @@ utl::info FLW 78 [format "axil_clk gate on %s, registers %.3f ns after clk's, %.
 
 # Leaf for the rounding change
 # Without a small ungated leaf near the saturation logic, the ungated sinks nearest that logic move to a
-# new leaf placed between them and the logic, within half of leaf_reach.
-if {[report_reserved_leaf stdout] eq ""} {
+# new leaf placed between them and the logic, within half of leaf_reach. A leaf found here must lie
+# leaf_drift inside the reach, because the legalization after timing repair moves it.
+set reserved ""
+foreach leaf [leaves_by_distance] {
+    lassign $leaf distance sinks
+    if {$distance > $leaf_reach - $leaf_drift} {
+        break
+    }
+    if {$sinks <= $leaf_sinks} {
+        set reserved $leaf
+        break
+    }
+}
+if {$reserved eq ""} {
     lassign [saturation_centre] centre_x centre_y
     set root [[$block findBTerm $clock_port] getNet]
     set sinks {}

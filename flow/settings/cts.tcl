@@ -40,6 +40,8 @@ set leaf_sinks 7
 set leaf_reach 50.0
 set saturation_nets {u_mac_engine.result*}
 set reserved_sinks 4
+# A trial's legalization after timing repair moved the reserved leaf from 49.7 to 51.4 um.
+set leaf_drift 10.0
 
 # Timing repair
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
