@@ -12,7 +12,12 @@ run records, to one more reviewer, and gave findings M1 to M5. The plan for
 revision B1, a metal-only change on the spare cells of revision B's base, was
 given with the requirements, the whole plan and the built design (registers,
 revision B's patch, the interface, the specification, the run records and the
-sign-off configuration) to another reviewer, and gave findings N1 to N5.
+sign-off configuration) to another reviewer, and gave findings N1 to N5. The
+plan for power recovery in the next base was given with the requirements, the
+whole plan, the locked limits and the built design (the RTL of the MAC engine,
+the matrix memory and the sequencer, the specification, the run records, the
+flow scripts, the sign-off configurations and the macros' Liberty) to one more
+reviewer, and gave findings P1 to P5.
 Each finding below has been fixed in the plan and the specification, and names
 the test or run that covers it.
 
@@ -195,6 +200,31 @@ the test or run that covers it.
      - Revision B's saturation case writes 0xFFFFFFFF to IRQ_ENABLE and expects 0x3 back. Revision B1 returns 0x7, so its first bench run would fail.
      - Revision B's cases take their register expectations from revision B1's model, and revision B's frozen traces stay the reference for the output stream.
      - make b1-cases (revision B's cases written by revision B1's model) and make b1-sim (each of revision B's runs held to revision B's trace up to its base end)
+   * - P1
+     - high
+     - Power recovery sizing slows every endpoint down to its setup margin, 0 ns at the clock-tree stage and 0.15 ns in the last route repair. A metal-only fix needs 0.391 ns at 100 um and 0.545 ns at 150 um, and revision B1's paths have 0.595 ns (read_data[2]) to 1.74 ns. Revision B's rounding taps cost cycle B 0.054 ns, which sizing in place within 300 cells wins back.
+     - The sizing keeps 0.545 ns on every path through a resized cell and leaves cycle B (the accumulator's cone) and the vector lanes alone. The slack-share table and revision B1's read-out paths are measured on the trial and on the new base against release 1.2's.
+     - the clock-tree stage's sizing (flow/cts.tcl, recover_margin), make slack-share and make a-readout on the trial's database against release 1.2's (runs/21); revision B's cell count and revision B1's sign-off on the new base
+   * - P2
+     - high
+     - The floorplan sizes the outline from the synthesized area at 54%. The die is 2,898,489 um2 against the goal of 2,898,500 um2, and about 330 um2 more cells widen the core by one 0.48 um site to 2,899,221 um2, so the goal fails on all three revisions.
+     - Release 1.2's outline, 1902.72 x 1523.34 um, is a fixed setting of this base. The starting utilization is recorded and stays within the target check's tolerance.
+     - the floorplan report and make check-targets on the trial (runs/21); the die-area goal in the three sign-off runs of the new base
+   * - P3
+     - medium
+     - Moving clock gates toward the roots of their subtrees undoes the leaf-level gate copies. Run 04, with gates on die-wide subtrees, read 2.36 ns of skew, setup -2.51 ns and hold -5.36 ns, and a gate high in the tree sees its clock early, so the enables from the stream ports lose time on the worst paths.
+     - The gate copies stay. A buffer above the gates is made smaller only where its sinks' slew allows, and the band balance follows. The port-derived enables are timed at their gates.
+     - make clock-report and the sign-off command's clocks and timing groups on the trial (runs/21)
+   * - P4
+     - medium
+     - A goal of 35.0 mW needs 4.0 mW, and the plan showed 1.25 mW on a wrong basis (one 16-iteration update per 172 us, where the workload holds ten updates and about 42 iterations).
+     - The goal is set from the measurement and a trial of the measures, and entered in the locked limits before the closure. Estimates are computed over the sign-off's workload window.
+     - make power-report (runs/20), make power-macro-estimate and make power-whatif, and the trial's sign-off power (runs/21)
+   * - P5
+     - medium
+     - Synthesis is flat and names combinational cells by number, so the per-instance power file can be summed by unit for registers, macros and named flow cells only. About 32,000 logic cells, the Booth multipliers among them, have no unit.
+     - A cell without a unit is given the units of the registers in its fan-out cone, its power shared equally among them, and the table states the rule.
+     - make power-report's table by unit (runs/20)
 
 Checked and found to hold for revision B1:
 
@@ -216,3 +246,25 @@ Checked and found to hold for revision B1:
 Not shown either way is hold into the new flop's D if write_data[2] is tapped
 ahead of its neighbours' hold buffers. Revision B1's sign-off hold check
 covers it.
+
+Checked and found to hold for the power recovery plan:
+
+- M3 is unused on the second beat of the K, B' and Pf' rows, and each C1
+  beat uses one macro of its pair: 192 unused reads an iteration, 8,064 over
+  the workload's 42 iterations, counted by the macro monitor (runs/20).
+- Every P, D and R read in the schedule is used. The macro monitor does not
+  count this.
+- The Liberty figures for reads, writes and idle enables.
+- Scan shift holds the inferred clock gates open through their scan enable.
+- Revision B's leaf search walks only buffers from clk, so a gated leaf is
+  never taken as ungated.
+- IR drop (0.025% against 2.5%) and clock-pin slew (129 ps against 150 ps)
+  leave room.
+
+The lanes' capture of a pair's word fired only when M0 or M2 was read, so with
+an enable for each macro it must fire when either macro of the pair is read.
+The matrix memory does this, and every bench run passes against the frozen
+traces with it. Not shown either way by the review: whether a goal near
+35 mW is reachable, the enable slack of gates moved up the tree, the run time
+with power recovery added, new mutant survivors while the bench is locked, and
+whether revision B1 still routes on Metal1 to Metal3 on a re-placed base.

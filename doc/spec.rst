@@ -680,6 +680,164 @@ flow, still well under the 0.391 ns a fix 100 um away needs. A change there
 cannot be made in metal alone, and the base holds no margin for one: it needs
 a base-layer ECO like revision B's (Design review, M1).
 
+Power
+-----
+
+The sign-off command reads the block's power on the workload run of the
+testbench: ten updates, about 42 iterations in all, 61,431 clocks at 8.696 ns
+(534.2 us), at the typical corner, on the extracted parasitics of the final
+layout. Release 1.2's revision A reads 39.01 mW, and revisions B and B1 read
+38.97 and 38.94 mW (runs/19). The figures below break down revision A's, from
+the command's own per-instance file and activity, with ``make power-report``
+(runs/20).
+
+================ ======== =====
+kind             mW       share
+================ ======== =====
+macros           14.897   38 %
+clock network     9.044   23 %
+sequential        8.434   22 %
+combinational     6.631   17 %
+total            39.006
+================ ======== =====
+
+Leakage is 0.012 mW of the total. The clock group holds the clock buffers and
+the gates, and the flops' own clock pins are in the sequential group. By our
+estimate from the Liberty clock-pin energies, those pins draw 5.46 of its
+8.43 mW: 2.96 mW in the 673 flops on ungated leaves (the 128 spare flops
+among them) and 2.49 mW in the 4,665 gated flops.
+
+================================ ====== ======
+cell kind                        cells  mW
+================================ ====== ======
+macros                                7 14.897
+flops and spare flops              5338  8.434
+clock buffers above the gates       331  5.715
+clock gates                         902  2.195
+clock buffers below the gates       901  1.020
+logic                             32242  3.782
+placement repair buffers           5586  2.181
+route repair buffers                611  0.493
+hold delay cells                    844  0.119
+other buffers (axil_clk, slew)       60  0.170
+================================ ====== ======
+
+Synthesis is flat, so most logic cells have no unit in their names. A cell
+without one is walked forward through logic to the register, clock-gate
+enable, macro and port pins it reaches, and its power is shared equally among
+the units of those pins. Flops that carry a top-level net's name take the
+unit whose port drives that net.
+
+============= ======= =====
+unit          mW      share
+============= ======= =====
+matrix memory  14.111  36 %
+MAC engine      7.193  18 %
+vector unit     2.175   6 %
+sequencer       1.836   5 %
+P, D, R         2.837   7 %
+other units     1.167   3 %
+spares          0.645   2 %
+clock network   9.044  23 %
+============= ======= =====
+
+Macro accesses
+^^^^^^^^^^^^^^
+
+A monitor bound beside the testbench counts every macro's pin state at each
+clock of the workload (``make power-sim``). In release 1.2, M0 to M3 are each
+read 21,924 times and written 3,108 times. Of the reads, 8,064 return a word
+that no lane uses, 192 an iteration: M3 on the second beat of the K, B' and
+Pf' rows, which have 12 columns, and on each C1 beat the macro of the pair
+that does not hold the row. The macros' A_CLK energies (68.9 pJ a read of a
+512x64 macro and 49.6 pJ of a 256x64 one, 80.0 and 63.4 pJ a write, 0.35 and
+0.31 pJ a clock with A_REN high and the macro idle) give their clock-pin power
+from these counts.
+
+The sign-off command's analysis evaluates the 'when' conditions of those
+energies with each pin's duty taken as independent of the others. In release
+1.2 A_REN is the inverse of A_WEN, so it counts some clocks as reads with a
+write (which never occur) and too few as reads. Counted, the macros' clock
+pins draw 16.35 mW over the window, against 14.42 mW by the command's rule,
+so the physical total is about 40.9 mW. The rule errs the other way once
+A_REN follows the enable (below), and a figure that the command reads for the
+macros must be read beside the counted one.
+
+Clock gates
+^^^^^^^^^^^
+
+The 902 gates drive groups of at most eight registers within 80 um. Their
+enable duty on the workload is low: 615 gates are on less than a tenth of the
+time, and only two (the matrix memory's address register) more than 0.9. A
+gate's clock pin toggles at every edge, so the 615 gates and their buffers
+draw 1.35 mW, more than their 3,282 flops (1.14 mW). 97 gates drive a single
+register and 129 drive two. The copies stay, because a gate on a die-wide
+subtree skews its registers by over a nanosecond (Design review, P3).
+
+Measures of the next base
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each saving was estimated on release 1.2 before the measure was made, over the
+same window. Memory accesses come from the monitor's counts on both RTLs
+(``make power-macro-estimate``). The flow's measures were applied by its own
+rules to release 1.2's routed database and read at the typical corner with the
+sign-off run's activity and parasitics (``make power-whatif``, which reads
+38.86 mW there against the command's 39.01 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 14 8
+
+   * - measure
+     - counted mW
+     - command's rule mW
+     - made
+   * - macros read only for a used word, A_REN follows the enable
+     - -1.202
+     - -7.750
+     - yes
+   * - tree leaves as buf_2 where the sinks' slew allows (88 of 221)
+     - -0.213
+     -
+     - yes
+   * - power recovery sizing at 0.545 ns, cycle B and the vector lanes left out (857 cells)
+     - -0.144
+     -
+     - yes
+   * - hold cells on scan paths (226 cells), at most
+     - -0.031
+     -
+     - no
+   * - stream-in handshake beside its ports
+     - under 0.001
+     -
+     - yes
+
+The memory enables save 1.04 mW of unused reads and 0.16 mW of idle clocks
+with A_REN high. By the command's rule they save 7.75 mW, because a read then
+needs three pins high whose duties the rule multiplies: A_REN's duty falls
+from 0.80 to 0.35 on M0, and the rule counts about a third of the reads. The
+sizing on release 1.2's routed database left 4,774 flop D pins with 0.545 ns
+or more, against 4,779 before.
+
+The stream-in handshake is placed for its path, not for power. In release 1.2
+the tready flop sat 350 um from its ports, and the path from s_axis_tvalid
+was the block's worst (+0.13 ns at sign-off) after four route repair passes of
+26, 18, 15 and 9 minutes (runs/19).
+
+Hold cells on scan paths are left as they are. At 0.031 mW for all of them
+they are under the error of these estimates.
+
+The measurement shows two more sources that this base does not change. The
+545 flops on ungated leaves, spares aside, draw about 2.4 mW at their clock
+pins. The largest groups are the sequencer's word pipeline (68), the stream-in
+write data (64) and the MAC engine's row-control delay (54). The stream-in
+write data is loaded on every clock and used only on a payload beat; an
+enable would gate it and save about 0.2 mW. The row-control delay carries zero
+selects between rows, which hold the multipliers' operands at zero, so it
+must keep running. The 3,997 placement repair buffers draw 2.0 mW, 1.42 mW of
+it in the MAC engine's cones, and have not been traced to their nets.
+
 Revision B: rounding and the saturation flag
 --------------------------------------------
 

@@ -8,11 +8,14 @@ run breaks it down from the sign-off run's own files, so that the power goal
 of the next base (Mooring-QP architecture, Power recovery in the next base)
 can be set from a measurement and not from estimates.
 
-We ran ``make power-report`` from commit 67afae3 on the complete build of
-commit 4401e59, the build of runs/19::
+We ran ``make power-report`` on the complete build of commit 4401e59, the
+build of runs/19, with the macro counts of release 1.2's own RTL
+(``make power-base-sim``, which takes the RTL from commit 4401e59)::
 
-   make power-report POWER_SIGNOFF_DIR=/var/cache/mooring_qp/release12_build/signoff/mooring_qp \
-                     POWER_FLOW_DIR=/var/cache/mooring_qp/release12_build/flow
+   make power-base-sim
+   make power-report POWER_SIMULATION=build/power_base/sim/workload.log \
+                     POWER_SIGNOFF_DIR=<build of 4401e59>/signoff/mooring_qp \
+                     POWER_FLOW_DIR=<build of 4401e59>/flow
 
 It reads the sign-off run's per-instance power (instances.tsv), its activity
 file and its report, the connectivity of the final database and the instance
@@ -313,4 +316,5 @@ address and data pins stay at the command's rule. The split among units
 shares a cell equally among the units that it reaches, and a count-weighted
 split would move power toward the units with wide cones (the MAC engine). A
 cell removed by one stage and inserted again under the same name by a later
-one counts at its first stage. Each measure's saving is not estimated here.
+one counts at its first stage. Each measure's saving is estimated in the
+specification (Power) and run 21.
