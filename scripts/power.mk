@@ -109,3 +109,25 @@ power-stage:
 	  openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_stage.tcl \
 	  > $(POWER_DIR)/7_global_route_power.log 2>&1 || { tail -n 20 $(POWER_DIR)/7_global_route_power.log; exit 1; }
 	@cat $(POWER_DIR)/7_global_route_power.txt
+
+# Workload power of a placed or routed database on the activity of its own netlist under the bench
+GATE_DB ?= build/flow/7_global_route.odb
+GATE_SPEF ?= build/flow/7_global_route_slow.spef
+GATE_DIR ?= $(POWER_DIR)/gate
+GATE_BAD_DIR = $(GATE_DIR)_bad
+.PHONY: power-gate power-gate-fails
+power-gate:
+	@GATE_THREADS=$(POWER_THREADS) bash scripts/power_gate_sim.sh $(GATE_DB) $(GATE_SPEF) $(GATE_DIR)
+
+# The analysis on the workload's SAIF cut off halfway must fail and name the file
+power-gate-fails:
+	@test -s $(GATE_DIR)/workload.saif || $(MAKE) power-gate
+	@rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)
+	@head -c $$(($$(stat -c %s $(GATE_DIR)/workload.saif) / 2)) $(GATE_DIR)/workload.saif > $(GATE_BAD_DIR)/truncated.saif
+	@if GATE_THREADS=$(POWER_THREADS) bash scripts/power_gate_sim.sh $(GATE_DB) $(GATE_SPEF) $(GATE_BAD_DIR)/work \
+	  $(GATE_BAD_DIR)/truncated.saif > $(GATE_BAD_DIR)/bad.log 2>&1; then \
+	  cat $(GATE_BAD_DIR)/bad.log; echo "power-gate-fails: FAIL the truncated SAIF passed"; exit 1; fi
+	@cat $(GATE_BAD_DIR)/bad.log
+	@tail -n 1 $(GATE_BAD_DIR)/bad.log | grep -q "^power-gate: FAIL .*truncated.saif" || \
+	  { echo "power-gate-fails: FAIL the failure did not name truncated.saif"; exit 1; }
+	@echo "power-gate-fails: PASS the analysis failed on $(GATE_BAD_DIR)/truncated.saif"
