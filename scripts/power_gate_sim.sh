@@ -13,6 +13,8 @@ spef=$2
 work=$3
 given_saif=${4:-}
 threads=${GATE_THREADS:-4}
+
+# The sign-off run's workload clock
 period_ns=8.696
 
 # Inputs and tools
