@@ -99,17 +99,6 @@ power-whatif:
 	  > $(WHATIF_DIR)/power.log 2>&1 || { tail -n 20 $(WHATIF_DIR)/power.log; exit 1; }
 	@cat $(WHATIF_DIR)/whatif.txt
 
-# Power of the globally routed database on the workload activity of an earlier sign-off run
-STAGE_POWER_ACTIVITY ?= build/signoff/mooring_qp/activity/activity.tcl
-.PHONY: power-stage
-power-stage:
-	@mkdir -p $(POWER_DIR)
-	STAGE_DB=$(POWER_FLOW_DIR)/7_global_route.odb STAGE_SPEF=$(POWER_FLOW_DIR)/7_global_route_slow.spef \
-	  STAGE_ACTIVITY=$(STAGE_POWER_ACTIVITY) STAGE_REPORT=$(POWER_DIR)/7_global_route_power.txt FLOW_BUILD=$(POWER_DIR) \
-	  openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_stage.tcl \
-	  > $(POWER_DIR)/7_global_route_power.log 2>&1 || { tail -n 20 $(POWER_DIR)/7_global_route_power.log; exit 1; }
-	@cat $(POWER_DIR)/7_global_route_power.txt
-
 # Workload power of a placed or routed database on the activity of its own netlist under the bench
 GATE_DB ?= build/flow/7_global_route.odb
 GATE_SPEF ?= build/flow/7_global_route_slow.spef
