@@ -36,7 +36,7 @@ global-route: $(B)/7_global_route.odb
 detail-route: $(B)/8_detail_route.odb
 route-repair: $(B)/9_route_repair.odb
 repair-eco: $(B)/10_repair_eco.odb
-repair-final: $(B)/11_repair_final.odb $(B)/12_repair_last.odb
+repair-final: $(B)/11_repair_final.odb $(B)/12_repair_last.odb $(B)/13_shift_hold.odb
 final: $(B)/final.gds
 flow: final
 flow-ci: place check-targets
@@ -174,9 +174,20 @@ $(B)/12_repair_last.odb: $(B)/12_repair_last.stamp
 	$(call run_stage,REPAIR_FROM=11_repair_final FLOW_STAGE=12_repair_last $(OPENROAD_RUN) flow/route_repair.tcl,12_repair_last)
 	@cat $(B)/12_repair_last_report.txt
 
+# Shift-mode hold on the routed database, which the repair passes above do not time
+$(B)/13_shift_hold.stamp: flow/route_repair.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+		$(FLOW_SDC) $(B)/12_repair_last.odb FORCE
+	$(stamp)
+$(B)/13_shift_hold.odb: $(B)/13_shift_hold.stamp
+	$(call run_stage,FLOW_STAGE=12_repair_last $(OPENROAD_RUN) flow/extract.tcl,12_repair_last_extract)
+	$(call timing_reports,12_repair_last)
+	@cat $(B)/12_repair_last_timing.txt
+	$(call run_stage,REPAIR_MODE=shift REPAIR_FROM=12_repair_last FLOW_STAGE=13_shift_hold $(OPENROAD_RUN) flow/route_repair.tcl,13_shift_hold)
+	@cat $(B)/13_shift_hold_report.txt
+
 # The final stage writes the database, DEF, netlist and parasitics, and KLayout streams the GDS from the DEF.
 $(B)/final.stamp: flow/final.tcl flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
-		$(B)/12_repair_last.odb FORCE
+		$(B)/13_shift_hold.odb FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,$(OPENROAD_RUN) flow/final.tcl,final)

@@ -11,7 +11,9 @@ foreach corner {slow fast} {
 }
 read_wire_rc
 set ::clock_tree_built 1
-read_constraints func
+# REPAIR_MODE=shift repairs only shift-mode hold, which the clock-tree stage alone repairs otherwise
+set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
+read_constraints $mode
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
@@ -27,99 +29,103 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 report_stage_timing ${stage}_before
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-set buffered [buffer_weak_drivers $route_repair_slew $route_repair_buffer ${stage}_weak $build/${stage}_slew.rpt]
-utl::info FLW 97 "$buffered weak drivers buffered"
+if {$mode eq "func"} {
+    repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+    set buffered [buffer_weak_drivers $route_repair_slew $route_repair_buffer ${stage}_weak $build/${stage}_slew.rpt]
+    utl::info FLW 97 "$buffered weak drivers buffered"
 
-# Size-1 drivers near their limit
-# repair_design, even with its margin, left a size-1 flop driving 0.295 pF in the flow's extraction, which
-# the sign-off command's read as 302.7 fF against the cell's 300 fF (runs/08). Buffering every driver over
-# 0.27 pF instead rerouted 1,033 nets, and the next repair's buffers came out of routing at 0.40 pF. A
-# size-1 cell whose output net is over route_repair_cap is therefore given its size-2 twin in place, which
-# doubles the limit and moves no other cell.
-proc size_up_loaded_drivers {cap report_file} {
-    set_max_capacitance $cap [current_design]
-    report_check_types -max_capacitance -violators > $report_file
-    set_max_capacitance 100.0 [current_design]
-    set text [read [set channel [open $report_file]]]
-    close $channel
-    set block [ord::get_db_block]
-    set sized 0
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-            continue
+    # Size-1 drivers near their limit
+    # repair_design, even with its margin, left a size-1 flop driving 0.295 pF in the flow's extraction, which
+    # the sign-off command's read as 302.7 fF against the cell's 300 fF (runs/08). Buffering every driver over
+    # 0.27 pF instead rerouted 1,033 nets, and the next repair's buffers came out of routing at 0.40 pF. A
+    # size-1 cell whose output net is over route_repair_cap is therefore given its size-2 twin in place, which
+    # doubles the limit and moves no other cell.
+    proc size_up_loaded_drivers {cap report_file} {
+        set_max_capacitance $cap [current_design]
+        report_check_types -max_capacitance -violators > $report_file
+        set_max_capacitance 100.0 [current_design]
+        set text [read [set channel [open $report_file]]]
+        close $channel
+        set block [ord::get_db_block]
+        set sized 0
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+                continue
+            }
+            set pin [sta::find_pin $inst_name/$pin_name]
+            if {$pin eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![regexp {^(.*)_1$} [[$inst getMaster] getName] -> base]} {
+                continue
+            }
+            set twin [[ord::get_db] findMaster ${base}_2]
+            if {$twin eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $twin
+            incr sized
         }
-        set pin [sta::find_pin $inst_name/$pin_name]
-        if {$pin eq ""} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {![regexp {^(.*)_1$} [[$inst getMaster] getName] -> base]} {
-            continue
-        }
-        set twin [[ord::get_db] findMaster ${base}_2]
-        if {$twin eq "NULL"} {
-            continue
-        }
-        $inst swapMaster $twin
-        incr sized
+        return $sized
     }
-    return $sized
-}
-set sized [size_up_loaded_drivers $route_repair_cap $build/${stage}_cap.rpt]
-utl::info FLW 116 "$sized size-1 drivers over $route_repair_cap pF sized up"
+    set sized [size_up_loaded_drivers $route_repair_cap $build/${stage}_cap.rpt]
+    utl::info FLW 116 "$sized size-1 drivers over $route_repair_cap pF sized up"
 
-# Far macro inputs
-# The write data of R are registered in the MAC band, 535 um below R's pins. A buf_8 beside the register
-# drove 0.35 pF of wire, and the wire's own resistance left 0.61 to 0.65 ns of slew at A_DIN, over the
-# SRAM's 0.595 ns, which no driver can mend and repair_design did not (runs/08). A macro input that slews
-# over macro_input_slew gets a buffer beside the pin, and the driver then drives the long wire into it.
-proc buffer_far_macro_inputs {buffer_cell prefix report_file} {
-    global macro_input_slew
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set report [open $report_file w]
-    set buffered 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+    # Far macro inputs
+    # The write data of R are registered in the MAC band, 535 um below R's pins. A buf_8 beside the register
+    # drove 0.35 pF of wire, and the wire's own resistance left 0.61 to 0.65 ns of slew at A_DIN, over the
+    # SRAM's 0.595 ns, which no driver can mend and repair_design did not (runs/08). A macro input that slews
+    # over macro_input_slew gets a buffer beside the pin, and the driver then drives the long wire into it.
+    proc buffer_far_macro_inputs {buffer_cell prefix report_file} {
+        global macro_input_slew
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set report [open $report_file w]
+        set buffered 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set name [$inst getName]/[[$iterm getMTerm] getName]
+                set slew [get_property [get_pins $name] slew_max]
+                if {$slew <= $macro_input_slew} {
+                    continue
+                }
+                set driver [net_driver_pin $net]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set master [[$driver getInst] getMaster]
+                puts $report [format "%-40s %6.3f ns  driver %s (%s)" $name $slew [[$driver getInst] getName] \
+                    [$master getName]]
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    utl::error FLW 115 "$name has no pin shape"
+                }
+                insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${prefix}_$buffered
+                incr buffered
+            }
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set name [$inst getName]/[[$iterm getMTerm] getName]
-            set slew [get_property [get_pins $name] slew_max]
-            if {$slew <= $macro_input_slew} {
-                continue
-            }
-            set driver [net_driver_pin $net]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set master [[$driver getInst] getMaster]
-            puts $report [format "%-40s %6.3f ns  driver %s (%s)" $name $slew [[$driver getInst] getName] \
-                [$master getName]]
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                utl::error FLW 115 "$name has no pin shape"
-            }
-            insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${prefix}_$buffered
-            incr buffered
-        }
+        close $report
+        return $buffered
     }
-    close $report
-    return $buffered
+    set buffered [buffer_far_macro_inputs $route_repair_buffer ${stage}_far $build/${stage}_macro_slew.rpt]
+    utl::info FLW 114 "$buffered far macro inputs buffered"
+    # The last pass works to a wider setup margin, because the nets it routes again are timed on estimates
+    # until the final stage extracts them, and those read up to 0.09 ns low (runs/15).
+    set repair_setup_margin [expr {$stage eq $last_repair_stage ? $last_repair_setup_margin : $setup_margin}]
+    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+} else {
+    repair_timing -hold -hold_margin $route_shift_hold_margin -skip_buffer_removal -verbose
 }
-set buffered [buffer_far_macro_inputs $route_repair_buffer ${stage}_far $build/${stage}_macro_slew.rpt]
-utl::info FLW 114 "$buffered far macro inputs buffered"
-# The last pass works to a wider setup margin, because the nets it routes again are timed on estimates
-# until the final stage extracts them, and those read up to 0.09 ns low (runs/15).
-set repair_setup_margin [expr {$stage eq $last_repair_stage ? $last_repair_setup_margin : $setup_margin}]
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 detailed_placement
 
 # Wires of changed cells

@@ -5,7 +5,7 @@ POWER_FLOW_DIR ?= build/flow
 POWER_DIR ?= build/power
 POWER_THREADS := 4
 POWER_STAGES := 2_scan 3_floorplan 4_pdn 5_place 6_cts 7_global_route 8_detail_route 9_route_repair \
-	10_repair_eco 11_repair_final 12_repair_last final
+	10_repair_eco 11_repair_final 12_repair_last 13_shift_hold final
 POWER_SIM := $(POWER_DIR)/sim/obj/Vmooring_qp_tb
 # The counts come from the RTL of the build measured: the current RTL's run by default, or release 1.2's
 # (make power-base-sim, POWER_SIMULATION=build/power_base/sim/workload.log)

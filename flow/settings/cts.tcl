@@ -50,10 +50,10 @@ set hold_margin 0.03
 
 # Shift mode hold
 # With 0.03 ns at the clock tree, routing left an AXI4-Lite output at -0.9 ps in shift mode at the fast
-# corner (runs/05), so shift mode keeps a wider margin; the stages after the tree repair only func. At
-# 0.08 the repair reached 0.063 ns and global route then read the AXI4-Lite write inputs at -0.010 ns
-# (runs/21), where release 1.2 had lost 0.046 ns from 0.074.
-set shift_hold_margin 0.12
+# corner (runs/05), so shift mode keeps a wider margin. At 0.12 the repair added 458 hold cells against
+# 234 and global route overflowed by the AXI4-Lite pins (runs/21), so the routed database has a shift-mode
+# hold pass of its own instead.
+set shift_hold_margin 0.08
 
 # Power recovery sizing
 # A metal-only fix through a spare 150 um away needs 0.545 ns of setup slack. Cycle B ends at the

@@ -20,3 +20,6 @@ set last_repair_setup_margin 0.15
 set route_repair_cap 0.27
 # The SRAM inputs' limit is 0.595 ns in their slow views; route repair keeps the same margin below it.
 set macro_input_slew 0.535
+# Shift-mode hold on the routed database. Sign-off read it 0.015 ns above the flow on release 1.2's final
+# database (runs/19).
+set route_shift_hold_margin 0.03
