@@ -267,3 +267,19 @@ b1-spare-check-fails:
 	@$(call eco_bad_case,spare-check,scripts/spare_check.tcl,$(CHECKS_BUILD)/b1_spare_check_bad/still_tied.log,\
 		$(B1_SPARE_ENV) SPARE_CASE=tests/cases/spare_still_tied_bad.tcl,$(B1_STILL_TIED_FAULTS))
 	@echo "b1-spare-check-fails: PASS the check failed on an unlisted used spare and on a listed spare still tied"
+
+# Slack of the clock-gate enables that the stream ports drive, at the gates, at the slow and fast corners
+PORT_ENABLES_DB ?= build/flow/final.odb
+PORT_ENABLES_SPEF ?= build/flow/final_%.spef
+PORT_ENABLES_DIR ?= $(CHECKS_BUILD)/port_enables
+.PHONY: port-enables
+port-enables:
+	@mkdir -p $(PORT_ENABLES_DIR)
+	@for corner in slow fast; do \
+		FLOW_BUILD=$(PORT_ENABLES_DIR) FLOW_CORNERS=$$corner PORT_ENABLES_DB=$(PORT_ENABLES_DB) \
+			PORT_ENABLES_SPEF=$(subst %,$$corner,$(PORT_ENABLES_SPEF)) PORT_ENABLES_FILE=$(PORT_ENABLES_DIR)/port_enables_$$corner.txt \
+			$(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/port_enables.tcl \
+			> $(PORT_ENABLES_DIR)/port_enables_$$corner.log 2>&1 \
+			|| { tail -n 20 $(PORT_ENABLES_DIR)/port_enables_$$corner.log; exit 1; }; \
+	done
+	@cat $(PORT_ENABLES_DIR)/port_enables_slow.txt $(PORT_ENABLES_DIR)/port_enables_fast.txt
