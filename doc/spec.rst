@@ -838,6 +838,33 @@ selects between rows, which hold the multipliers' operands at zero, so it
 must keep running. The 3,997 placement repair buffers draw 2.0 mW, 1.42 mW of
 it in the MAC engine's cones, and have not been traced to their nets.
 
+Trial of the measures
+^^^^^^^^^^^^^^^^^^^^^
+
+The measures were taken through the flow of revision A to detailed routing
+(runs/21). The sign-off command reads 30.79 mW on that database, against
+39.01 mW on release 1.2's final one: 7.75 mW less in the macros, which is the
+command's rule, and 0.46 mW less in the clock network, registers and logic
+before the repair cells of route repair. With the macros counted from their
+accesses the trial draws about 39.3 mW against 40.9 mW, a saving of about
+1.7 mW, or 4%. The first route repair pass did not converge, so no final
+database and no power goal come from this trial.
+
+What remains is mostly what the workload needs. The matrix macros' used
+reads and the frame writes are 13.2 mW counted, P, D and R 3.0 mW. The clock
+buffers above the gates and the gates themselves are about 7.7 mW, set by the
+number of leaves that the fanout limit of eight and the gate copies require.
+The flops' clock pins are about 5.5 mW, 2.4 mW of it in ungated flops. A
+further step would gate the stream-in write data and the sequencer's word
+pipeline, and merge the gate copies that drive one or two registers where
+the skew allows, each some tenths of a milliwatt.
+
+The power recovery sizing at the clock tree keeps its 0.545 ns on the
+placement estimate only. Detailed routing then took up to 0.6 ns more on
+nets that cross a macro row, and the route repair sized some of the same
+cells up again. The sizing belongs on the extracted parasitics of a route
+repair pass.
+
 Revision B: rounding and the saturation flag
 --------------------------------------------
 

@@ -108,7 +108,7 @@ def classify(name, master):
         for pattern, detail in ((r"(place|fanout|input|output)\d+", None), (r"wire\d+", "wire"),
                                 (r"route_weak_\d+", "route_weak"),
                                 (r"i_\d+_route_repair_(far|weak)_\d+", None),
-                                (r"(rebuffer|split|load_slew|max_length)\d+", None)):
+                                (r"(rebuffer|split|load_slew|max_length|max_cap)\d+", None)):
             match = re.fullmatch(pattern, name)
             if match:
                 return "repair", detail or re.sub(r"^i_\d+_|_?\d+$", "", name)
@@ -125,7 +125,7 @@ REPAIR_CLASS = {"hold": "hold delay cells", "place": "placement repair", "fanout
                 "route_weak": "route repair", "route_repair_far": "route repair",
                 "route_repair_weak": "route repair", "rebuffer": "rebuffer and slew",
                 "split": "rebuffer and slew", "load_slew": "rebuffer and slew",
-                "max_length": "rebuffer and slew"}
+                "max_length": "rebuffer and slew", "max_cap": "rebuffer and slew"}
 
 
 def read_instances(path):

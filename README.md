@@ -18,6 +18,7 @@ groups east of R and along every band are the spare cells.
 
 ## Targets against measured results
 
+The table is release 1.2's; main is the next base, in progress (below).
 Release 1.2 (revisions A, B and B1) from the sign-off runs of runs/19, one
 `make signoff` in a fresh clone of commit 4401e59; revisions A and B gave
 release 1.1's figures (runs/17) in every digit printed. Setup is at the slow corner
@@ -61,6 +62,54 @@ commit 4d93eea build. The die outline above is the one that 54% starting
 utilization gives for the frozen RTL with the carry-select change of runs/03;
 the RTL as first frozen gave 1900.80 x 1519.56 um (2.888 mm2). The spare cells
 come after the floorplan, so release 1.1 keeps that outline.
+
+## Main: the next base, in progress
+
+Release 1.2 (commit 4401e59) is the signed-off release, and the table above
+gives its figures. Main is the next base of revisions A, B and B1, which
+recovers power with every other target held (specification, Power). It is
+not signed off, and nothing of it is a release.
+
+Main has reached:
+
+- The measurement of release 1.2's 39.01 mW by kind, cell kind, unit, clock
+  tree, clock gate, repair stage and macro access (runs/20, `make
+  power-report`). The macros draw 14.9 mW of it, the clock network 9.0 mW.
+- The estimate of each measure before it was made (`make
+  power-macro-estimate`, `make power-whatif`), and the measures in the RTL
+  and the flow: macros read only for a used word with A_REN following the
+  enable, the stream-in handshake beside its ports, power recovery sizing
+  that keeps 0.545 ns, buf_2 tree leaves where the slew allows, and release
+  1.2's outline as a setting (runs/21). The testbench, its run list and the
+  cases are locked for this work and unchanged; every bench run passes
+  against the frozen traces, and `make ci` passes.
+- The trial of revision A to detailed routing (runs/21), from commit 8209a2e.
+  The sign-off command reads 30.79 mW on its detailed-routed database
+  (`signoff run ... --only power -D stage=8_detail_route`), against 39.01 mW
+  on release 1.2's final database; with the macros counted from their
+  accesses, about 39.3 mW against 40.9 mW. At global route it has setup
+  +0.431 ns against +0.252 ns and no overflow, and the stream-in handshake's
+  path reads +0.702 ns at detailed route, where release 1.2's read -0.216 ns.
+
+Open on main:
+
+- The sign-off command reads the macros' power with each pin's duty taken as
+  independent, so with A_REN following the enable it counts about a third of
+  the reads: the macro figure falls by 7.75 mW where the counted accesses
+  fall by 1.20 mW. A goal set from the command's figure must be read beside
+  the counted one (`make power-macro-estimate`). This is how the command's
+  analysis works, not a fault that it reports.
+- The trial has no final database: the first route repair pass rerouted 728
+  nets and the router stopped with 114 shorts with the supply on seven nets
+  routed north across P; routing them again from a new global route left 134.
+  The sign-off figures above are of the detailed-routed database, before
+  route repair, whose setup (-0.773 ns) and slew and capacitance limits fail.
+- The power recovery sizing keeps its 0.545 ns on the placement estimate
+  only; routing took about 1 ns from the register read mux, where revision
+  B1's read_data[2] now reads -0.362 ns before repair (runs/21). Revision B1's
+  read-out script does not find its read gate in the new netlist, so its tap
+  points must be chosen again.
+- Revisions B and B1 are not made on the new base, and no goal is set yet.
 
 ## Releases: what is closed and what is open
 
@@ -127,9 +176,9 @@ a reason from a report, a review or a failing test. Release 1.0's frozen RTL
 - Revision A's worst path, s_axis_tvalid to the stream-in tready flop
   (+0.13 ns at sign-off), is long because the flop sits in the vector band,
   some 400 um south of its port across the M2 row, beside its next-state
-  logic among the sequencer's cells. The repair passes only cover it; moving
-  the flop and its logic to the port changes the whole placement and was not
-  tried (runs/15, runs/17).
+  logic among the sequencer's cells. The repair passes only cover it. Main
+  places the flop and its next-state cells by the ports, and the path reads
+  +0.702 ns there after detailed routing (runs/21).
 - The release runs' mutant draws leave three survivors on each revision, all
   in the verification document's list of survivors that no port can show.
 - The DRC of the sign-off command treats the kit's SRAM layouts as black
@@ -186,8 +235,9 @@ revisions, the proof that the upper-adder mutant survivor cannot be reached
 (`make adder-reach` and its bad cases), the flow
 through global placement with its target check, the sign-off command's early
 run on the placed database, and the project's own checks, and prints a count
-of the steps that passed and failed. In a clean clone of commit ee40f0b with an
-empty HOME, through `.ci/run`, it passed 12 of 12 steps in 15 minutes. `make signoff`
+of the steps that passed and failed. In a clean clone of commit 8209a2e with an
+empty HOME, through `.ci/run`, it passed 12 of 12 steps in 20 minutes, beside a
+flow run (15 minutes alone at commit ee40f0b). `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
 revision B's, writes the hand-off views of all three, runs the sign-off
@@ -222,6 +272,11 @@ configuration there (runs/19); `make release` runs the three in turn.
 | `make b1-handoff`, `make b1-own-checks` | revision B1's hand-off views, and its scan flush, reset simulation, spare check with its two bad cases and the mask list |
 | `make b1-sim`, `make b1-signoff-function` | revision B1's bench in Verilator, and its bench, coverage and mutants in the sign-off command |
 | `make adder-reach`, `make adder-reach-fails` | the SAT proof that revision B's upper-adder survivor changes no sum, and the proof on a reachable mutation and with a time-out |
+| `make power-report`, `make power-report-fails` | a sign-off run's power by kind, cell kind, unit, clock tree, clock gate, repair stage and macro access (POWER_SIGNOFF_DIR, POWER_FLOW_DIR), and the report on a bad per-instance file |
+| `make power-macro-estimate` | the macros' accesses on release 1.2's RTL and on the current one, counted and by the sign-off analysis's rule |
+| `make power-whatif` | what the flow's power measures change on a routed database, read with a sign-off run's activity and parasitics |
+| `make power-gate`, `make power-gate-fails` | a database's power on the workload's simulated gate-level activity (GATE_DB, GATE_SPEF), and the analysis on a cut SAIF file |
+| `make a-readout`, `make port-enables` | revision B1's read-out paths on a revision A database, and the slack of the clock-gate enables that the stream ports drive |
 | `make signoff` | everything, then `signoff run` on signoff/mooring_qp.toml, signoff/mooring_qp_eco.toml and signoff/mooring_qp_b1.toml |
 | `make release` | `signoff run --release` on the three configurations |
 
