@@ -173,59 +173,12 @@ proc antenna_nets {} {
     return $count
 }
 
-# Signal nets that the router's last report names
-proc violation_nets {} {
-    global build stage
-    set nets [dict create]
-    if {![file exists $build/${stage}_drc.rpt]} {
-        return {}
-    }
-    foreach {-> name} [regexp -all -inline {net:(\S+)} [read [open $build/${stage}_drc.rpt]]] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets $name $net
-        }
-    }
-    return [dict values $nets]
-}
-
 # A pass that changed nothing keeps the routed wires, so the router does not run again.
 if {[dict size $changed_nets] > 0} {
     route
 } else {
     utl::info FLW 119 "no net to route again"
     file delete -force $build/${stage}_drc.rpt
-}
-
-# Nets left in violation lose their wires and are routed again from a new global route. In a trial the
-# incremental global route sent seven nets north across P, where only Metal3 and Metal5 are open and Metal5
-# carries the macro grid's straps, and the router left 114 shorts with the supply after 64 iterations.
-for {set round 1} {$round <= $reroute_rounds} {incr round} {
-    set nets [violation_nets]
-    if {![llength $nets]} {
-        break
-    }
-    utl::info FLW 113 "round $round: [llength $nets] nets in violation routed again"
-    remove_fillers
-    global_route -start_incremental
-    # A load taken off and put back marks the net for the incremental global route, which otherwise keeps
-    # its guides.
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-    }
-    global_route -end_incremental -congestion_iterations $repair_congestion_iterations -allow_congestion
-    filler_placement $filler_cells
-    global_connect
-    route
 }
 set antennas [antenna_nets]
 for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {

@@ -56,9 +56,9 @@ global route                    shift-mode hold at the fast corner -0.010 ns    
                                                                                  global route overflowed by the
                                                                                  AXI4-Lite pins; withdrawn for the
                                                                                  13_shift_hold pass
-first route repair pass         114 shorts with the supply on seven nets after   nets left in violation are routed
-                                64 iterations, vertical Metal5 across the straps again from a new global route;
-                                over P                                           134 violations remained, open
+first route repair pass         114 shorts with the supply on seven nets after   a round that routes such nets again
+                                64 iterations, vertical Metal5 across the straps from a new global route left 134;
+                                over P                                           withdrawn, open
 =============================== ================================================ ====================================
 
 Placement and global route
@@ -141,8 +141,9 @@ router stopped at 64 iterations with 114 shorts with the supply on seven
 nets, among them s_axil_wdata[20], s_axil_bready and s_axil_arready. They are
 vertical Metal5 segments across the macro grid's straps over P, where Metal2
 and Metal4 are blocked. A round that destroys those nets' wires and routes
-them again from a new global route left 134 violations, so the global route
-sends them the same way. The trial was stopped there. It has no final
+them again from a new global route (commit 8209a2e) left 134 violations, so
+the global route sends them the same way; the round was withdrawn. The trial
+was stopped there. It has no final
 database, and the repair passes' count and time for the new base are not
 known.
 

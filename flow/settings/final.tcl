@@ -10,8 +10,6 @@ set via_resistance {Via3 20.0}
 set route_repair_slew 2.2
 set route_repair_buffer sg13g2_buf_8
 set repair_congestion_iterations 5
-# Rounds in which the nets that the router left in violation are routed again
-set reroute_rounds 3
 # Slew and capacitance margin in percent. The sign-off command's extraction read up to 7% over the flow's on
 # the final database of runs/08 (wire14948/X 320.7 fF against a limit of 300 fF that the flow saw met).
 set route_repair_margin 10
