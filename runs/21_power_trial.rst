@@ -139,13 +139,17 @@ parasitics of a route repair pass.
 The first route repair pass rerouted 728 nets (342 in release 1.2), and the
 router stopped at 64 iterations with 114 shorts with the supply on seven
 nets, among them s_axil_wdata[20], s_axil_bready and s_axil_arready. They are
-vertical Metal5 segments across the macro grid's straps over P, where Metal2
-and Metal4 are blocked. A round that destroys those nets' wires and routes
-them again from a new global route (commit 8209a2e) left 134 violations, so
-the global route sends them the same way; the round was withdrawn. The trial
-was stopped there. It has no final
+vertical Metal5 segments across the macro grid's straps over P. The 256x64
+macro's LEF obstructs all of its Metal3 but only 46% of its Metal4 (42,507 of
+93,181 um2), beside its upright supply pins, so global route counts vertical
+capacity across P that the detailed router cannot use. A round that destroys
+those nets' wires and routes them again from a new global route (commit
+8209a2e) left 134 violations, so the global route sends them the same way,
+and the round was withdrawn. The trial was stopped there. It has no final
 database, and the repair passes' count and time for the new base are not
-known.
+known. The next step is a global-route adjustment of the whole of Metal2 and
+Metal4 over each macro, in global route and in the repair passes' incremental
+route, judged at global route.
 
 Sign-off on the detailed-routed database
 ----------------------------------------

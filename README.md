@@ -102,6 +102,8 @@ Open on main:
 - The trial has no final database: the first route repair pass rerouted 728
   nets and the router stopped with 114 shorts with the supply on seven nets
   routed north across P; routing them again from a new global route left 134.
+  P's LEF leaves 54% of its Metal4 unobstructed, so global route counts
+  vertical capacity across it that the router cannot use.
   The sign-off figures above are of the detailed-routed database, before
   route repair, whose setup (-0.773 ns) and slew and capacitance limits fail.
 - The power recovery sizing keeps its 0.545 ns on the placement estimate
