@@ -24,21 +24,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# Macros
-# The 256x64 SRAM's LEF obstructs only 46% of its Metal4, beside its upright supply pins, and in a trial the
-# incremental route sent seven nets north across P there, where the router then left 114 shorts with the
-# macro grid's Metal5 straps (runs/21). Global route counts no Metal2 or Metal4 over a macro.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set dbu [$block getDbUnitsPerMicron]
-        set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-        foreach layer {Metal2 Metal4} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-        }
-    }
-}
-
 # Repair
 # Buffer removal is left out: a net that loses its buffer keeps a wire that no longer reaches its loads.
 remove_fillers
