@@ -147,9 +147,13 @@ those nets' wires and routes them again from a new global route (commit
 8209a2e) left 134 violations, so the global route sends them the same way,
 and the round was withdrawn. The trial was stopped there. It has no final
 database, and the repair passes' count and time for the new base are not
-known. The next step is a global-route adjustment of the whole of Metal2 and
-Metal4 over each macro, in global route and in the repair passes' incremental
-route, judged at global route.
+known. A global-route adjustment of the whole of Metal2 and Metal4 over each
+macro in the pass's incremental route (commit 827575b, withdrawn
+after it) brought the router to 56 violations at the ninth iteration, but it
+stood at 133 after 44, so it was stopped too. Which nets these are was not
+read. The next step is to read the router's report at an early iteration and
+to take the repair pass's 728 rerouted nets down, since release 1.2's first
+pass rerouted 342 and converged in 10 iterations.
 
 Sign-off on the detailed-routed database
 ----------------------------------------

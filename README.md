@@ -103,7 +103,10 @@ Open on main:
   nets and the router stopped with 114 shorts with the supply on seven nets
   routed north across P; routing them again from a new global route left 134.
   P's LEF leaves 54% of its Metal4 unobstructed, so global route counts
-  vertical capacity across it that the router cannot use.
+  vertical capacity across it that the router cannot use; taking that
+  capacity away in the pass's incremental route still left 133 violations
+  after 44 iterations (runs/21). The pass reroutes 728 nets, against 342 in
+  release 1.2.
   The sign-off figures above are of the detailed-routed database, before
   route repair, whose setup (-0.773 ns) and slew and capacitance limits fail.
 - The power recovery sizing keeps its 0.545 ns on the placement estimate
