@@ -126,7 +126,26 @@ if {$mode eq "func"} {
 } else {
     repair_timing -hold -hold_margin $route_shift_hold_margin -skip_buffer_removal -verbose
 }
+# Only new and resized cells move
+# Legalising around the new cells also moved their neighbours, and every net on a moved cell is routed
+# again: in the new base's first pass that was 728 nets for some 80 changed cells, and the router stalled
+# near 80 violations, shorts of nets that the incremental route had sent across P into the macro grid's
+# Metal5 straps. Cells that kept their master are locked while the placer legalises, and placed again after.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] ||
+        [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 334 "[llength $locked] unchanged cells held in place while legalising"
 
 # Wires of changed cells
 # Every net on a new, moved or resized cell loses its wire, so the router routes it again.
@@ -160,7 +179,9 @@ global_connect
 check_placement
 proc route {} {
     global build route_iterations stage
-    detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    # A report at every iteration shows early which violations remain.
+    detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1 \
+        -drc_report_iter_step 1
 }
 
 proc antenna_nets {} {
