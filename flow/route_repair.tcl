@@ -121,6 +121,52 @@ if {$mode eq "func"} {
     # The last pass works to a wider setup margin, because the nets it routes again are timed on estimates
     # until the final stage extracts them, and those read up to 0.09 ns low (runs/15).
     set repair_setup_margin [expr {$stage eq $last_repair_stage ? $last_repair_setup_margin : $setup_margin}]
+
+    # Weak drivers on failing paths
+    # In the new base the register read mux ends in a chain of nand4_1 and a221oi_1 gates, which the kit has
+    # in no larger size, each driving 0.04 pF of routed wire in 0.8 ns. repair_timing resized what it could
+    # and left read_data[2] at -0.22 ns after three passes (RSZ-0075 on the mux's rebuffering). A driver on a
+    # path under the pass's setup margin whose output slews over route_path_slew gets a buffer beside it,
+    # which then drives the wire.
+    proc buffer_weak_path_drivers {margin slew buffer_cell prefix report_file} {
+        set report [open $report_file w]
+        set done [dict create]
+        set buffered 0
+        set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
+        foreach path_end $paths {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [$pin is_top_level_port] || [$pin net] eq "NULL"} {
+                    continue
+                }
+                set net [sta::sta_to_db_net [$pin net]]
+                set name [get_full_name $pin]
+                set pin_slew [get_property $pin slew_max]
+                if {$pin_slew <= $slew || [dict exists $done [$net getName]] || [$net getSigType] eq "CLOCK"} {
+                    continue
+                }
+                dict set done [$net getName] 1
+                set iterm [net_driver_pin $net]
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    utl::error FLW 335 "$name has no pin shape"
+                }
+                set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                puts $report [format "%-40s %6.3f ns  %s  endpoint %s slack %.3f ns" $name $pin_slew \
+                    [[[$iterm getInst] getMaster] getName] [get_full_name [get_property $path_end endpoint]] \
+                    [get_property $path_end slack]]
+                insert_buffer -buffer_cell $buffer_cell -net [get_full_name [$pin net]] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${prefix}_$buffered
+                incr buffered
+            }
+        }
+        puts $report "[llength $paths] paths under $margin ns, $buffered drivers buffered"
+        close $report
+        return $buffered
+    }
+    set buffered [buffer_weak_path_drivers $repair_setup_margin $route_path_slew $route_path_buffer \
+        ${stage}_path $build/${stage}_path_slew.rpt]
+    utl::info FLW 336 "$buffered weak drivers on failing paths buffered"
     repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 } else {

@@ -9,6 +9,11 @@ set via_resistance {Via3 20.0}
 # touched had not converged after 20 minutes (runs/07). At 2.2 ns only the worst drivers get a buffer.
 set route_repair_slew 2.2
 set route_repair_buffer sg13g2_buf_8
+# A driver on a path under the pass's setup margin whose output slews over this gets a buffer beside it: the
+# read mux's nand4_1 and a221oi_1, which have no larger size, slewed 0.81 and 0.85 ns into 0.04 pF, and the
+# next worst on those paths 0.46 ns.
+set route_path_slew 0.6
+set route_path_buffer sg13g2_buf_4
 set repair_congestion_iterations 5
 # Slew and capacitance margin in percent. The sign-off command's extraction read up to 7% over the flow's on
 # the final database of runs/08 (wire14948/X 320.7 fF against a limit of 300 fF that the flow saw met).
