@@ -107,9 +107,12 @@ def classify(name, master):
     if master.startswith("sg13g2_buf_"):
         for pattern, detail in ((r"(place|fanout|input|output)\d+", None), (r"wire\d+", "wire"),
                                 (r"route_weak_\d+", "route_weak"),
-                                (r"i_\d+_route_repair_(far|weak)_\d+", None),
+                                (r"i_\d+_(?:route_repair|repair_eco|repair_final|repair_last)_(far|weak|path)_\d+",
+                                 "route_repair_"),
                                 (r"(rebuffer|split|load_slew|max_length|max_cap)\d+", None)):
             match = re.fullmatch(pattern, name)
+            if match and detail == "route_repair_":
+                return "repair", detail + match.group(1)
             if match:
                 return "repair", detail or re.sub(r"^i_\d+_|_?\d+$", "", name)
     if master.startswith("sg13g2_sdfrbpq_") and "$_" in name:
@@ -123,7 +126,7 @@ def classify(name, master):
 REPAIR_CLASS = {"hold": "hold delay cells", "place": "placement repair", "fanout": "placement repair",
                 "input": "placement repair", "output": "placement repair", "wire": "route repair",
                 "route_weak": "route repair", "route_repair_far": "route repair",
-                "route_repair_weak": "route repair", "rebuffer": "rebuffer and slew",
+                "route_repair_weak": "route repair", "route_repair_path": "route repair", "rebuffer": "rebuffer and slew",
                 "split": "rebuffer and slew", "load_slew": "rebuffer and slew",
                 "max_length": "rebuffer and slew", "max_cap": "rebuffer and slew"}
 
