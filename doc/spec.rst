@@ -841,14 +841,16 @@ it in the MAC engine's cones, and have not been traced to their nets.
 Trial of the measures
 ^^^^^^^^^^^^^^^^^^^^^
 
-The measures were taken through the flow of revision A to detailed routing
-(runs/21). The sign-off command reads 30.79 mW on that database, against
-39.01 mW on release 1.2's final one: 7.75 mW less in the macros, which is the
-command's rule, and 0.46 mW less in the clock network, registers and logic
-before the repair cells of route repair. With the macros counted from their
-accesses the trial draws about 39.3 mW against 40.9 mW, a saving of about
-1.7 mW, or 4%. The first route repair pass did not converge, so no final
-database and no power goal come from this trial.
+The measures were taken through the flow of revision A to its final
+database (runs/21). The sign-off command's power group reads 30.82 mW on it,
+against 39.01 mW on release 1.2's final database: 7.75 mW less in the macros,
+which is the command's rule, 0.32 mW less in the clock network and 0.44 mW
+less in the flops and logic, of which the repair cells take back 0.32 mW.
+With the macros counted from their accesses the trial draws 39.30 mW against
+40.93 mW, a saving of 1.63 mW, or 4.0%. Its timing group passes with setup
++0.133 ns and hold +0.044 ns. Revisions B and B1 drew 0.04 and 0.07 mW less
+than revision A in release 1.2, and are expected about as far below the
+trial's figure.
 
 What remains is mostly what the workload needs. The matrix macros' used
 reads and the frame writes are 13.2 mW counted, P, D and R 3.0 mW. The clock
@@ -860,10 +862,10 @@ pipeline, and merge the gate copies that drive one or two registers where
 the skew allows, each some tenths of a milliwatt.
 
 The power recovery sizing at the clock tree keeps its 0.545 ns on the
-placement estimate only. Detailed routing then took up to 0.6 ns more on
-nets that cross a macro row, and the route repair sized some of the same
-cells up again. The sizing belongs on the extracted parasitics of a route
-repair pass.
+placement estimate only. Detailed routing then took up to 1 ns from the
+register read mux, whose last gates have no larger size, and the route
+repair buffered 74 weak drivers on failing paths to win it back. The sizing
+belongs on the extracted parasitics of a route repair pass.
 
 Revision B: rounding and the saturation flag
 --------------------------------------------

@@ -5,9 +5,10 @@ The next base recovers power (specification, Power). This run takes its
 measures through the flow of revision A from commit 8209a2e, judges them at
 placement, global route and detailed route beside release 1.2's build of
 runs/19 and the measurement of run 20, and reads the detailed-routed database
-with the sign-off command's power and timing groups. The first route repair
-pass did not converge, so the trial has no final database. Revisions B and B1
-are not made on it.
+with the sign-off command's power and timing groups. Two route repair fixes
+(commits 353b5c8 and b9ebb4b) then took it to its final database, which the
+same two groups read again (section Final database). Revisions B and B1 are
+not made on it.
 
 The measures in the base:
 
@@ -58,7 +59,13 @@ global route                    shift-mode hold at the fast corner -0.010 ns    
                                                                                  13_shift_hold pass
 first route repair pass         114 shorts with the supply on seven nets after   a round that routes such nets again
                                 64 iterations, vertical Metal5 across the straps from a new global route left 134;
-                                over P                                           withdrawn, open
+                                over P; 728 nets routed again                    withdrawn. Cells that keep their
+                                                                                 master are locked while the placer
+                                                                                 legalises (353b5c8): 161 nets, 0
+                                                                                 violations in four iterations
+route repair passes 1 to 4      read mux: -1.047, -0.230, -0.217, +0.034 ns;     a buf_4 beside a driver that slews
+                                final -0.020 ns, sign-off -0.056 ns and one      over 0.6 ns on a path under the
+                                pin at 321 fF (trial_a, commit 353b5c8)          pass's margin (b9ebb4b)
 =============================== ================================================ ====================================
 
 Placement and global route
@@ -136,7 +143,7 @@ the routed wires by up to 0.6 ns on nets that cross a macro row, so a margin
 kept there is not kept after routing. The sizing belongs on the extracted
 parasitics of a route repair pass.
 
-The first route repair pass rerouted 728 nets (342 in release 1.2), and the
+At commit 8209a2e the first route repair pass rerouted 728 nets (342 in release 1.2), and the
 router stopped at 64 iterations with 114 shorts with the supply on seven
 nets, among them s_axil_wdata[20], s_axil_bready and s_axil_arready. They are
 vertical Metal5 segments across the macro grid's straps over P. The 256x64
@@ -151,9 +158,24 @@ known. A global-route adjustment of the whole of Metal2 and Metal4 over each
 macro in the pass's incremental route (commit 827575b, withdrawn
 after it) brought the router to 56 violations at the ninth iteration, but it
 stood at 133 after 44, so it was stopped too. Which nets these are was not
-read. The next step is to read the router's report at an early iteration and
-to take the repair pass's 728 rerouted nets down, since release 1.2's first
-pass rerouted 342 and converged in 10 iterations.
+read then.
+
+The 728 nets came from some 80 new or resized cells: legalising them moved
+their neighbours, and every net on a moved cell was routed again. With the
+cells that keep their master locked during the pass's detailed placement
+(commit 353b5c8), the first pass routed 161 nets again and the router reached
+0 violations in four iterations. The read mux then bound: the first pass's
+repair ended at +0.011 ns on its own estimate but read -1.047 ns once
+extracted, and the next three passes -0.230, -0.217 and +0.034 ns. Its last
+gates are nand4_1 and a221oi_1, which the kit has in no larger size, each
+driving 0.04 pF of routed wire with a slew of 0.81 to 0.85 ns, and
+repair_timing's rebuffering failed on the mux (RSZ-0075). That build's final
+database (kept as a separate build of commit 353b5c8 after its passes, with
+13_shift_hold and the final stage run from it) read -0.020 ns in the flow and
+-0.056 ns in the sign-off command's timing group, with fanout15583 at
+321.2 fF against 300 fF. Each pass now gives a buf_4 to every driver whose
+output slews over 0.6 ns on a path under the pass's setup margin (commit
+b9ebb4b).
 
 Sign-off on the detailed-routed database
 ----------------------------------------
@@ -292,18 +314,141 @@ reads +0.702 ns at detailed route, against -0.216 ns in release 1.2 at the
 same stage, which four repair passes brought to +0.106 ns. The output slot's
 enable lost 1.85 ns and keeps 0.67 ns.
 
+Final database
+--------------
+
+From the detailed-routed database, make final at commit b9ebb4b ran the
+route repair passes, 13_shift_hold and the final stage in 94 minutes at 7
+threads, beside another build of the same size. The first pass buffered 68
+drivers on failing paths and routed 324 nets again, the second 4 and 56, the
+third 2 and 15. The fourth changed nothing, so the router did not run, and
+13_shift_hold added 33 hold cells and routed 60 nets. Release 1.2 needed four
+passes that each routed nets again. The flow's slow corner read -0.208,
+-0.634 and +0.171 ns after the first three passes, and +0.171 ns on the final
+database, with shift-mode hold at the fast corner +0.030 ns.
+
+The sign-off command ran on the final database, each group with its own
+output folder::
+
+   signoff run signoff/mooring_qp.toml --only power -j 4 --out build/signoff/trial_power
+   signoff run signoff/mooring_qp.toml --only timing -j 4 --out build/signoff/trial_timing
+
+The power group passed (100% of 162,478 pins annotated) and read
+30.824 mW. Every timing group passed: parasitics, corners, electrical, slack,
+clocks, exceptions, constrained and sdc.
+
+=========================================== ============= ==============
+figure, final database                      release 1.2   trial
+=========================================== ============= ==============
+command's power                             39.006 mW     30.824 mW
+command's clock, sequential                 9.044, 8.434  8.729, 8.298
+command's combinational, macros             6.631, 14.897 6.652, 7.145
+macros counted from their accesses          16.826 mW     15.621 mW
+total with the macros counted               40.93 mW      39.30 mW
+make power-gate                             39.010 mW     31.448 mW
+setup, slow corner (command)                +0.1296 ns    +0.1331 ns
+hold, worst mode and corner (command)       +0.0302 ns    +0.0442 ns
+clock-pin slew at typical (command)         129 ps        136 ps
+port skew, clk, slow corner (command)       0.388 ns      0.399 ns
+clk arrival spread at registers, slow       1.134 ns      1.002 ns
+s_axis_tvalid to tready D, slow corner      +0.1296 ns    +1.054 ns
+route repair passes that routed nets again  4             3
+=========================================== ============= ==============
+
+The total with the macros counted is 1.63 mW (4.0%) under release 1.2's. The
+macros' counted figure is the RTL's access count at the sign-off's window, the
+same for both databases of each build (runs/20 and the specification's Power
+section).
+
+By cell kind (``make power-report`` on the command's per-instance file):
+
+====================================== ====== ======= ======
+cell kind                              1.2    trial   change
+====================================== ====== ======= ======
+macros                                 14.897  7.145  -7.752
+flops and spare flops                   8.434  8.298  -0.136
+clock buffers above the gates           5.715  5.466  -0.249
+clock gates                             2.195  2.167  -0.028
+clock buffers below the gates           1.020  1.024  +0.004
+logic                                   3.782  3.481  -0.301
+placement, route and slew repair        2.730  3.053  +0.323
+hold delay cells                        0.119  0.118  -0.001
+axil_clk tree buffers                   0.114  0.071  -0.043
+total                                  39.006 30.824  -8.182
+====================================== ====== ======= ======
+
+The repair cells draw 0.32 mW more than in release 1.2: 2.282 mW of
+placement repair, 0.721 mW of route repair (the 74 path buffers among them)
+and 0.050 mW of rebuffering. The unit table is in
+build/power/trial_final/power_report.rst of that make.
+
+Each measure against its estimate, final database
+-------------------------------------------------
+
+================================================ =============== ===============
+measure                                          estimate mW     measured mW
+================================================ =============== ===============
+macros, counted from the accesses                -1.202          -1.205
+macros, by the command's rule                    -7.750          -7.752
+clock network (tree leaves as buf_2)             -0.213          -0.316
+power recovery sizing (flops and logic)          -0.144          -0.437
+repair cells (not a measure)                                     +0.323
+================================================ =============== ===============
+
+The measured column is the change in the command's per-instance sums between
+release 1.2's final database and the trial's. The flops' and logic's change
+mixes the sizing with the matrix data's quieter half, so it is larger than
+the sizing's estimate, and the repair cells give back 0.32 mW of it.
+
+Slack and read-out paths, final database
+----------------------------------------
+
+``make slack-share`` on the flow's extraction of both final databases:
+
+========================  ==============  ==============
+endpoints with            release 1.2     trial
+========================  ==============  ==============
+0.391 ns (100 um)         96.9% of 5,735  99.3% of 5,737
+0.545 ns (150 um)         92.9%           97.8%
+u_mac_engine, 100 / 150   94.7% / 83.2%   98.6% / 96.7%
+u_vector_unit             92.9% / 87.6%   98.4% / 94.7%
+u_regs                    81.6% / 57.9%   100.0% / 97.4%
+========================  ==============  ==============
+
+Revision B1's read-out endpoints at the slow corner (an OpenSTA query of the
+D pins on the flow's extraction; revision B1's tap points must be chosen again
+on the new base, since ``make a-readout`` does not find its read gate):
+
+===========================  =============  ==============
+endpoint, setup / hold (ns)  release 1.2    trial
+===========================  =============  ==============
+IRQ_ENABLE bit 0             1.669 / 0.814  1.898 / 0.819
+IRQ_ENABLE bit 1             1.653 / 0.770  1.886 / 0.801
+irq_request                  6.242 / 0.635  5.470 / 1.012
+read_data[2]                 0.596 / 0.742  0.928 / 0.949
+===========================  =============  ==============
+
+read_data[2] keeps 0.928 ns, over the 0.595 ns that revision B1's read-out
+needs, once the path buffers had mended the read mux.
+
+The enables that the stream ports drive, at their gates (``make
+port-enables``, slow corner): s_axis_tvalid 11 gates and 81 registers at
+0.467 ns (release 1.2: 14 gates, 0.192 ns), m_axis_tready 12 gates and 70
+registers at 1.035 ns (2.515 ns). The layout picture of the trial's final
+database is runs/21_trial_layout.png (copied from build/flow/final_layout.png).
+
 What was run and what was not
 -----------------------------
 
-Run: the flow to detailed routing and one route repair pass that did not
-converge, make check-targets on the placed database, make power-gate at
-global and detailed route on both builds, the sign-off command's power and
-timing groups on the detailed-routed database, make power-report on that run,
-make slack-share and make port-enables at detailed route on both builds, and
-the estimates of the specification's Power section.
+Run: the flow to its final database and GDS at commit b9ebb4b, and at commit
+353b5c8 as a separate build; make check-targets on the placed database; make
+power-gate at global route, detailed route and on the final database; the
+sign-off command's power and timing groups on the detailed-routed and final
+databases, and its timing group on the build of 353b5c8; make power-report,
+make slack-share and make port-enables on both builds' final databases; make
+clock-report on both; the estimates of the specification's Power section.
 
-Not run: the route repair passes after the first, the shift-mode hold pass,
-the final stage, GDS and every other sign-off group; revisions B and B1; the
-clock report. The hand-off views and the own checks of the final database do
-not exist for the trial. The handshake's saving in repair cells and flow time
-is not known.
+Not run on the trial: the sign-off command's other groups (lock, bench and
+the rest, layout decks, IR drop); the hand-off views; the project's own
+checks of the final database (scan flush, reset-x); revisions B and B1. The
+handshake's saving in repair cells was not separated from the rest.

@@ -28,4 +28,4 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 18,revision B1: metal-only change on revision B's spares (repository build),+0.160 (flow) / +0.1166 (sign-off),0.000,+0.0296 (sign-off),0,0 (6 branch-pin abutments accepted by b1_route_check),50602,782342,18_revision_b1.rst
 19,"revisions A, B and B1 of release 1.2 in one make signoff from a fresh clone of 4401e59; --release on all three",+0.106 (sign-off A +0.1296; B and B1 +0.160 flow / +0.1166 sign-off),0.000,+0.0302 (A) / +0.0311 (B) / +0.0296 (B1),0,0,50431 (A) / 50602 (B and B1),780729 (A) / 782342 (B and B1),19_release_1_2.rst
 20,measurement of release 1.2's revision A (runs/19's build; no flow run),+0.106 (release 1.2),0.000,+0.0302 (release 1.2),0,0,50431,780729,20_power_measurement.rst
-21,trial of the next base's revision A to detailed routing from 8209a2e; first route repair pass left 134 shorts,-0.758 (detailed route; sign-off -0.773),-15.125,-0.006 (detailed route; sign-off +0.0052),0,0 after detailed route; 134 after repair pass 1,50253 (global route),780965 (global route),21_power_trial.rst
+21,trial of the next base's revision A to its final database at b9ebb4b (353b5c8 as a separate build: final -0.020),+0.171 (final; sign-off +0.1331),0.000,+0.030 (final shift; sign-off hold +0.0442),0,0,50519,783993,21_power_trial.rst

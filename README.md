@@ -83,13 +83,20 @@ Main has reached:
   1.2's outline as a setting (runs/21). The testbench, its run list and the
   cases are locked for this work and unchanged; every bench run passes
   against the frozen traces, and `make ci` passes.
-- The trial of revision A to detailed routing (runs/21), from commit 8209a2e.
-  The sign-off command reads 30.79 mW on its detailed-routed database
-  (`signoff run ... --only power -D stage=8_detail_route`), against 39.01 mW
-  on release 1.2's final database; with the macros counted from their
-  accesses, about 39.3 mW against 40.9 mW. At global route it has setup
-  +0.431 ns against +0.252 ns and no overflow, and the stream-in handshake's
-  path reads +0.702 ns at detailed route, where release 1.2's read -0.216 ns.
+- The trial of revision A to its final database (runs/21), built by make
+  final at commit b9ebb4b. On that database the sign-off command's power
+  group reads 30.824 mW (`signoff run signoff/mooring_qp.toml --only power
+  --out build/signoff/trial_power`), against 39.006 mW on release 1.2's final
+  database; with the macros counted from their accesses, 39.30 mW against
+  40.93 mW (-4.0%). Its timing group passes every check (`--only timing
+  --out build/signoff/trial_timing`): setup +0.1331 ns, hold +0.0442 ns,
+  clock-pin slew 136 ps. The stream-in handshake's path keeps +1.054 ns, and
+  97.8% of endpoints keep 0.545 ns (release 1.2: 92.9%). Three route repair
+  passes routed nets again; the fourth changed nothing. The flow's route
+  repair now locks unchanged cells while it legalises (the first pass routed
+  161 nets again instead of 728, where the router had stalled at 114 shorts
+  over P), and buffers weak drivers on failing paths (the read mux went from
+  -1.047 ns after the first pass to +0.171 ns at the end).
 
 Open on main:
 
@@ -99,21 +106,15 @@ Open on main:
   fall by 1.20 mW. A goal set from the command's figure must be read beside
   the counted one (`make power-macro-estimate`). This is how the command's
   analysis works, not a fault that it reports.
-- The trial has no final database: the first route repair pass rerouted 728
-  nets and the router stopped with 114 shorts with the supply on seven nets
-  routed north across P; routing them again from a new global route left 134.
-  P's LEF leaves 54% of its Metal4 unobstructed, so global route counts
-  vertical capacity across it that the router cannot use; taking that
-  capacity away in the pass's incremental route still left 133 violations
-  after 44 iterations (runs/21). The pass reroutes 728 nets, against 342 in
-  release 1.2.
-  The sign-off figures above are of the detailed-routed database, before
-  route repair, whose setup (-0.773 ns) and slew and capacitance limits fail.
+- Only the power and timing groups of the sign-off command ran on the trial;
+  its other groups, the layout decks, the hand-off views and the project's own
+  checks of the final database did not.
 - The power recovery sizing keeps its 0.545 ns on the placement estimate
-  only; routing took about 1 ns from the register read mux, where revision
-  B1's read_data[2] now reads -0.362 ns before repair (runs/21). Revision B1's
-  read-out script does not find its read gate in the new netlist, so its tap
-  points must be chosen again.
+  only; routing took about 1 ns from the register read mux, which the route
+  repair's path buffers won back (read_data[2] keeps 0.928 ns at the end,
+  runs/21). The sizing belongs on extracted parasitics. Revision B1's read-out
+  script does not find its read gate in the new netlist, so its tap points
+  must be chosen again.
 - Revisions B and B1 are not made on the new base, and no goal is set yet.
 
 ## Releases: what is closed and what is open
