@@ -698,9 +698,17 @@ module qp_sequencer (
         word_pipe[d] <= '0;
       end
     end else begin
-      word_pipe[1] <= word_now;
+      // Only the valid bit moves on every clock. A stage's other fields load with a valid word, since every
+      // use of a field is qualified by the same stage's valid bit.
+      word_pipe[1].valid <= word_now.valid;
+      if (word_now.valid) begin
+        word_pipe[1] <= word_now;
+      end
       for (int d = 2; d <= WORD_END; d++) begin
-        word_pipe[d] <= word_pipe[d-1];
+        word_pipe[d].valid <= word_pipe[d-1].valid;
+        if (word_pipe[d-1].valid) begin
+          word_pipe[d] <= word_pipe[d-1];
+        end
       end
     end
   end

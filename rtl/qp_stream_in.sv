@@ -233,8 +233,12 @@ module qp_stream_in (
     end
   end
 
+  // The write data load only on a payload beat, the only clock whose word is written (host_write follows
+  // payload_beat); the 64 flops were loaded on every clock before.
   always_ff @(posedge clk) begin
-    host_data <= beat_data;
+    if (payload_beat) begin
+      host_data <= beat_data;
+    end
   end
 
 endmodule

@@ -82,6 +82,94 @@ power-macro-estimate: power-base-sim power-sim
 	  --lib256 $(POWER_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
 	  --out $(POWER_DIR)/macro_estimate.rst
 
+# Counted macro power of each revision on its sign-off run. The SRAM clock pin is billed every clock at the
+# Liberty row of the sampled A_MEN, A_WEN and A_REN, and the macros' other pin energies and leakage are the
+# command's; the check fails above the specification's bound.
+MACRO_COUNT_MAX_MW := 15.7
+MACRO_COUNT_DIR ?= $(POWER_DIR)/macro_count
+MACRO_COUNT_LIBERTY = $(POWER_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(POWER_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+MACRO_COUNT_SIGNOFF ?= build/signoff/mooring_qp
+MACRO_COUNT_SIMULATION ?= $(MACRO_COUNT_DIR)/a/sim/workload.log
+MACRO_COUNT_OUT ?= $(MACRO_COUNT_DIR)/a
+ECO_MACRO_COUNT_SIGNOFF ?= build/signoff/mooring_qp_eco
+ECO_MACRO_COUNT_SIMULATION ?= $(MACRO_COUNT_DIR)/b/sim/workload.log
+ECO_MACRO_COUNT_OUT ?= $(MACRO_COUNT_DIR)/b
+B1_MACRO_COUNT_SIGNOFF ?= build/signoff/mooring_qp_b1
+B1_MACRO_COUNT_SIMULATION ?= $(MACRO_COUNT_DIR)/b1/sim/workload.log
+B1_MACRO_COUNT_OUT ?= $(MACRO_COUNT_DIR)/b1
+
+# Workload run of a revision's source tree ($(1)) with the monitor bound in, written to $(2). It runs from
+# that tree's root with the workload's line of its own run list, so that revisions B and B1 read their own
+# cases.
+define macro_count_sim
+	@test -n "$(PDK_ROOT)" || { echo "macro-count: FAIL PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(2)
+	cd $(1) && verilator --binary --timing -j $(POWER_THREADS) -Wno-fatal +define+FUNCTIONAL \
+	  --top-module mooring_qp_tb -Mdir $(abspath $(2))/obj \
+	  $(TB_CELL_MODELS) $(TB_SRAM_MODELS) $$(sed -e 's/\#.*//' -e 's|//.*||' rtl/files.f) \
+	  $(CURDIR)/scripts/power_macro_monitor.sv tb/mooring_qp_tb.sv > $(abspath $(2))/build.log 2>&1 || \
+	  { tail -n 20 $(abspath $(2))/build.log; echo "macro-count: FAIL building $(1)'s bench"; exit 1; }
+	@plusargs=$$(grep -m 1 -E '^\+test=workload( |$$)' $(1)/tb/runs) || \
+	  { echo "macro-count: FAIL $(1)/tb/runs has no workload run"; exit 1; }; \
+	echo "$(1): $$plusargs"; \
+	cd $(1) && timeout 300 $(abspath $(2))/obj/Vmooring_qp_tb $$plusargs +period_ns=8.696 \
+	  > $(abspath $(2))/workload.log 2>&1 || \
+	  { tail -n 20 $(abspath $(2))/workload.log; echo "macro-count: FAIL the workload run of $(1)"; exit 1; }
+endef
+
+# $(1) sign-off folder, $(2) simulation log, $(3) output folder
+define macro_count_run
+	$(PYTHON_EXE) scripts/macro_count.py --signoff $(1) --simulation $(2) --liberty $(MACRO_COUNT_LIBERTY) \
+	  --max-mw $(MACRO_COUNT_MAX_MW) --out $(3)
+endef
+
+.PHONY: macro-count eco-macro-count b1-macro-count macro-count-sim eco-macro-count-sim b1-macro-count-sim \
+	macro-count-fails
+
+macro-count-sim:
+	$(call macro_count_sim,.,$(MACRO_COUNT_DIR)/a/sim)
+
+eco-macro-count-sim: $(ECO_BUILD)/src.stamp
+	$(call macro_count_sim,$(ECO_SRC),$(MACRO_COUNT_DIR)/b/sim)
+
+b1-macro-count-sim: $(B1_BUILD)/src.stamp
+	$(call macro_count_sim,$(B1_SRC),$(MACRO_COUNT_DIR)/b1/sim)
+
+# A simulation log given on the command line is read as it is
+macro-count: $(if $(filter $(MACRO_COUNT_DIR)/a/sim/workload.log,$(MACRO_COUNT_SIMULATION)),macro-count-sim)
+	$(call macro_count_run,$(MACRO_COUNT_SIGNOFF),$(MACRO_COUNT_SIMULATION),$(MACRO_COUNT_OUT))
+
+eco-macro-count: $(if $(filter $(MACRO_COUNT_DIR)/b/sim/workload.log,$(ECO_MACRO_COUNT_SIMULATION)),eco-macro-count-sim)
+	$(call macro_count_run,$(ECO_MACRO_COUNT_SIGNOFF),$(ECO_MACRO_COUNT_SIMULATION),$(ECO_MACRO_COUNT_OUT))
+
+b1-macro-count: $(if $(filter $(MACRO_COUNT_DIR)/b1/sim/workload.log,$(B1_MACRO_COUNT_SIMULATION)),b1-macro-count-sim)
+	$(call macro_count_run,$(B1_MACRO_COUNT_SIGNOFF),$(B1_MACRO_COUNT_SIMULATION),$(B1_MACRO_COUNT_OUT))
+
+# Revision A's log with every write's A_REN high must fail on the bound, since those writes are billed at
+# the higher row, and the log cut short must fail as truncated
+MACRO_COUNT_BAD := $(MACRO_COUNT_DIR)/bad
+MACRO_COUNT_BAD_CASES := read_enable:'counted macro power [0-9.]* mW is above $(MACRO_COUNT_MAX_MW) mW' \
+	truncated:'.* has no POWER end line, so it is truncated'
+
+macro-count-fails:
+	@test -s $(MACRO_COUNT_SIMULATION) || $(MAKE) macro-count-sim
+	@rm -rf $(MACRO_COUNT_BAD) && mkdir -p $(MACRO_COUNT_BAD)
+	@for case in $(MACRO_COUNT_BAD_CASES); do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  sed -f tests/cases/macro_count_$${name}_bad.sed $(MACRO_COUNT_SIMULATION) > $(MACRO_COUNT_BAD)/$$name.log; \
+	  if $(call macro_count_run,$(MACRO_COUNT_SIGNOFF),$(MACRO_COUNT_BAD)/$$name.log,$(MACRO_COUNT_BAD)/$$name) \
+	    > $(MACRO_COUNT_BAD)/$$name.out 2>&1; then \
+	    cat $(MACRO_COUNT_BAD)/$$name.out; \
+	    echo "macro-count-fails: FAIL the check passed tests/cases/macro_count_$${name}_bad.sed"; exit 1; \
+	  fi; \
+	  tail -n 1 $(MACRO_COUNT_BAD)/$$name.out; \
+	  tail -n 1 $(MACRO_COUNT_BAD)/$$name.out | grep -q "^macro-count: FAIL $$expected" || \
+	    { echo "macro-count-fails: FAIL tests/cases/macro_count_$${name}_bad.sed did not fail on its fault"; exit 1; }; \
+	done
+	@echo "macro-count-fails: PASS the check failed on every write with A_REN high and on a truncated log"
+
 # What each measure of the next base changes on a routed database: the slow session decides the cells with
 # the flow's rules, the typical session reads the power on the sign-off run's parasitics and activity
 WHATIF_DIR ?= $(POWER_DIR)/whatif
@@ -120,3 +208,10 @@ power-gate-fails:
 	@tail -n 1 $(GATE_BAD_DIR)/bad.log | grep -q "^power-gate: FAIL .*truncated.saif" || \
 	  { echo "power-gate-fails: FAIL the failure did not name truncated.saif"; exit 1; }
 	@echo "power-gate-fails: PASS the analysis failed on $(GATE_BAD_DIR)/truncated.saif"
+
+# Saving of the stream-in write data and word pipeline enables, estimated on a sign-off power run made
+# before them (the trial's: POWER_SIGNOFF_DIR=build/signoff/trial_power)
+.PHONY: power-enable-estimate
+power-enable-estimate:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON_EXE) scripts/power_enable_estimate.py --signoff $(POWER_SIGNOFF_DIR) --out $(POWER_DIR)/enable_estimate.rst
