@@ -24,12 +24,85 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
+# Revision B1's read-out endpoints
+# Each endpoint's clock pin gets a setup uncertainty larger by its need while the pass repairs, so that the
+# repair holds the endpoint at its need. A pin's uncertainty replaces its clock's, whose value is read from
+# the slack that a probe value gives.
+proc readout_pin {prefix pin} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 337 "read-out endpoint $prefix: expected one flop, found [llength $found]"
+    }
+    return [sta::find_pin "[[lindex $found 0] getName]/$pin"]
+}
+
+proc hold_readout_needs {} {
+    global readout_needs
+    set held {}
+    foreach {prefix need} $readout_needs {
+        set clock_pin [readout_pin $prefix CLK]
+        set d_pin [readout_pin $prefix D]
+        set probe 1.0
+        set slack [get_property $d_pin slack_max]
+        set_clock_uncertainty -setup $probe $clock_pin
+        set probed [get_property $d_pin slack_max]
+        set uncertainty [expr {$probe - ($slack - $probed)}]
+        set_clock_uncertainty -setup [expr {$uncertainty + $need}] $clock_pin
+        utl::info FLW 338 [format "read-out endpoint %s: %.3f ns, held at %.3f ns (clock uncertainty %.3f ns)" \
+            [get_full_name $d_pin] $slack $need $uncertainty]
+        lappend held $clock_pin
+    }
+    return $held
+}
+
+# Power recovery sizing
+proc clock_network_insts {} {
+    set insts {}
+    set pending [list [[[ord::get_db_block] findBTerm $::clock_port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $insts [$inst getName]]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {$master in $::buffer_cells} {
+                dict set insts [$inst getName] 1
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {$master eq $::clock_gate_cell && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set insts [$inst getName] 1
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $insts
+}
+
+proc pin_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 # Repair
 # Buffer removal is left out: a net that loses its buffer keeps a wire that no longer reaches its loads.
 remove_fillers
 global_route -start_incremental
 report_stage_timing ${stage}_before
 if {$mode eq "func"} {
+    set held_pins [hold_readout_needs]
     repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
     set buffered [buffer_weak_drivers $route_repair_slew $route_repair_buffer ${stage}_weak $build/${stage}_slew.rpt]
     utl::info FLW 97 "$buffered weak drivers buffered"
@@ -169,6 +242,98 @@ if {$mode eq "func"} {
     utl::info FLW 336 "$buffered weak drivers on failing paths buffered"
     repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    if {$stage eq $recover_stage} {
+        # Power recovery sizing
+        # A cell off the clock network goes down one drive strength at a time while every path through it keeps
+        # recover_margin ns at the slow corner, on the first pass's extraction. At the clock tree the placement
+        # estimate missed the routed wires by up to 0.6 ns across the macro rows, and the register read mux lost
+        # 1 ns. Cycle B, the vector lanes and revision B1's read-out cones are left alone.
+        set kept [clock_network_insts]
+        set recover_ends [get_pins -of_objects [get_cells $recover_excluded_registers] -filter "name == D"]
+        foreach {prefix need} $readout_needs {
+            lappend recover_ends [readout_pin $prefix D]
+        }
+        foreach cell [get_fanin -to $recover_ends -flat -only_cells] {
+            dict set kept [get_full_name $cell] 1
+        }
+        set block [ord::get_db_block]
+        set candidates {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $kept $name] || [$inst isDoNotTouch] || [string match $spare_pattern $name] ||
+                ![regexp {^(.*)_([0-9]+)$} $master -> base size] || $size < 2} {
+                continue
+            }
+            set smaller {}
+            foreach lib_cell [get_lib_cells -quiet ${base}_*] {
+                set lib_name [get_name $lib_cell]
+                if {[regexp "^${base}_(\\d+)\$" $lib_name -> other] && $other < $size && $lib_name ni $repair_dont_use} {
+                    lappend smaller [list $other $lib_name]
+                }
+            }
+            if {[llength $smaller] == 0} {
+                continue
+            }
+            set cell [get_cells $name]
+            set slack [pin_slack $cell]
+            if {$slack > $recover_margin && $slack < 1e29} {
+                lappend candidates [list $slack $name $master [lmap entry [lsort -integer -decreasing -index 0 $smaller] {lindex $entry 1}]]
+            }
+        }
+        set resized [dict create]
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            lassign $candidate slack name master smaller
+            set cell [get_cells $name]
+            foreach lib_name $smaller {
+                replace_cell $cell $lib_name
+                if {[pin_slack $cell] < $recover_margin} {
+                    replace_cell $cell $master
+                    break
+                }
+                set master $lib_name
+            }
+            if {$master ne [lindex $candidate 2]} {
+                dict set resized $name [lindex $candidate 2]
+            }
+        }
+
+        # A resized driver whose net now breaks a slew or capacitance limit gets its old cell back, so that the
+        # sizing adds no repair buffers.
+        set restored 0
+        for {set round 0} {$round < 5} {incr round} {
+            report_check_types -max_slew -max_capacitance -violators > $build/${stage}_recover_drv.rpt
+            set text [read [set channel [open $build/${stage}_recover_drv.rpt]]]
+            close $channel
+            set count 0
+            foreach line [split $text "\n"] {
+                if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+                    continue
+                }
+                set pin [sta::find_pin $inst_name/$pin_name]
+                if {$pin eq ""} {
+                    continue
+                }
+                set driver [net_driver_pin [[sta::sta_to_db_pin $pin] getNet]]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set name [[$driver getInst] getName]
+                if {[dict exists $resized $name]} {
+                    replace_cell [get_cells $name] [dict get $resized $name]
+                    dict unset resized $name
+                    incr count
+                }
+            }
+            incr restored $count
+            if {$count == 0} {
+                break
+            }
+        }
+        utl::info FLW 80 "power recovery: [dict size $resized] of [llength $candidates] cells with over $recover_margin ns\
+            resized down, $restored restored for slew or capacitance"
+    }
+    unset_clock_uncertainty -setup $held_pins
 } else {
     repair_timing -hold -hold_margin $route_shift_hold_margin -skip_buffer_removal -verbose
 }

@@ -54,10 +54,3 @@ set hold_margin 0.03
 # 234 and global route overflowed by the AXI4-Lite pins (runs/21), so the routed database has a shift-mode
 # hold pass of its own instead.
 set shift_hold_margin 0.08
-
-# Power recovery sizing
-# A metal-only fix through a spare 150 um away needs 0.545 ns of setup slack. Cycle B ends at the
-# accumulator, the vector lanes' adds at their own registers.
-set recover_margin 0.545
-set recover_excluded_registers {u_mac_engine.accumulator* u_vector_unit.g_lane*}
-set spare_pattern spare_*

@@ -28,3 +28,21 @@ set macro_input_slew 0.535
 # Shift-mode hold on the routed database. Sign-off read it 0.015 ns above the flow on release 1.2's final
 # database (runs/19).
 set route_shift_hold_margin 0.03
+
+# Power recovery sizing
+# The first repair pass sizes down on its extraction. A metal-only fix through a spare 150 um away needs
+# 0.545 ns of setup slack. Cycle B ends at the accumulator, the vector lanes' adds at their own registers,
+# and revision B1's read-out cones at read_data[2], irq_request and IRQ_ENABLE bits 0 and 1.
+set recover_stage 9_route_repair
+set recover_margin 0.545
+set recover_excluded_registers {u_mac_engine.accumulator* u_vector_unit.g_lane*}
+set spare_pattern spare_*
+
+# Revision B1's read-out endpoints and their setup needs in ns (specification, Metal-only changes): the
+# read-back and the interrupt through a spare 150 um away, read_data[2] at the 0.595 ns of its read-out
+set readout_needs {
+    {read_data\[2\]$} 0.595
+    {irq_request$} 0.545
+    {u_regs.irq_enable\[0\]$} 0.545
+    {u_regs.irq_enable\[1\]$} 0.545
+}
