@@ -97,16 +97,19 @@ own-checks:
 	$(MAKE) scan-flush-fails reset-x reset-x-fails check-targets check-targets-fails
 	$(MAKE) spare-check SPARE_DB=$(FLOW_BUILD)/final.odb SPARE_CHAINS=$(FLOW_BUILD)/final_scan_chains.txt \
 		SPARE_STAGE=final SPARE_CHECK_DIR=$(CHECKS_BUILD)/final_spare_check
+	$(MAKE) macro-count macro-count-fails
 
 eco-own-checks:
 	$(MAKE) eco-handoff
 	$(MAKE) eco-count eco-count-fails eco-flop eco-flop-fails eco-scan-flush eco-reset-x
 	$(MAKE) spare-check SPARE_DB=build/eco/flow/final.odb SPARE_CHAINS=build/eco/flow/final_scan_chains.txt \
 		SPARE_STAGE=final SPARE_CHECK_DIR=$(CHECKS_BUILD)/eco_spare_check
+	$(MAKE) eco-macro-count
 
 b1-own-checks:
 	$(MAKE) b1-handoff
 	$(MAKE) b1-scan-flush b1-reset-x b1-spare-check b1-spare-check-fails b1-mask-list
+	$(MAKE) b1-macro-count
 
 # The masks in which revision B1's GDS differs from revision B's: a report, not a check
 .PHONY: b1-mask-list

@@ -129,7 +129,7 @@ endef
 	macro-count-fails
 
 macro-count-sim:
-	$(call macro_count_sim,.,$(MACRO_COUNT_DIR)/a/sim)
+	$(call macro_count_sim,$(CURDIR),$(MACRO_COUNT_DIR)/a/sim)
 
 eco-macro-count-sim: $(ECO_BUILD)/src.stamp
 	$(call macro_count_sim,$(ECO_SRC),$(MACRO_COUNT_DIR)/b/sim)
@@ -159,6 +159,8 @@ macro-count-fails:
 	@for case in $(MACRO_COUNT_BAD_CASES); do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
 	  sed -f tests/cases/macro_count_$${name}_bad.sed $(MACRO_COUNT_SIMULATION) > $(MACRO_COUNT_BAD)/$$name.log; \
+	  ! cmp -s $(MACRO_COUNT_SIMULATION) $(MACRO_COUNT_BAD)/$$name.log || \
+	    { echo "macro-count-fails: FAIL tests/cases/macro_count_$${name}_bad.sed changes nothing"; exit 1; }; \
 	  if $(call macro_count_run,$(MACRO_COUNT_SIGNOFF),$(MACRO_COUNT_BAD)/$$name.log,$(MACRO_COUNT_BAD)/$$name) \
 	    > $(MACRO_COUNT_BAD)/$$name.out 2>&1; then \
 	    cat $(MACRO_COUNT_BAD)/$$name.out; \

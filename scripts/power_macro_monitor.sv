@@ -21,6 +21,7 @@ module power_macro_monitor #(
   longint unsigned idle_write [7];
   longint unsigned idle [7];
   longint unsigned enabled_idle [7];
+  longint unsigned pin_states [7][8];
   longint unsigned cycles;
   longint unsigned misaligned;
 
@@ -46,12 +47,16 @@ module power_macro_monitor #(
       idle_write[m] = 0;
       idle[m] = 0;
       enabled_idle[m] = 0;
+      for (int state = 0; state < 8; state++) begin
+        pin_states[m][state] = 0;
+      end
     end
   end
 
   always @(posedge clk) begin
     cycles <= cycles + 1;
     for (int m = 0; m < 7; m++) begin
+      pin_states[m][{enable[m], write[m], read[m]}] <= pin_states[m][{enable[m], write[m], read[m]}] + 1;
       if (enable[m] && read[m] && !write[m]) begin
         reads[m] <= reads[m] + 1;
       end
@@ -104,6 +109,14 @@ module power_macro_monitor #(
       $display("POWER macro %0d reads %0d writes %0d idle_read %0d idle_write %0d idle %0d enabled_idle %0d",
                m, reads[m], writes[m], idle_read[m], idle_write[m], idle[m], enabled_idle[m]);
     end
+
+    // Clocks in each state of A_MEN, A_WEN and A_REN, as sampled at the clock edge
+    for (int m = 0; m < 7; m++) begin
+      $display("POWER macro %0d men_wen_ren 000 %0d 001 %0d 010 %0d 011 %0d 100 %0d 101 %0d 110 %0d 111 %0d",
+               m, pin_states[m][0], pin_states[m][1], pin_states[m][2], pin_states[m][3], pin_states[m][4],
+               pin_states[m][5], pin_states[m][6], pin_states[m][7]);
+    end
+    $display("POWER end");
   end
 
 endmodule

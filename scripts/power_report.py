@@ -429,12 +429,20 @@ def register_group(names):
 
 def read_simulation(path):
     counts = {}
+    pins = {}
     cycles = None
     passed = False
     with open_text(path) as file:
         lines = [line.rstrip("\n") for line in file]
+    if "POWER end" not in lines:
+        fail("%s has no POWER end line, so it is truncated" % path)
+    ended = False
     for number, line in enumerate(lines, 1):
-        if line == "BENCH PASS":
+        if line.startswith("POWER ") and ended:
+            fail("%s line %d: a POWER line after the end line" % (path, number))
+        if line == "POWER end":
+            ended = True
+        elif line == "BENCH PASS":
             passed = True
         match = re.fullmatch(r"POWER cycles (\d+) misaligned (\d+)", line)
         if match:
@@ -450,17 +458,27 @@ def read_simulation(path):
                              "writes": int(match.group(5)), "idle_read": int(match.group(6)),
                              "idle_write": int(match.group(7)), "idle": int(match.group(8)),
                              "enabled_idle": int(match.group(9))}
-        elif line.startswith("POWER ") and not line.startswith("POWER cycles"):
+        elif re.fullmatch(r"POWER macro (\d) men_wen_ren( [01]{3} \d+){8}", line):
+            fields = line.split()
+            pins[int(fields[2])] = {tuple(int(bit) for bit in fields[position]): int(fields[position + 1])
+                                    for position in range(4, 20, 2)}
+        elif line.startswith("POWER ") and not line.startswith("POWER cycles") and line != "POWER end":
             fail("%s line %d: unrecognised line %r" % (path, number, line))
     if not passed:
         fail("%s: the workload run did not pass" % path)
-    if cycles is None or sorted(counts) != list(range(7)):
+    if cycles is None or sorted(counts) != list(range(7)) or sorted(pins) != list(range(7)):
         fail("%s: the macro counts are missing" % path)
     for index, count in counts.items():
-        states = (count["reads"] + count["writes"] + count["idle_read"] + count["idle_write"] + count["idle"]
-                  + count["enabled_idle"])
-        if states != cycles:
-            fail("%s: macro %d's states add up to %d clocks of %d" % (path, index, states, cycles))
+        state = pins[index]
+        if len(state) != 8 or sum(state.values()) != cycles:
+            fail("%s: macro %d's pin states add up to %d clocks of %d" % (path, index, sum(state.values()), cycles))
+        kinds = {"reads": state[1, 0, 1], "writes": state[1, 1, 0] + state[1, 1, 1],
+                 "idle_read": state[0, 0, 1] + state[0, 1, 1], "idle_write": state[0, 1, 0] + state[0, 1, 1],
+                 "idle": state[0, 0, 0], "enabled_idle": state[1, 0, 0]}
+        for kind, number in kinds.items():
+            if count[kind] != number:
+                fail("%s: macro %d has %d %s but %d in its pin states" % (path, index, count[kind], kind, number))
+        count["pins"] = state
     return cycles, counts
 
 
