@@ -98,13 +98,14 @@ own-checks:
 	$(MAKE) spare-check SPARE_DB=$(FLOW_BUILD)/final.odb SPARE_CHAINS=$(FLOW_BUILD)/final_scan_chains.txt \
 		SPARE_STAGE=final SPARE_CHECK_DIR=$(CHECKS_BUILD)/final_spare_check
 	$(MAKE) macro-count macro-count-fails
+	$(MAKE) a-readout a-readout-fails
 
 eco-own-checks:
 	$(MAKE) eco-handoff
 	$(MAKE) eco-count eco-count-fails eco-flop eco-flop-fails eco-scan-flush eco-reset-x
 	$(MAKE) spare-check SPARE_DB=build/eco/flow/final.odb SPARE_CHAINS=build/eco/flow/final_scan_chains.txt \
 		SPARE_STAGE=final SPARE_CHECK_DIR=$(CHECKS_BUILD)/eco_spare_check
-	$(MAKE) eco-macro-count
+	$(MAKE) eco-macro-count b1-needs-fails
 
 b1-own-checks:
 	$(MAKE) b1-handoff

@@ -15,7 +15,7 @@ B1_PYTHON = FLOW_BUILD=$(B1F) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 B1_SETTINGS := $(SETTINGS_9) flow/settings/b1.tcl
 
 .PHONY: b1 b1-synth b1-readout b1-paths b1-handoff b1-handoff-views
-b1: $(B1F)/final.gds $(B1F)/1_synth.v $(B1F)/b1_readout.txt $(B1F)/b1_paths.txt
+b1: $(B1F)/b1_needs.txt $(B1F)/final.gds $(B1F)/1_synth.v $(B1F)/b1_readout.txt $(B1F)/b1_paths.txt
 
 # Hand-off views of revision B1: the same rules as revision A's, run on B1_FLOW
 B1_OUTPUTS := final.odb final.gds final.v final.def final_slow.spef final_fast.spef
@@ -66,8 +66,16 @@ $(B1F)/b1_readout.txt: $(B1F)/b1_readout.stamp
 		$(B1F)/b1_readout_shift_fast.txt > $@
 	@cat $@
 
-# The spares' new connections
-$(B1F)/b1_connect.stamp: flow/b1_connect.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) $(E)/final.odb FORCE
+# Setup needs of the change's paths on revision B's final database, checked before any change is made
+$(B1F)/b1_needs.stamp: flow/b1_needs.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
+		$(E)/final.odb $(E)/final_slow.spef FORCE
+	$(b1_stamp)
+$(B1F)/b1_needs.txt: $(B1F)/b1_needs.stamp
+	@$(call b1_needs_run,$(B1F),$(E)/final.odb,$(E)/final,B,,b1_needs)
+
+# The spares' new connections, made only once the needs are met
+$(B1F)/b1_connect.stamp: flow/b1_connect.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) $(E)/final.odb FORCE \
+		| $(B1F)/b1_needs.txt
 	$(b1_stamp)
 $(B1F)/b1_connect.def: $(B1F)/b1_connect.stamp
 	$(call b1_stage,$(B1_OPENROAD) flow/b1_connect.tcl,b1_connect)
@@ -118,11 +126,43 @@ $(B1F)/final.gds: $(B1F)/final.odb
 
 endif
 
+# Setup needs check: directory, database, parasitics (without the corner's suffix), revision, bad case and
+# output name. The table and the verdict are shown from the log. A failed check leaves no output, so that
+# make b1 cannot go on after it.
+define b1_needs_run
+mkdir -p $(1); \
+FLOW_BUILD=$(1) B1_START=$(2) B1_START_SPEF=$(3) B1_BASE_REVISION=$(4) B1_CASE=$(strip $(5)) B1_OUT=$(1)/$(6).txt \
+	timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit flow/b1_needs.tcl > $(1)/$(6).log 2>&1; \
+status=$$?; \
+if grep -q '^b1-needs: ' $(1)/$(6).log; then sed -n '/^  *endpoint or net/,$$p' $(1)/$(6).log; else tail -n 20 $(1)/$(6).log; fi; \
+test $$status -eq 0 || { rm -f $(1)/$(6).txt; false; }
+endef
+
+# The same check on any database: make b1-needs B1_NEEDS_DB=... B1_NEEDS_SPEF=... B1_NEEDS_REVISION=A
+B1_NEEDS_DB ?= $(E)/final.odb
+B1_NEEDS_SPEF ?= $(E)/final
+B1_NEEDS_REVISION ?= B
+B1_NEEDS_DIR ?= build/checks/b1_needs
+.PHONY: b1-needs b1-needs-fails
+b1-needs:
+	@$(call b1_needs_run,$(B1_NEEDS_DIR),$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),,b1_needs)
+
+# Bad case: a spare path costing 5 ns must leave the write path and read_data[2] short of their needs
+B1_NEEDS_FAULTS := 'IRQ_ENABLE bit 0 D has [0-9.-]* ns, under its need of [0-9.]* ns' \
+	'read_data\[2\] D has [0-9.-]* ns, under its need of [0-9.]* ns'
+b1-needs-fails:
+	@if $(call b1_needs_run,$(B1_NEEDS_DIR)_bad,$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),\
+		tests/cases/b1_needs_bad.tcl,b1_needs); then echo "b1-needs-fails: FAIL the bad case passed"; exit 1; fi
+	@for fault in $(B1_NEEDS_FAULTS); do \
+		grep -q "^b1-needs: FAIL.*$$fault" $(B1_NEEDS_DIR)_bad/b1_needs.log || \
+		{ echo "b1-needs-fails: FAIL the check did not report: $$fault"; exit 1; }; done
+	@echo "b1-needs-fails: PASS the check failed on tests/cases/b1_needs_bad.tcl and named both short endpoints"
+
 # The same read-out on a revision A database, for the slack that revision B1's change would draw on there
 A_READOUT_DB ?= $(FLOW_BUILD)/final.odb
 A_READOUT_SPEF ?= $(FLOW_BUILD)/final
 A_READOUT_DIR ?= build/checks/a_readout
-.PHONY: a-readout
+.PHONY: a-readout a-readout-fails
 a-readout:
 	@mkdir -p $(A_READOUT_DIR)
 	@for mode in func shift; do for corner in slow fast; do \
@@ -135,3 +175,23 @@ a-readout:
 	@cat $(A_READOUT_DIR)/readout_func_slow.txt $(A_READOUT_DIR)/readout_func_fast.txt \
 		$(A_READOUT_DIR)/readout_shift_slow.txt $(A_READOUT_DIR)/readout_shift_fast.txt > $(A_READOUT_DIR)/readout.txt
 	@cat $(A_READOUT_DIR)/readout.txt
+
+# Bad cases: a fault planted in the database in memory must stop the finder with the message of that fault
+# and no other. Arguments: case, log name, message.
+define a_readout_bad_case
+FLOW_BUILD=$(A_READOUT_DIR)_bad FLOW_MODE=func FLOW_CORNERS=slow B1_BASE_REVISION=A B1_CASE=$(strip $(1)) \
+	B1_START=$(A_READOUT_DB) B1_START_SPEF=$(A_READOUT_SPEF) B1_OUT=$(A_READOUT_DIR)_bad/$(2).txt \
+	timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit flow/b1_readout.tcl \
+	> $(A_READOUT_DIR)_bad/$(2).log 2>&1 && { echo "a-readout-fails: FAIL the finder passed $(1)"; exit 1; }; \
+grep '^\[ERROR' $(A_READOUT_DIR)_bad/$(2).log; \
+grep -q '^\[ERROR $(strip $(3))' $(A_READOUT_DIR)_bad/$(2).log || \
+	{ tail -n 5 $(A_READOUT_DIR)_bad/$(2).log; echo "a-readout-fails: FAIL $(1) did not stop with $(strip $(3))"; exit 1; }
+endef
+
+a-readout-fails:
+	@mkdir -p $(A_READOUT_DIR)_bad
+	@$(call a_readout_bad_case,tests/cases/b1_select_open_bad.tcl,select_open,\
+		FLW-0364] revision B1: read data bit 0 reads IRQ_ENABLE bit 0 outside address 0x08)
+	@$(call a_readout_bad_case,tests/cases/b1_select_swapped_bad.tcl,select_swapped,\
+		FLW-0362] revision B1: IRQ_ENABLE bit 0 loads outside a write of 0x08 with strobe 0)
+	@echo "a-readout-fails: PASS the finder refused the read select tied high and the two selects swapped"

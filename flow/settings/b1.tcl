@@ -8,13 +8,22 @@ set b1_group spare_south_03
 set b1_flag_group spare_south_06
 set b1_flag_buffer buf2_0
 
+# Search of the tap points by function
+# Vectors simulated at once; a reference function must be 1 in at least b1_min_hits of them. The read
+# select of IRQ_ENABLE is 1 in about one vector in 1,800. Ports held by case analysis in functional mode
+# take their held value.
+set b1_vectors 65536
+set b1_min_hits 16
+set b1_held_ports {test_mode 0 scan_en 0}
+
 # Layers of the new wiring
 set b1_layers {Metal1 Metal2 Metal3}
 
 # Cost of a tap at the slow corner with the 5% derate, per 100 um of new wire on the tapped net, and of a
-# path through a spare gate 100 um away (specification, Metal-only changes)
+# path through a spare gate 100 um and 150 um away (specification, Metal-only changes)
 set b1_tap_cost 0.105
 set b1_spare_cost 0.391
+set b1_spare_cost_150 0.545
 
 # Route of the touched nets
 # Each branch's pin abuts the held pieces of its own net, which the router counts as shorts it cannot
