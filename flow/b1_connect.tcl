@@ -2,46 +2,40 @@
 source flow/common.tcl
 source flow/settings/b1.tcl
 source flow/b1_find.tcl
+source flow/b1_rule.tcl
 read_kit
 read_db $::env(B1_START)
 set block [ord::get_db_block]
 set nets [b1_find]
+set groups [b1_read_groups B]
 
-# Spares of the change
-proc spare {name} {
+# Spares of the change, in the groups that b1_choose picked
+# Each used gate input and the flop's D must still be on a tie, and each gate output open.
+proc spare {part function} {
+    global groups
+    set name [b1_spare $groups $part $function]
     set inst [b1_inst $name]
     if {![string match spare_* $name]} {
         utl::error FLW 320 "revision B1: $name is not a spare"
     }
+    set fault [b1_spare_fault $inst]
+    if {[llength $fault]} {
+        utl::error FLW {*}$fault
+    }
     return $inst
 }
 
-set flop [spare ${b1_group}_flop]
-set mux [spare ${b1_group}_mux2]
-set done_nand [spare ${b1_group}_nand2_0]
-set flag_nand [spare ${b1_group}_nand2_1]
-set flag_nor [spare ${b1_group}_nor2_0]
-set frame_inv [spare ${b1_group}_inv_0]
-set request_nor [spare ${b1_group}_nor2_1]
-set warm_inv [spare ${b1_group}_inv_1]
-set read_gate [spare ${b1_group}_a21oi]
-set flag_buffer [spare ${b1_flag_group}_$b1_flag_buffer]
+set flop [spare register flop]
+set mux [spare register mux2]
+set done_nand [spare interrupt nand2_0]
+set flag_nand [spare interrupt nand2_1]
+set flag_nor [spare interrupt nor2_0]
+set frame_inv [spare interrupt inv_0]
+set request_nor [spare interrupt nor2_1]
+set warm_inv [spare read_back inv_1]
+set read_gate [spare read_back a21oi]
+set flag_buffer [spare flag buf2_0]
 set used [list $flop $mux $done_nand $flag_nand $flag_nor $frame_inv $request_nor $warm_inv $read_gate $flag_buffer]
-
-# Each used gate input and the flop's D must still be on a tie, and each gate output open
-foreach inst $used {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCE SCD}} {
-            set driver [[b1_driver [$iterm getNet]] getInst]
-            if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
-                utl::error FLW 321 "revision B1: [$inst getName]/[[$iterm getMTerm] getName] is not on a tie"
-            }
-        }
-        if {[$iterm isOutputSignal] && $inst ne $flop && [$iterm getNet] ne "NULL"} {
-            utl::error FLW 322 "revision B1: [$inst getName]/[[$iterm getMTerm] getName] is not open"
-        }
-    }
-}
 
 # Only the used spares and their tie nets lose dont_touch, since odb refuses to disconnect a dont_touch pin
 set touched [dict create]

@@ -744,15 +744,6 @@ proc b1_subsets {items size} {
     return $sets
 }
 
-# The spare that each tap feeds, by key of b1_find's dict
-proc b1_tap_spares {} {
-    global b1_group b1_flag_group b1_flag_buffer
-    return [dict create \
-        select ${b1_group}_mux2 write_data ${b1_group}_mux2 reset ${b1_group}_flop done ${b1_group}_nand2_0 \
-        idle ${b1_group}_nand2_1 frame_term ${b1_group}_inv_0 address2 ${b1_group}_a21oi warm_term ${b1_group}_inv_1 \
-        flag_read ${b1_flag_group}_$b1_flag_buffer]
-}
-
 proc b1_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -51,9 +51,16 @@ $(B1F)/1_synth.v: $(B1F)/1_synth.stamp
 	$(call b1_stage,FLOW_BUILD=$(B1F) RTL_FILE_LIST=$(B1F)/rtl_files.f $(YOSYS) -c flow/synth.tcl,1_synth)
 	@cat $(B1F)/1_synth_report.txt
 
+# Spare groups of the change, chosen by the read-out on revision B's final database
+$(B1F)/b1_choose.stamp: flow/b1_choose.tcl flow/b1_choose_hold.tcl flow/b1_rule.tcl flow/b1_find.tcl flow/common.tcl \
+		$(B1_SETTINGS) $(FLOW_SDC) $(E)/final.odb $(E)/final_slow.spef $(E)/final_fast.spef FORCE
+	$(b1_stamp)
+$(B1F)/b1_groups.tcl: $(B1F)/b1_choose.stamp
+	@$(call b1_choose_run,$(B1F),$(E)/final.odb,$(E)/final,B,)
+
 # Slack read-out on revision B's final database before the change, one mode and corner a run
-$(B1F)/b1_readout.stamp: flow/b1_readout.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
-		$(E)/final.odb $(E)/final_slow.spef $(E)/final_fast.spef FORCE
+$(B1F)/b1_readout.stamp: flow/b1_readout.tcl flow/b1_rule.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
+		$(E)/final.odb $(E)/final_slow.spef $(E)/final_fast.spef $(B1F)/b1_groups.tcl FORCE
 	$(b1_stamp)
 $(B1F)/b1_readout.txt: $(B1F)/b1_readout.stamp
 	@for mode in func shift; do for corner in slow fast; do \
@@ -66,16 +73,16 @@ $(B1F)/b1_readout.txt: $(B1F)/b1_readout.stamp
 		$(B1F)/b1_readout_shift_fast.txt > $@
 	@cat $@
 
-# Setup needs of the change's paths on revision B's final database, checked before any change is made
-$(B1F)/b1_needs.stamp: flow/b1_needs.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
-		$(E)/final.odb $(E)/final_slow.spef FORCE
+# Setup and hold needs of the change's paths on the chosen groups, checked before any change is made
+$(B1F)/b1_needs.stamp: flow/b1_needs.tcl flow/b1_rule.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
+		$(E)/final.odb $(E)/final_slow.spef $(E)/final_fast.spef $(B1F)/b1_groups.tcl FORCE
 	$(b1_stamp)
 $(B1F)/b1_needs.txt: $(B1F)/b1_needs.stamp
 	@$(call b1_needs_run,$(B1F),$(E)/final.odb,$(E)/final,B,,b1_needs)
 
 # The spares' new connections, made only once the needs are met
-$(B1F)/b1_connect.stamp: flow/b1_connect.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) $(E)/final.odb FORCE \
-		| $(B1F)/b1_needs.txt
+$(B1F)/b1_connect.stamp: flow/b1_connect.tcl flow/b1_rule.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) \
+		$(E)/final.odb $(B1F)/b1_groups.tcl FORCE | $(B1F)/b1_needs.txt
 	$(b1_stamp)
 $(B1F)/b1_connect.def: $(B1F)/b1_connect.stamp
 	$(call b1_stage,$(B1_OPENROAD) flow/b1_connect.tcl,b1_connect)
@@ -126,31 +133,66 @@ $(B1F)/final.gds: $(B1F)/final.odb
 
 endif
 
-# Setup needs check: directory, database, parasitics (without the corner's suffix), revision, bad case and
-# output name. The table and the verdict are shown from the log. A failed check leaves no output, so that
-# make b1 cannot go on after it.
+# Choice of the spare groups: directory, database, parasitics (without the corner's suffix), revision and bad
+# case. The hold figures come from a run at the fast corner first. The report is shown up to the table of
+# each group alone, and a failed choice leaves no b1_groups.tcl, so that nothing after it can run.
+define b1_choose_run
+mkdir -p $(1); rm -f $(1)/b1_groups.tcl $(1)/b1_choose.log $(1)/b1_choose.txt; \
+FLOW_BUILD=$(1) B1_START=$(2) B1_START_SPEF=$(3) \
+	timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit flow/b1_choose_hold.tcl \
+	> $(1)/b1_choose_hold.log 2>&1 || { tail -n 20 $(1)/b1_choose_hold.log; false; } && \
+{ FLOW_BUILD=$(1) B1_START=$(2) B1_START_SPEF=$(3) B1_BASE_REVISION=$(4) B1_CASE=$(strip $(5)) \
+	timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit flow/b1_choose.tcl > $(1)/b1_choose.log 2>&1; \
+status=$$?; \
+if grep -q '^b1-choose: ' $(1)/b1_choose.log; then \
+	sed -n '/^Each group alone/q;p' $(1)/b1_choose.txt; grep '^b1-choose: ' $(1)/b1_choose.txt; \
+else tail -n 20 $(1)/b1_choose.log; fi; \
+test $$status -eq 0 || { rm -f $(1)/b1_groups.tcl; false; }; }
+endef
+
+# Needs check of the chosen groups: directory, database, parasitics, revision, bad case and output name. The
+# table and the verdict are shown from the log. A failed check leaves no output, so that make b1 cannot go
+# on after it.
 define b1_needs_run
 mkdir -p $(1); \
 FLOW_BUILD=$(1) B1_START=$(2) B1_START_SPEF=$(3) B1_BASE_REVISION=$(4) B1_CASE=$(strip $(5)) B1_OUT=$(1)/$(6).txt \
 	timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit flow/b1_needs.tcl > $(1)/$(6).log 2>&1; \
 status=$$?; \
-if grep -q '^b1-needs: ' $(1)/$(6).log; then sed -n '/^  *endpoint or net/,$$p' $(1)/$(6).log; else tail -n 20 $(1)/$(6).log; fi; \
+if grep -q '^b1-needs: ' $(1)/$(6).log; then sed -n '/^spare groups: /,$$p' $(1)/$(6).log; else tail -n 20 $(1)/$(6).log; fi; \
 test $$status -eq 0 || { rm -f $(1)/$(6).txt; false; }
 endef
 
-# The same check on any database: make b1-needs B1_NEEDS_DB=... B1_NEEDS_SPEF=... B1_NEEDS_REVISION=A
+# The same choice and check on any database: make b1-needs B1_NEEDS_DB=... B1_NEEDS_SPEF=... B1_NEEDS_REVISION=A
 B1_NEEDS_DB ?= $(E)/final.odb
 B1_NEEDS_SPEF ?= $(E)/final
 B1_NEEDS_REVISION ?= B
 B1_NEEDS_DIR ?= build/checks/b1_needs
-.PHONY: b1-needs b1-needs-fails
-b1-needs:
+.PHONY: b1-choose b1-needs b1-choose-fails b1-needs-fails
+b1-choose:
+	@$(call b1_choose_run,$(B1_NEEDS_DIR),$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),)
+b1-needs: b1-choose
 	@$(call b1_needs_run,$(B1_NEEDS_DIR),$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),,b1_needs)
 
-# Bad case: a spare path costing 5 ns must leave the write path and read_data[2] short of their needs
+# Bad case of the choice: with read_data[2] held at 5 ns no group can do, and the choice must fail on the
+# best candidate's figures and leave no groups behind
+B1_CHOOSE_FAULTS := 'no choice of spare groups meets every need; the best, register spare_[a-z]*_[0-9]*, ' \
+	'read_data\[2\] D has [0-9.-]* ns, under its need of 5.000 ns'
+b1-choose-fails:
+	@if $(call b1_choose_run,$(B1_NEEDS_DIR)_choose_bad,$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),\
+		tests/cases/b1_choose_bad.tcl); then echo "b1-choose-fails: FAIL the bad case passed"; exit 1; fi
+	@for fault in $(B1_CHOOSE_FAULTS); do \
+		grep -q "^b1-choose: FAIL.*$$fault" $(B1_NEEDS_DIR)_choose_bad/b1_choose.log || \
+		{ echo "b1-choose-fails: FAIL the choice did not report: $$fault"; exit 1; }; done
+	@test ! -e $(B1_NEEDS_DIR)_choose_bad/b1_groups.tcl || \
+		{ echo "b1-choose-fails: FAIL the failed choice left $(B1_NEEDS_DIR)_choose_bad/b1_groups.tcl"; exit 1; }
+	@echo "b1-choose-fails: PASS the choice failed on tests/cases/b1_choose_bad.tcl with its best candidate's figures"
+
+# Bad case of the check: on the groups chosen for the database, a spare path costing 5 ns must leave the
+# write path and read_data[2] short of their needs
 B1_NEEDS_FAULTS := 'IRQ_ENABLE bit 0 D has [0-9.-]* ns, under its need of [0-9.]* ns' \
 	'read_data\[2\] D has [0-9.-]* ns, under its need of [0-9.]* ns'
-b1-needs-fails:
+b1-needs-fails: b1-choose-fails
+	@$(call b1_choose_run,$(B1_NEEDS_DIR)_bad,$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),)
 	@if $(call b1_needs_run,$(B1_NEEDS_DIR)_bad,$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),\
 		tests/cases/b1_needs_bad.tcl,b1_needs); then echo "b1-needs-fails: FAIL the bad case passed"; exit 1; fi
 	@for fault in $(B1_NEEDS_FAULTS); do \
@@ -164,7 +206,7 @@ A_READOUT_SPEF ?= $(FLOW_BUILD)/final
 A_READOUT_DIR ?= build/checks/a_readout
 .PHONY: a-readout a-readout-fails
 a-readout:
-	@mkdir -p $(A_READOUT_DIR)
+	@$(call b1_choose_run,$(A_READOUT_DIR),$(A_READOUT_DB),$(A_READOUT_SPEF),A,)
 	@for mode in func shift; do for corner in slow fast; do \
 		echo "a-readout: $$mode $$corner"; \
 		FLOW_BUILD=$(A_READOUT_DIR) FLOW_MODE=$$mode FLOW_CORNERS=$$corner B1_BASE_REVISION=A \

@@ -4,6 +4,7 @@ source flow/common.tcl
 set_thread_count $threads
 source flow/settings/b1.tcl
 source flow/b1_find.tcl
+source flow/b1_rule.tcl
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNERS)
 read_kit
@@ -17,6 +18,7 @@ if {[info exists ::env(B1_CASE)] && $::env(B1_CASE) ne ""} {
 # B1_BASE_REVISION=A reads the same paths on a revision A database
 set revision [expr {[info exists ::env(B1_BASE_REVISION)] ? $::env(B1_BASE_REVISION) : "B"}]
 set nets [b1_find $revision 2]
+set spares [b1_tap_spares [b1_read_groups $revision]]
 
 read_wire_rc
 read_spef $::env(B1_START_SPEF)_$corner.spef
@@ -31,7 +33,6 @@ foreach key {enable0 enable1 request read_data} {
         [b1_slack -to [get_pins $d] -path_delay max] [b1_slack -to [get_pins $d] -path_delay min]]
 }
 puts $out "$mode $corner tapped nets: worst slack through the net, loads, reach to the spare (um), tap cost (ns)"
-set spares [b1_tap_spares]
 foreach key {select write_data reset done idle flag_read address2 frame_term warm_term} {
     if {![dict exists $nets $key]} {
         continue

@@ -1,12 +1,11 @@
 # Mooring-QP revision B1 (metal-only change) settings
 
 # Spare groups
-# The group beside u_regs carries the register, its load mux and the gates of the interrupt and read-back
-# terms. The group beside the STATUS read gate buffers the saturation flag toward it, so that the flag's
-# read net gains one short branch and the long wire hangs on a spare buffer.
-set b1_group spare_south_03
-set b1_flag_group spare_south_06
-set b1_flag_buffer buf2_0
+# b1_choose picks them by the read-out on the database that the change starts from. A part named here
+# (register, interrupt, read_back or flag) takes the given group instead, and the choice's report says so.
+# Release 1.2's groups were {register spare_south_03 interrupt spare_south_03 read_back spare_south_03
+# flag spare_south_06}.
+set b1_pinned_groups {}
 
 # Search of the tap points by function
 # Vectors simulated at once; a reference function must be 1 in at least b1_min_hits of them. The read
