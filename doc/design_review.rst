@@ -225,6 +225,31 @@ the test or run that covers it.
      - Synthesis is flat and names combinational cells by number, so the per-instance power file can be summed by unit for registers, macros and named flow cells only. About 32,000 logic cells, the Booth multipliers among them, have no unit.
      - A cell without a unit is given the units of the registers in its fan-out cone, its power shared equally among them, and the table states the rule.
      - make power-report's table by unit (runs/20)
+   * - Q1
+     - high
+     - The sizing may take any path down to 0.545 ns, and route repair only lifts a path to zero. read_data[2], routed at 0.90 ns and sized to 0.56 ns, would then carry revision B's STATUS bit 15 term on the same read decode, and revision B1's read-out would read 0.46 to 0.56 ns against the 0.595 ns it needs, so revision B1 would need base layers.
+     - Revision B1's read-out cones (read_data[2], irq_request and the IRQ_ENABLE write path) are left out of the sizing, as cycle B is, and every functional route repair pass holds their endpoints at their needs by a clock-pin setup uncertainty raised by the need. make b1-needs reads the needs on revision B's final database, and make b1 runs it first.
+     - flow/route_repair.tcl (recover_stage, readout_needs); make b1-needs and make b1-needs-fails on revision B's database; revision B1's sign-off
+   * - Q2
+     - medium
+     - With A_REN following the enable, a write is billed at the Liberty row with A_REN high, 91.42 pJ against 80.02 pJ (512x64) and 72.56 against 63.44 pJ (256x64). A count that bills writes at 80.0 pJ reads 15.62 mW where the macros would draw 15.89 mW, over the 15.7 mW bound.
+     - A_REN is high only on a read (enable high, write low), and the count bills each clock by the Liberty row of the sampled pins, idle rows included.
+     - the SRAM wrappers; make macro-count in make signoff, and make macro-count-fails on a log with every write's A_REN high (16.098 mW)
+   * - Q3
+     - medium
+     - macro_power_mw holds each SRAM's whole power, its data and address pins included, and the locked goal subtracts it. A count of clock-pin energy alone would leave those pins' energy (0.476 mW over the seven macros on the trial) out of both bounds and out of the block's figure.
+     - The count replaces only the clock-pin energy. The other pins' energy and leakage are the command's per-instance figure less its own clock-pin rule, and go into the counted macro figure and the block's power.
+     - make macro-count (other pins 0.476 mW of 15.621 mW on the trial's power run)
+   * - Q4
+     - medium
+     - The goal of 23.9 mW comes from the trial's 23.68 mW, whose sizing ran on the placement estimate that the closure rejects, so the closure may give some of that saving back. The plan also called all 7.75 mW of the command's macro fall its rule, where 1.2 mW of it is the counted saving.
+     - The margin is stated against the sizing's whole measured share, 0.12 to 0.14 mW, before the new enables. Each measure's saving is recorded on the closure's databases, and a miss stays listed with its figure and cause.
+     - the logic power goal in the three sign-off runs; the estimates against the measured savings in the run record
+   * - Q5
+     - medium
+     - The plan put revision B1's read-back tap on the read mux's term for STATUS bit 2. The new bit is IRQ_ENABLE bit 2 at 0x08, so with STATUS's select tapped, IRQ_ENABLE would read back 0x3 after a write of 0xFFFFFFFF and STATUS bit 2 would read 1 whenever IRQ_ENABLE.sat is set.
+     - The tap is the IRQ_ENABLE read select, the term behind bits 0 and 1, ORed into read_data[2]'s next state. make a-readout finds it by simulating the netlist against that function, and checks the change by simulating it too.
+     - flow/b1_find.tcl; make a-readout-fails (the read select tied high, the two selects swapped); revision B1's bench, equivalence and sign-off
 
 Checked and found to hold for revision B1:
 

@@ -867,6 +867,56 @@ register read mux, whose last gates have no larger size, and the route
 repair buffered 74 weak drivers on failing paths to win it back. The sizing
 belongs on the extracted parasitics of a route repair pass.
 
+Closure of the next base
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The power goal is split where each figure is sound. The sign-off command's
+power without the macros (``power_mw - macro_power_mw``, the locked goal
+logic_power_mw) is at most 23.9 mW on each revision. The command reads it
+from the simulated activity of every pin. The macros are bounded at 15.7 mW
+for each revision by our own count (``make macro-count``, run in ``make
+signoff``): every clock of the workload bills each SRAM's A_CLK energy by the
+Liberty row that the sampled A_MEN, A_WEN and A_REN select, idle rows
+included, and the other pins' energy and leakage are the command's
+per-instance figure less its own clock-pin rule. The block's power is the sum
+of the two, and the command's total is given beside it. A_REN is high only on
+a read, because a write with A_REN high costs 91.4 pJ instead of 80.0 pJ in a
+512x64 macro (72.6 and 63.4 pJ in a 256x64 one). On the trial's power run the
+count reads 15.62 mW, 15.15 mW of it clock pins, against the command's
+7.15 mW.
+
+The power recovery sizing now runs in the first route repair pass, on that
+pass's extraction, and keeps 0.545 ns at the slow corner. Cycle B, the vector
+lanes and revision B1's read-out cones (read_data[2], irq_request and
+IRQ_ENABLE bits 0 and 1) are left out. Every functional repair pass holds
+those four endpoints at their needs (0.595 ns at read_data[2], 0.545 ns at
+the others) by raising the setup uncertainty of their clock pins by the
+need while it repairs. In the closure's first pass the sizing took 638 of
+788 cells down, 101 of them restored for slew or capacitance.
+
+Two more registers load only with a used word. The stream-in write data (64
+flops) loads on a payload beat, and each stage of the sequencer's word
+pipeline (66 flops) loads its fields with the previous stage's valid bit.
+Both estimates come from the trial's power run, where an ungated flop's clock
+pin draws at least 3.66 uW and a clock gate 2.42 uW.
+
+============================ ===== ====== ========= =========
+enable                       flops duty   estimate  measured
+============================ ===== ====== ========= =========
+stream-in write data            64 0.209  0.166 mW  0.176 mW
+sequencer word pipeline         66 0.053  0.207 mW  0.220 mW
+============================ ===== ====== ========= =========
+
+The MAC engine's row-control delay keeps running, because it carries the
+zero selects that hold the multipliers' operands at zero between rows.
+
+Revision A of the new base (runs/22) passes every group of the sign-off
+command: setup +0.1316 ns, hold +0.0433 ns, 30.07 mW, of which 22.93 mW
+without the macros. The route repair passes routed 1,300, 147 and 16 nets
+again and the fourth had nothing to route, in 31, 26, 18 and 4 minutes,
+where release 1.2's four passes took 26, 18, 15 and 9 minutes. The flow took
+2 h 36 min from synthesis to GDS at seven threads.
+
 Revision B: rounding and the saturation flag
 --------------------------------------------
 

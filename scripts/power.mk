@@ -217,3 +217,12 @@ power-gate-fails:
 power-enable-estimate:
 	@mkdir -p $(POWER_DIR)
 	$(PYTHON_EXE) scripts/power_enable_estimate.py --signoff $(POWER_SIGNOFF_DIR) --out $(POWER_DIR)/enable_estimate.rst
+
+# The same enables measured on a power run made with them (POWER_BEFORE_DIR: the run without them)
+POWER_BEFORE_DIR ?= build/signoff/trial_power
+.PHONY: power-enable-measure
+power-enable-measure:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON_EXE) scripts/power_enable_measure.py --before $(POWER_BEFORE_DIR)/power/instances.tsv \
+	  --after $(POWER_SIGNOFF_DIR)/power/instances.tsv --netlist $(POWER_FLOW_DIR)/final.v \
+	  --out $(POWER_DIR)/enable_measure.rst
