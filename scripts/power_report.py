@@ -565,6 +565,7 @@ def main():
     clk_net = netlist.ports.get("clk", (None, None))[1]
     if clk_net is None:
         fail("the database has no clk port")
+    clock_repair = []
     stack = [(clk_net, None)]
     while stack:
         net, gate = stack.pop()
@@ -591,6 +592,14 @@ def main():
                 macro_clock.add(inst)
             elif kind == "antenna":
                 continue
+            elif kind == "repair" and pin == "A":
+                # repair_design may buffer a long trunk net after the tree is built. Such a buffer is counted
+                # as a clock buffer of its place in the tree.
+                clock_repair.append(inst)
+                kind_of[inst] = ("clock buffer", kind_of[inst][1])
+                clock_group[inst] = "above the gates" if gate is None else (
+                    "axil_clk tree" if gate == axil_gate else "below the gates")
+                stack += [(output, gate) for output in netlist.outputs(inst)]
             else:
                 fail("unexpected load %s/%s on clock net %s" % (inst, pin, net))
     for name, kind in kind_of.items():
