@@ -68,54 +68,54 @@ come after the floorplan, so release 1.1 keeps that outline.
 Release 1.2 (commit 4401e59) is the signed-off release, and the table above
 gives its figures. Main is the next base of revisions A, B and B1, which
 recovers power with every other target held (specification, Power). It is
-not signed off, and nothing of it is a release.
+not a release, and only revision A of it is signed off, in the repository's
+own build.
 
 Main has reached:
 
-- The measurement of release 1.2's 39.01 mW by kind, cell kind, unit, clock
-  tree, clock gate, repair stage and macro access (runs/20, `make
-  power-report`). The macros draw 14.9 mW of it, the clock network 9.0 mW.
-- The estimate of each measure before it was made (`make
-  power-macro-estimate`, `make power-whatif`), and the measures in the RTL
-  and the flow: macros read only for a used word with A_REN following the
-  enable, the stream-in handshake beside its ports, power recovery sizing
-  that keeps 0.545 ns, buf_2 tree leaves where the slew allows, and release
-  1.2's outline as a setting (runs/21). The testbench, its run list and the
-  cases are locked for this work and unchanged; every bench run passes
-  against the frozen traces, and `make ci` passes.
-- The trial of revision A to its final database (runs/21), built by make
-  final at commit b9ebb4b. On that database the sign-off command's power
-  group reads 30.824 mW (`signoff run signoff/mooring_qp.toml --only power
-  --out build/signoff/trial_power`), against 39.006 mW on release 1.2's final
-  database; with the macros counted from their accesses, 39.30 mW against
-  40.93 mW (-4.0%). Its timing group passes every check (`--only timing
-  --out build/signoff/trial_timing`): setup +0.1331 ns, hold +0.0442 ns,
-  clock-pin slew 136 ps. The stream-in handshake's path keeps +1.054 ns, and
-  97.8% of endpoints keep 0.545 ns (release 1.2: 92.9%). Three route repair
-  passes routed nets again; the fourth changed nothing. The flow's route
-  repair now locks unchanged cells while it legalises (the first pass routed
-  161 nets again instead of 728, where the router had stalled at 114 shorts
-  over P), and buffers weak drivers on failing paths (the read mux went from
-  -1.047 ns after the first pass to +0.171 ns at the end).
+- The measurement of release 1.2's power (runs/20) and the trial of the
+  measures to a final database (runs/21), from which the power goal was set:
+  the sign-off command's power without the macros at most 23.9 mW
+  (logic_power_mw in the locked limits), and the macros' counted power at
+  most 15.7 mW (`make macro-count`, which bills each SRAM's clock-pin energy
+  by the Liberty row of its sampled enables every clock).
+- Revision A closed on the new base (runs/22, the figures of commit 057a9c2's
+  build). One `make final`, `make handoff-views` and `make signoff-run` in the
+  repository's build gave `SIGNOFF PASS mooring_qp: 29 passed`, with setup
+  +0.1316 ns and hold +0.0433 ns, and `make own-checks` passed. The command
+  reads 30.067 mW, 22.929 mW of it without the macros. The macros count
+  15.614 mW, so the block draws 38.54 mW, against 40.93 mW for release 1.2
+  (-5.8%) and 39.30 mW for the trial.
+- The measures: macros read only for a used word with A_REN high only on a
+  read, the stream-in write data and the sequencer's word pipeline loaded
+  only with a used word (0.176 and 0.220 mW measured against estimates of
+  0.166 and 0.207 mW), buf_2 tree leaves where the slew allows, the stream-in
+  handshake beside its ports, and power recovery sizing in the first route
+  repair pass on its extraction, which keeps 0.545 ns and holds revision B1's
+  read-out endpoints at their needs. Three route repair passes routed nets
+  again (31, 26 and 18 minutes), where release 1.2's four all did. The
+  testbench, its run list and the cases are locked for this work and
+  unchanged, and every bench run passes against the frozen traces.
+- Revision B1's taps are found by simulating the netlist against the
+  functions the change needs (`make a-readout`), and its spare groups are
+  chosen by the read-out on the database the change starts from (spare_g_01
+  on the new base). `make b1` first checks the read-out endpoints' needs on
+  revision B's database (`make b1-needs`).
 
 Open on main:
 
-- The sign-off command reads the macros' power with each pin's duty taken as
-  independent, so with A_REN following the enable it counts about a third of
-  the reads: the macro figure falls by 7.75 mW where the counted accesses
-  fall by 1.20 mW. A goal set from the command's figure must be read beside
-  the counted one (`make power-macro-estimate`). This is how the command's
-  analysis works, not a fault that it reports.
-- Only the power and timing groups of the sign-off command ran on the trial;
-  its other groups, the layout decks, the hand-off views and the project's own
-  checks of the final database did not.
-- The power recovery sizing keeps its 0.545 ns on the placement estimate
-  only; routing took about 1 ns from the register read mux, which the route
-  repair's path buffers won back (read_data[2] keeps 0.928 ns at the end,
-  runs/21). The sizing belongs on extracted parasitics. Revision B1's read-out
-  script does not find its read gate in the new netlist, so its tap points
-  must be chosen again.
-- Revisions B and B1 are not made on the new base, and no goal is set yet.
+- Revision B is not made on the new base: `make eco` stops in eco_nets.py,
+  whose read-back tap of STATUS bit 15 still expects release 1.2's gate
+  structure of the read mux. Revision B1 waits on it.
+- No fresh-clone `make signoff` of the three revisions and no `--release`
+  run; release 1.3 is not named.
+- The share of u_regs's endpoints with 0.545 ns fell to 68.4% (trial 97.4%,
+  release 1.2 57.9%), because the sizing now sees the routed read mux. The
+  block's share is 95.0% (release 1.2 92.9%).
+- The sign-off command takes an SRAM's enable pins as independent, so its
+  macro figure (7.14 mW) is not the macros' power. The block's power is the
+  command's figure without the macros plus the count, and the command's
+  total is given beside it.
 
 ## Releases: what is closed and what is open
 
@@ -282,7 +282,10 @@ configuration there (runs/19); `make release` runs the three in turn.
 | `make power-macro-estimate` | the macros' accesses on release 1.2's RTL and on the current one, counted and by the sign-off analysis's rule |
 | `make power-whatif` | what the flow's power measures change on a routed database, read with a sign-off run's activity and parasitics |
 | `make power-gate`, `make power-gate-fails` | a database's power on the workload's simulated gate-level activity (GATE_DB, GATE_SPEF), and the analysis on a cut SAIF file |
-| `make a-readout`, `make port-enables` | revision B1's read-out paths on a revision A database, and the slack of the clock-gate enables that the stream ports drive |
+| `make a-readout`, `make a-readout-fails`, `make port-enables` | revision B1's taps found by function and their read-out on a revision A database, the finder on two planted faults, and the slack of the clock-gate enables that the stream ports drive |
+| `make b1-choose`, `make b1-needs` and their `-fails` targets | revision B1's spare groups chosen by the read-out, and the read-out endpoints' needs on revision B's database, which `make b1` runs first |
+| `make macro-count`, `make eco-macro-count`, `make b1-macro-count`, `make macro-count-fails` | the macros' counted power of each revision against 15.7 mW, and the check on two bad logs |
+| `make power-enable-estimate`, `make power-enable-measure` | the saving of the stream-in write data and word pipeline enables, estimated on a power run before them and measured on one after |
 | `make signoff` | everything, then `signoff run` on signoff/mooring_qp.toml, signoff/mooring_qp_eco.toml and signoff/mooring_qp_b1.toml |
 | `make release` | `signoff run --release` on the three configurations |
 
