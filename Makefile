@@ -20,14 +20,34 @@ include scripts/power.mk
 # CI: the bench with mutants and coverage of all three revisions, the flow through global placement with the
 # floorplan and scan targets, the early sign-off run on the placed database, and the project's own checks
 # there, the spare check among them
-# Each step runs even after a failure, and the closing line counts the steps that ran.
-CI_STEPS := signoff-function eco-signoff-function b1-signoff-function flow-ci signoff-early check-targets-fails \
-	scan-flush reset-x spare-check spare-check-fails adder-reach adder-reach-fails
+# The steps run in three lanes side by side (revision A's bench; the flow and the checks on its database;
+# revisions B and B1, whose benches and the adder reach share the ECO's copy of the sources), 4 + 7 + 4
+# threads. Each step runs even after a failure, its log is printed when all lanes are done, and the closing
+# line counts the steps that ran.
+CI_LANES := "signoff-function" \
+	"flow-ci signoff-early check-targets-fails scan-flush reset-x spare-check spare-check-fails" \
+	"eco-signoff-function b1-signoff-function adder-reach adder-reach-fails"
+CI_DIR := build/ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	lane=0; for steps in $(CI_LANES); do \
+	  lane=$$((lane + 1)); \
+	  ( for step in $$steps; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) $$step SIGNOFF_THREADS=4 > $(CI_DIR)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+	      echo "$$step $$result $$(($$(date +%s) - start))" >> $(CI_DIR)/lane$$lane.txt; \
+	    done ) & \
 	done; \
+	wait; \
+	passed=0; failed=0; \
+	for steps in $(CI_LANES); do for step in $$steps; do \
+	  echo "ci: ---- $$step"; cat $(CI_DIR)/$$step.log; \
+	done; done; \
+	for steps in $(CI_LANES); do for step in $$steps; do \
+	  line=$$(grep -h "^$$step " $(CI_DIR)/lane*.txt); \
+	  echo "ci: $$line s"; \
+	  case "$$line" in "$$step passed "*) passed=$$((passed + 1));; *) failed=$$((failed + 1)); echo "ci: step $$step failed";; esac; \
+	done; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
