@@ -241,9 +241,11 @@ revisions, the proof that the upper-adder mutant survivor cannot be reached
 (`make adder-reach` and its bad cases), the flow
 through global placement with its target check, the sign-off command's early
 run on the placed database, and the project's own checks, and prints a count
-of the steps that passed and failed. In a clean clone of commit 8209a2e with an
-empty HOME, through `.ci/run`, it passed 12 of 12 steps in 20 minutes, beside a
-flow run (15 minutes alone at commit ee40f0b). `make signoff`
+of the steps that passed and failed. The steps run in three lanes side by
+side: revision A's bench; the flow with the checks on its placed database;
+revisions B and B1 with the adder reach. In a clean clone of commit 1ad6c0a
+with an empty HOME, through `.ci/run`, it passed 12 of 12 steps in 11 minutes
+(23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
 revision B's, writes the hand-off views of all three, runs the sign-off
