@@ -181,6 +181,27 @@ the block with horizontal TopMetal2 straps and TopVia2 where they cross these
 straps. The specification's static IR-drop limit (2.5% per rail) covers the
 top's drop to these straps and the block's own drop below them together.
 
+For the chip's power budget, the block draws the figures below on the
+workload at the typical corner (1.20 V, 25 C). The sign-off command's figure
+takes each SRAM's enable pins as independent, so the macros are given as
+counted from their accesses, and the block's power is the command's figure
+without the macros plus that count. The command's total is listed beside it
+and is not the block's power.
+
+=============================== ============ =================
+figure                          release 1.2  next base, rev. A
+=============================== ============ =================
+without the macros (command)    24.11 mW     22.93 mW
+macros, counted                 16.83 mW     15.61 mW
+block                           40.93 mW     38.54 mW
+command's total                 39.01 mW     30.07 mW
+static IR drop, worst rail      0.025%       0.053%
+=============================== ============ =================
+
+The next base's figures are revision A's in the repository's build
+(runs/22). Revisions B and B1 of the next base are not made yet. In release
+1.2 they drew 0.04 and 0.07 mW less than revision A by the command's figure.
+
 Keep-out
 --------
 
