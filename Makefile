@@ -125,7 +125,7 @@ eco-own-checks:
 	$(MAKE) eco-count eco-count-fails eco-flop eco-flop-fails eco-scan-flush eco-reset-x
 	$(MAKE) spare-check SPARE_DB=build/eco/flow/final.odb SPARE_CHAINS=build/eco/flow/final_scan_chains.txt \
 		SPARE_STAGE=final SPARE_CHECK_DIR=$(CHECKS_BUILD)/eco_spare_check
-	$(MAKE) eco-macro-count b1-needs-fails
+	$(MAKE) eco-macro-count eco-nets-fails b1-needs-fails
 
 b1-own-checks:
 	$(MAKE) b1-handoff

@@ -7,7 +7,7 @@ E := $(ECO_FLOW)
 ECO_OPENROAD = FLOW_BUILD=$(E) ECO_START=$(B)/final.odb ECO_START_DIR=$(B) ECO_NETS=$(E)/eco_nets.tcl \
 	$(OPENROAD_RUN)
 
-.PHONY: eco eco-synth eco-place eco-route eco-final eco-handoff eco-handoff-views
+.PHONY: eco eco-synth eco-place eco-route eco-final eco-handoff eco-handoff-views eco-nets-fails
 eco: $(E)/final.gds $(E)/1_synth.v
 
 # Hand-off views of revision B: the same rules as revision A's, run on ECO_FLOW. The ECO's own outputs are
@@ -64,6 +64,19 @@ $(E)/eco_nets.tcl: $(E)/eco_nets.stamp
 	$(call eco_stage,DB=$(B)/final.odb OUT=$(E)/final_netlist.txt $(OPENROAD_RUN) flow/eco_dump.tcl,eco_dump)
 	$(call eco_stage,python3 flow/eco_nets.py $(E)/final_netlist.txt $@,eco_nets)
 	@grep '^eco_nets: PASS' $(E)/eco_nets.log
+
+# Bad case: TOL reads bit 14 in read data bit 15, so that no net of that bit's next-state logic carries the
+# read value and eco_nets.py must find no point for the flag
+eco-nets-fails: $(E)/eco_nets.tcl
+	@mkdir -p $(E)/eco_nets_bad
+	sed -f tests/cases/eco_nets_read15_bad.sed $(E)/final_netlist.txt > $(E)/eco_nets_bad/final_netlist.txt
+	@if python3 flow/eco_nets.py $(E)/eco_nets_bad/final_netlist.txt $(E)/eco_nets_bad/eco_nets.tcl \
+		> $(E)/eco_nets_bad/eco_nets.log 2>&1; then \
+		echo "eco-nets-fails: FAIL eco_nets passed tests/cases/eco_nets_read15_bad.sed"; exit 1; fi
+	@grep "^eco_nets: FAIL no net of read_data\[15\]'s next-state cone takes the STATUS flag (0 carry bit 15" \
+		$(E)/eco_nets_bad/eco_nets.log || { tail -n 5 $(E)/eco_nets_bad/eco_nets.log; \
+		echo "eco-nets-fails: FAIL eco_nets did not fail for want of the read value"; exit 1; }
+	@echo "eco-nets-fails: PASS eco_nets found no point for the flag with TOL's bit 15 read from bit 14"
 
 $(E)/eco_place.stamp: flow/eco_place.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl $(B)/final.odb $(E)/eco_nets.tcl FORCE
 	$(eco_stamp)

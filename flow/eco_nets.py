@@ -61,12 +61,17 @@ class Netlist:
             sys.exit('eco_nets: FAIL empty netlist dump %s' % path)
         self.driver = {}
         self.registers = {}
+        # A flop set at reset is mapped onto the kit's reset flop with inverters around it, so its Q is the
+        # inverse of the register
+        self.set_registers = set()
         for inst, (master, conns) in self.insts.items():
             for pin, (direction, net) in conns.items():
                 if direction == 'OUTPUT':
                     self.driver[net] = inst
             if 'sdfrbp' in master:
                 self.registers[inst.split('$')[0]] = (conns['Q'][1], conns['D'][1])
+                if re.search(r'\$_DFFE?_[PN]{2}1', inst):
+                    self.set_registers.add(inst.split('$')[0])
 
     def q(self, register):
         if register not in self.registers:
@@ -97,6 +102,22 @@ def liberty_functions():
     return functions
 
 
+COMPILED = {}
+
+
+def gate_function(functions, master, pin):
+    if (master, pin) not in COMPILED:
+        text = functions[master][pin].replace('!', ' ~').replace('*', ' & ').replace('+', ' | ')
+        text = re.sub(r'([A-Za-z_]\w*)', lambda match: 'v["%s"]' % match.group(1), text)
+        COMPILED[(master, pin)] = eval('lambda v, m: (%s) & m' % text)
+    return COMPILED[(master, pin)]
+
+
+def is_gate(functions, master):
+    return master in functions and not master.startswith('sg13g2_tie') and \
+        not any(kind in master for kind in ('sdf', 'dfr', 'dll', 'lgcp'))
+
+
 def simulate(netlist, seed, fixed):
     """Register outputs, macro outputs and inputs random (or fixed); every gate evaluated."""
     functions = liberty_functions()
@@ -112,7 +133,7 @@ def simulate(netlist, seed, fixed):
             value.update({net: mask for net in outputs})
         elif master.startswith('sg13g2_tielo'):
             value.update({net: 0 for net in outputs})
-        elif master in functions and not any(kind in master for kind in ('sdf', 'dfr', 'dll', 'lgcp')):
+        elif is_gate(functions, master):
             gates.append(inst)
         else:
             for net in outputs:
@@ -120,7 +141,6 @@ def simulate(netlist, seed, fixed):
                 value[net] = fixed.get(net, random_value)
     for net in sorted(netlist.inputs):
         value[net] = generator.getrandbits(WIDTH)
-    compiled = {}
     waiting = {}
     users = {}
     for inst in gates:
@@ -137,11 +157,7 @@ def simulate(netlist, seed, fixed):
         for pin, (direction, net) in conns.items():
             if direction != 'OUTPUT':
                 continue
-            if (master, pin) not in compiled:
-                text = functions[master][pin].replace('!', ' ~').replace('*', ' & ').replace('+', ' | ')
-                text = re.sub(r'([A-Za-z_]\w*)', lambda match: 'v["%s"]' % match.group(1), text)
-                compiled[(master, pin)] = eval('lambda v, m: (%s) & m' % text)
-            value[net] = compiled[(master, pin)](inputs, mask)
+            value[net] = gate_function(functions, master, pin)(inputs, mask)
             for user in users.get(net, []):
                 waiting[user] -= 1
                 if waiting[user] == 0:
@@ -168,6 +184,14 @@ def compress(a, b, c):
     return total, [0] + majority[:39]
 
 
+def strength(netlist, net):
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return 0
+    match = re.search(r'_(\d+)$', netlist.insts[driver][0])
+    return int(match.group(1)) if match else 0
+
+
 class Finder:
     def __init__(self, netlist, value, mask, report):
         self.netlist = netlist
@@ -181,15 +205,8 @@ class Finder:
     def lookup(self, signature):
         """Nets with this signature, then nets with its complement, the strongest driver first, since a tap
         on a strongly driven net slows that net's paths least."""
-        def strength(net):
-            driver = self.netlist.driver.get(net)
-            if driver is None:
-                return 0
-            match = re.search(r'_(\d+)$', self.netlist.insts[driver][0])
-            return int(match.group(1)) if match else 0
-
         def order(nets):
-            return sorted(nets, key=lambda net: (-strength(net), net))
+            return sorted(nets, key=lambda net: (-strength(self.netlist, net), net))
         return order(self.index.get(signature, [])), order(self.index.get(~signature & self.mask, []))
 
     def one(self, name, signature, allow_inverted=True):
@@ -496,7 +513,7 @@ def find_and(netlist, value, mask, target, roots):
 
 
 def register_nets(netlist, seed):
-    """The read decode of STATUS and the inverted read value of bit 15."""
+    """The read decode of STATUS, and where the flag enters bit 15 of the read data."""
     generator = random.Random(seed)
     addresses = [1 if generator.random() < 0.25 else generator.randrange(64) for j in range(WIDTH)]
     fixed = {netlist.q('read_address[%d]' % bit): sum(((addresses[j] >> bit) & 1) << j for j in range(WIDTH))
@@ -510,34 +527,179 @@ def register_nets(netlist, seed):
         sys.exit('eco_nets: FAIL no net decodes the STATUS read address')
     found = {'status_read': (net, False)}
 
-    # read_data[15]'s D is A21OI(A1 = !value, A2, B1); A1 is the inverted read value of bit 15
-    d_net = netlist.d('read_data[15]')
-    gate = netlist.driver[d_net]
-    master, conns = netlist.insts[gate]
-    if not master.startswith('sg13g2_a21oi'):
-        sys.exit('eco_nets: FAIL read_data[15] is not loaded through an A21OI')
-    # A1 matters only where A2 is 1 (the loaded value), so the comparison is limited to those samples
-    not_value = conns['A1'][1]
-    loaded = value[conns['A2'][1]]
-    rho = sum((addresses[j] == 5) << j for j in range(WIDTH)) & loaded
-    rho15 = value[netlist.q('cfg_rho[15]')]
-    if value[not_value] & status != status or (~value[not_value] & rho & mask) != (rho15 & rho):
-        sys.exit('eco_nets: FAIL the A21OI of read_data[15] does not take the inverted read value on A1')
-    # A2 is NAND2(hold, Q): the load select of the register is the inverse of hold, and the flag may enter
-    # the loaded value only where the register loads
-    hold_gate = netlist.driver.get(conns['A2'][1])
-    hold_conns = netlist.insts[hold_gate][1] if hold_gate else {}
-    if not hold_gate or not netlist.insts[hold_gate][0].startswith('sg13g2_nand2'):
-        sys.exit('eco_nets: FAIL A2 of read_data[15] is not NAND2(hold, Q)')
-    holds = [net for direction, net in hold_conns.values()
-             if direction == 'INPUT' and net != netlist.q('read_data[15]')]
-    if len(holds) != 1:
-        sys.exit('eco_nets: FAIL A2 of read_data[15] does not take read_data[15]')
-    found['read15_gate'] = (gate, False)
-    found['read15_not_value'] = (not_value, False)
-    found['read15_hold'] = (holds[0], False)
-    report.append(('read15 hold select', holds[0], 'same'))
-    report.append(('read15 inverted value', not_value, 'same'))
+    read_found, read_report = read_back(netlist, seed, net)
+    found.update(read_found)
+    return found, report + read_report
+
+
+class Cone:
+    """The gates of a net's combinational fan-in in evaluation order, the nets that feed them, and each net's
+    distance in gates from the root."""
+    def __init__(self, netlist, root):
+        self.netlist = netlist
+        self.functions = liberty_functions()
+        self.gates, self.leaves, self.distance = [], set(), {root: 0}
+        done, stack = set(), [(root, False)]
+        while stack:
+            net, expanded = stack.pop()
+            driver = netlist.driver.get(net)
+            gate = driver is not None and is_gate(self.functions, netlist.insts[driver][0])
+            if expanded:
+                self.gates.append(driver)
+                continue
+            if net in done:
+                continue
+            done.add(net)
+            if not gate:
+                self.leaves.add(net)
+                continue
+            stack.append((net, True))
+            for direction, child in netlist.insts[driver][1].values():
+                if direction == 'INPUT':
+                    self.distance[child] = min(self.distance.get(child, len(netlist.insts)),
+                                               self.distance[net] + 1)
+                    if child not in done:
+                        stack.append((child, False))
+        # a net reached again later may lie closer to the root
+        for inst in reversed(self.gates):
+            conns = netlist.insts[inst][1]
+            output = min(self.distance[net] for direction, net in conns.values() if direction == 'OUTPUT')
+            for direction, net in conns.values():
+                if direction == 'INPUT':
+                    self.distance[net] = min(self.distance[net], output + 1)
+
+    def pins(self):
+        for inst in self.gates:
+            for pin, (direction, net) in sorted(self.netlist.insts[inst][1].items()):
+                if direction == 'INPUT':
+                    yield inst, pin, net
+
+    def evaluate(self, leaves, mask, pins=None):
+        value = dict(leaves)
+        pins = pins or {}
+        for inst in self.gates:
+            master, conns = self.netlist.insts[inst]
+            inputs = {pin: pins.get((inst, pin), value[net])
+                      for pin, (direction, net) in conns.items() if direction == 'INPUT'}
+            for pin, (direction, net) in conns.items():
+                if direction == 'OUTPUT':
+                    value[net] = gate_function(self.functions, master, pin)(inputs, mask)
+        return value
+
+
+READ_SAMPLES = 16384
+
+
+def read_back(netlist, seed, status_net):
+    """The point where the saturation flag enters bit 15 of the read value, found by simulating the next
+    state of read_data[15] with the change made there."""
+    d_net, q_net = netlist.d('read_data[15]'), netlist.q('read_data[15]')
+    cone = Cone(netlist, d_net)
+    status_cone = Cone(netlist, status_net)
+    mask = (1 << READ_SAMPLES) - 1
+    generator = random.Random(seed)
+
+    # Bit 15 of each address. RESIDUALS reads residual_primal's bit 15, a magnitude's sign that is always 0,
+    # and its flop is gone from the netlist.
+    sources = {4: 'cfg_tol_primal[15]', 5: 'cfg_rho[15]', 33: 'u_regs.solve_cycles[15]'}
+    sources.update({6 + pair: 'cfg_q[%d]' % (32 * pair + 15) for pair in range(6)})
+    sources.update({12 + pair: 'cfg_r[%d]' % (32 * pair + 15) for pair in range(2)})
+    sources.update({16 + state: 'cfg_x_min[%d]' % (16 * state + 15) for state in range(12)})
+    sources.update({28 + axis: 'cfg_u_min[%d]' % (16 * axis + 15) for axis in range(4)})
+
+    # Stimulus: every net feeding the cone random, ties constant, a quarter of the reads to STATUS
+    leaves = {}
+    for net in sorted(cone.leaves | status_cone.leaves | {netlist.q(name) for name in sources.values()}):
+        driver = netlist.driver.get(net)
+        master = netlist.insts[driver][0] if driver else ''
+        leaves[net] = mask if master.startswith('sg13g2_tiehi') else 0 if master.startswith('sg13g2_tielo') \
+            else generator.getrandbits(READ_SAMPLES)
+    addresses = [1 if generator.random() < 0.25 else generator.randrange(64) for sample in range(READ_SAMPLES)]
+    at = [0] * 64
+    for sample, address in enumerate(addresses):
+        at[address] |= 1 << sample
+    address_nets = [netlist.q('read_address[%d]' % bit) for bit in range(6)]
+    for bit, net in enumerate(address_nets):
+        leaves[net] = sum(at[address] for address in range(64) if (address >> bit) & 1)
+    flag = generator.getrandbits(READ_SAMPLES)
+
+    def next_state(forced=None, pins=None):
+        return cone.evaluate({**leaves, **(forced or {})}, mask, pins)[d_net]
+
+    # Load and hold are found where the next state follows a register: RHO's bit 15 on a read of RHO, and
+    # read_data[15] itself. In the other samples the register is in reset.
+    rho = {net: mask if (5 >> bit) & 1 else 0 for bit, net in enumerate(address_nets)}
+    rho_net = netlist.q('cfg_rho[15]')
+    load = next_state({**rho, rho_net: mask}) ^ next_state({**rho, rho_net: 0})
+    hold = next_state({q_net: mask}) ^ next_state({q_net: 0})
+    status = status_cone.evaluate(leaves, mask)[status_net]
+    if status != at[1]:
+        sys.exit('eco_nets: FAIL %s does not decode the STATUS read address' % status_net)
+
+    def count(signature):
+        return bin(signature).count('1')
+    if count(load & status) < 256 or count(hold) < 256:
+        sys.exit('eco_nets: FAIL read_data[15] loads a STATUS read in %d samples and holds in %d, too few'
+                 % (count(load & status), count(hold)))
+
+    # Revision A's next state and revision B's
+    read_value = 0
+    for address, name in sources.items():
+        register = leaves[netlist.q(name)] ^ (mask if name in netlist.set_registers else 0)
+        read_value |= at[address] & register
+    expected_a = (load & read_value) | (hold & leaves[q_net])
+    expected_b = expected_a | (load & status & flag)
+    state = cone.evaluate(leaves, mask)
+
+    # Where bit 15 of the read value (or its inverse) enters, and the load select (or the hold select) for a
+    # term that would also reach the next state while the register holds. Of the select's copies the one
+    # nearest to D is taken.
+    points = []
+    for inst, pin, net in cone.pins():
+        if (state[net] ^ read_value) & load == 0:
+            points.append((inst, pin, net, False))
+        elif (state[net] ^ read_value) & load == load:
+            points.append((inst, pin, net, True))
+    active = load | hold
+    selects = []
+    for net in cone.distance:
+        if (state[net] ^ hold) & active == 0:
+            selects.append((net, False))
+        elif (state[net] ^ load) & active == 0:
+            selects.append((net, True))
+    selects.sort(key=lambda select: (cone.distance[select[0]], -strength(netlist, select[0]), select[0]))
+
+    # The change at each point: status_read & flag ORed into the value, or its NAND ANDed into the inverse,
+    # first alone, then qualified by the select
+    term = status & flag
+    qualifiers = [None] + selects[:1]
+    qualified = []
+    for inst, pin, net, inverted in points:
+        for select in qualifiers:
+            change = term
+            if select:
+                change &= state[select[0]] ^ (0 if select[1] else mask)
+            signal = state[net] & ~change & mask if inverted else state[net] | change
+            if next_state(pins={(inst, pin): signal}) == expected_b:
+                qualified.append((inst, pin, net, inverted, select))
+                break
+    if not qualified:
+        sys.exit("eco_nets: FAIL no net of read_data[15]'s next-state cone takes the STATUS flag (%d carry bit 15 "
+                 "of the read value, %d the load select; revision A's next state differs from the model in %d "
+                 "of %d samples)" % (len(points), len(selects), count(state[d_net] ^ expected_a), READ_SAMPLES))
+    if len(qualified) > 1:
+        sys.exit("eco_nets: FAIL %d nets of read_data[15]'s next-state cone take the STATUS flag: %s"
+                 % (len(qualified), ', '.join('%s at %s/%s' % (net, inst, pin)
+                                              for inst, pin, net, inverted, select in qualified)))
+    inst, pin, net, inverted, select = qualified[0]
+    if sum(1 for direction, other in netlist.insts[inst][1].values() if other == net) != 1:
+        sys.exit('eco_nets: FAIL %s takes %s on more than one pin' % (inst, net))
+
+    found = {'read15_gate': (inst, False), 'read15_not_value': (net, not inverted)}
+    report = [('read15 %s value' % ('inverted' if inverted else 'read'), '%s at %s/%s' % (net, inst, pin), 'same')]
+    if select:
+        found['read15_hold'] = (select[0], select[1])
+        report.append(('read15 hold select', select[0], 'inverted' if select[1] else 'same'))
     return found, report
 
 

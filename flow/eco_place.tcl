@@ -295,15 +295,43 @@ set flag_cells {eco_flag_d eco_no_lane_event eco_no_cost_event eco_no_mac_event 
     eco_mac_saturation_any eco_flag_read}
 
 # STATUS bit 15
-# The flag enters bit 15 of the loaded value only in a cycle that loads read_data, which is where the hold
-# select is 0. NAND3B: !(!A_N & B & C). The flag reaches the read mux from a buffer beside the flop.
+# The flag enters bit 15 of the read value at the one pin of read_data[15]'s next-state logic that
+# eco_nets.py found. Where that pin also reaches D while the register holds, the term is qualified by the
+# load select, which eco_nets.py gives as the hold select or its inverse. The flag reaches the read mux from
+# a buffer beside the flop.
 set flag_read [gate sg13g2_buf_4 flag_read [list A $flag_q]]
-set status_flag [gate sg13g2_nand3b_1 status_flag [list A_N [lindex [tapped read15_hold] 0] \
-    B [lindex [tapped status_read] 0] C $flag_read]]
-set read_value [gate sg13g2_and2_1 read_value15 [list A [existing_net $eco_net(read15_not_value)] B $status_flag]]
+if {![info exists eco_net(read15_hold)]} {
+    set status_flag [gate sg13g2_nand2_1 status_flag [list A [lindex [tapped status_read] 0] B $flag_read]]
+} elseif {$eco_inverted(read15_hold)} {
+    set status_flag [gate sg13g2_nand3_1 status_flag [list A [lindex [tapped read15_hold] 0] \
+        B [lindex [tapped status_read] 0] C $flag_read]]
+} else {
+    # NAND3B: !(!A_N & B & C)
+    set status_flag [gate sg13g2_nand3b_1 status_flag [list A_N [lindex [tapped read15_hold] 0] \
+        B [lindex [tapped status_read] 0] C $flag_read]]
+}
+
+# The read value's net keeps its other loads and leaves the read gate's pin to the new gate
 set read_gate [$block findInst $eco_net(read15_gate)]
-[$read_gate findITerm A1] disconnect
-[$read_gate findITerm A1] connect $read_value
+set read_pins {}
+foreach iterm [$read_gate getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $eco_net(read15_not_value)} {
+        lappend read_pins $iterm
+    }
+}
+if {[llength $read_pins] != 1} {
+    utl::error FLW 205 "$eco_net(read15_gate) takes $eco_net(read15_not_value) on [llength $read_pins] pins, not one"
+}
+set read_pin [lindex $read_pins 0]
+set value_net [existing_net $eco_net(read15_not_value)]
+if {$eco_inverted(read15_not_value)} {
+    # The net carries the value itself. NAND2B: !(!A_N & B) = value | (status_read & flag)
+    set read_value [gate sg13g2_nand2b_1 read_value15 [list A_N $value_net B $status_flag]]
+} else {
+    set read_value [gate sg13g2_and2_1 read_value15 [list A $value_net B $status_flag]]
+}
+$read_pin disconnect
+$read_pin connect $read_value
 
 # Scan: the flop goes into the chain ahead of the scan flop nearest to the leaf's driver
 lassign [inst_centre $leaf_driver] leaf_x leaf_y
