@@ -151,14 +151,49 @@ of 0.716 ns at read_data[2]. The stream ports' clock-gate enables
 (``make port-enables``): s_axis_tvalid 11 gates at 0.535 ns,
 m_axis_tready 12 gates at 1.851 ns.
 
+Revision B on the new base
+--------------------------
+
+``make eco`` first stopped in eco_nets.py: "the A21OI of read_data[15] does
+not take the inverted read value on A1". The structural check of STATUS bit
+15's read-back had passed on release 1.2 only because cfg_rho[15] happened to
+be 0 in the hold samples. The read-back point is now found by function
+(commit fbe4aae), and release 1.2's eco_nets.tcl comes out the same. With it,
+``make eco`` in the repository's build made revision B in 62 minutes:
+
+    eco-count: PASS 161 cells changed (159 added, 0 removed, 2 resized, 0 moved), within the limit of 300
+    eco-flop: PASS u_mac_engine.saturation_flag$_DFF_PN0_ on ungated leaf clknet_leaf_added_5 (5 of 8 sinks), flop 286 of chain 5, wired to its neighbours
+
+The flow's final timing reads setup -0.101 ns at the slow corner and hold
++0.032 ns. ``make eco-handoff-views eco-design`` and ``make eco-signoff-run``
+then failed revision B on these checks:
+
+    FAIL  electrical   16 of 19 items passed
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst place12263/X 9 (at most 8)
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.12911 ns (at least 0), u_vector_unit.g_lane[2].u_lane.product[1]$_DFF_P_/Q to u_mac_engine.saturation_flag$_DFF_PN0_/D
+    FAIL  gatesim      12 of 24 items passed
+            fail final/test=workload: ... read of 0x04 gave 000790c2, expected 000710c2
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 1 of 5212 registers' next states differ from the synthesised netlist: read_data[15]
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 1680 of 5249 registers' next states differ from the RTL: mac_bank, ...
+
+STATUS reads return bit 15 set where revision B's model expects 0 from the
+first reads on, so the ECO's netlist is wrong in the saturation flag or its
+read-back. The equivalence check paired every register but the flag, whose
+name differs, so the flag's own next state was not compared. The cause was
+not found in this run. The fanout of 9 is the flag's RESET_B on b_valid's
+reset net, and the setup miss is the lane-2 cost event into the flag (an
+a21oi_1 with seven loads). The rtl check's 1,680 registers were not read
+further.
+
 Not run or open
 ---------------
 
-- ``make eco`` stopped in eco_nets.py: "the A21OI of read_data[15] does not
-  take the inverted read value on A1". Revision B's read-back tap of STATUS
-  bit 15 is still found by gate structure, and the new netlist maps the read
-  mux differently. Revisions B and B1 are therefore not made on the new base.
+- Revision B fails sign-off on the new base (above), and revision B1, which
+  starts from it, is not made.
 - No fresh-clone ``make signoff`` and no ``--release`` run on the new base.
 - On the new base the reset net of IRQ_ENABLE bits 0 and 1 had eight loads
-  at the time of the choice, so revision B1's new flop needs a spare buffer
-  or another copy of that net.
+  at the time of the spare choice, so revision B1's new flop needs a spare
+  buffer or another copy of that net. This is not committed yet.

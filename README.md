@@ -104,9 +104,12 @@ Main has reached:
 
 Open on main:
 
-- Revision B is not made on the new base: `make eco` stops in eco_nets.py,
-  whose read-back tap of STATUS bit 15 still expects release 1.2's gate
-  structure of the read mux. Revision B1 waits on it.
+- Revision B fails sign-off on the new base (runs/22). Its taps are now
+  found by function and `make eco` makes it within the count (161 cells
+  changed, the flag on the reserved leaf and in chain 5), but STATUS reads
+  return bit 15 set where the model expects 0 (gatesim, equivalence and rtl
+  fail), setup misses by 0.129 ns on the lane-2 cost event into the flag, and
+  the flag's reset net has a fanout of 9. Revision B1 waits on it.
 - No fresh-clone `make signoff` of the three revisions and no `--release`
   run; release 1.3 is not named.
 - The share of u_regs's endpoints with 0.545 ns fell to 68.4% (trial 97.4%,
