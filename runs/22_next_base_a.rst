@@ -179,7 +179,12 @@ then failed revision B on these checks:
     FAIL  rtl          4 of 6 items passed
             fail registers: 1680 of 5249 registers' next states differ from the RTL: mac_bank, ...
 
-STATUS reads return bit 15 set where revision B's model expects 0 from the
+The run's verdict:
+
+    SIGNOFF FAIL mooring_qp_eco (not signed off): 22 passed; failed: gatesim, equiv, rtl, power, ir, slack, electrical, goals; not applicable: rebuilt, levels, faults, record
+
+The power, IR and goals checks fail because the workload itself fails on the
+final netlist. STATUS reads return bit 15 set where revision B's model expects 0 from the
 first reads on, so the ECO's netlist is wrong in the saturation flag or its
 read-back. The equivalence check paired every register but the flag, whose
 name differs, so the flag's own next state was not compared. The cause was
