@@ -25,6 +25,7 @@ read_spef $::env(B1_START_SPEF)_slow.spef
 set ::clock_tree_built 1
 read_constraints func
 set setup [b1_read_setup $nets]
+set full [b1_full_taps $nets $revision]
 
 # Groups whose spares are free, for each part
 set parts [b1_revision_parts $revision]
@@ -126,7 +127,7 @@ proc worst_margin {rows patterns} {
         lassign $row label name slack need
         foreach pattern $patterns {
             if {[string match $pattern $label]} {
-                set margin [expr {$slack eq "none" ? -999.0 : $slack - $need}]
+                set margin [expr {[b1_timed $slack] ? $slack - $need : -999.0}]
                 if {$worst eq "" || $margin < $worst} {
                     set worst $margin
                     set worst_label $label
@@ -143,14 +144,15 @@ proc worst_margin {rows patterns} {
 
 # A candidate is {met, worst setup margin, groups, wire, choice, worst row, hold margin, pinned, and the
 # margins of IRQ_ENABLE, read_data[2], irq_request and the taps}
-set setup_rows {{IRQ_ENABLE *} {read_data*} {irq_request*} {tap *}}
+set setup_rows {{IRQ_ENABLE *} {read_data*} {irq_request*} {tap *} {moved *} {recovery *}}
 set candidates {}
 foreach choice $choices {
     lassign $choice register interrupt read_back
     set chosen [list register $register interrupt $interrupt read_back $read_back {*}$flag]
-    set rows [b1_rows $nets $chosen $setup $hold 0]
+    set plan [b1_plan $full $chosen $setup]
+    set rows [b1_rows $nets $chosen $setup $hold 0 $plan]
     set wire 0.0
-    foreach element [b1_reaches $nets $chosen] {
+    foreach element [b1_reaches $nets $chosen $plan] {
         set wire [expr {$wire + [lindex $element 2]}]
     }
     set pinned 1
@@ -161,8 +163,8 @@ foreach choice $choices {
     }
     lassign [worst_margin $rows $setup_rows] margin worst_label
     set candidate [list [expr {![llength [b1_faults $rows]]}] $margin [llength [lsort -unique $choice]] \
-        [format %.1f $wire] $choice $worst_label [lindex [worst_margin $rows {{hold *}}] 0] $pinned]
-    foreach patterns {{{IRQ_ENABLE *}} {{read_data*}} {{irq_request*}} {{tap *}}} {
+        [format %.1f $wire] $choice $worst_label [lindex [worst_margin $rows {{hold *} {removal *}}] 0] $pinned]
+    foreach patterns {{{IRQ_ENABLE *}} {{read_data*}} {{irq_request*}} {{tap *} {moved *}}} {
         lappend candidate [lindex [worst_margin $rows $patterns] 0]
     }
     lappend candidates $candidate
@@ -196,7 +198,8 @@ if {$best eq ""} {
 }
 lassign $best met margin count wire choice
 set chosen [list register [lindex $choice 0] interrupt [lindex $choice 1] read_back [lindex $choice 2] {*}$flag]
-set rows [b1_rows $nets $chosen $setup $hold]
+set plan [b1_plan $full $chosen $setup]
+set rows [b1_rows $nets $chosen $setup $hold 1 $plan]
 set faults [b1_faults $rows]
 
 # Report
@@ -222,8 +225,11 @@ lappend report "Choice: [choice_text $chosen]"
 lappend report [format "Worst setup margin %s ns (%s), hold margin %s ns, %s um of new wire" $margin \
     [lindex $best 5] [lindex $best 6] $wire]
 lappend report "Rule: the register, the interrupt gates and the read-back gates take one group whose spares are free, or are\
-split over two, and the flag buffer takes the group nearest the flag's read net. A candidate that meets every need\
-ranks first, then the larger worst setup margin to 1 ps, fewer groups, less new wire (taps and links) and the names."
+split over two, and the flag buffer takes the group nearest the flag's read net. A tap that would take its net over\
+the fanout limit of $b1_fanout_limit goes on the copy of the net nearest its spare that has room and keeps the tap's cost,\
+or else moves the net's load nearest a free size-2 buffer of the spare's group onto that buffer. A candidate that meets\
+every need ranks first, then the larger worst setup margin to 1 ps, fewer groups, less new wire (taps and links) and the\
+names."
 if {[llength $b1_pinned_groups]} {
     set alone [choice_text [list register [lindex $free_best 4 0] interrupt [lindex $free_best 4 1] \
         read_back [lindex $free_best 4 2]]]
@@ -232,6 +238,8 @@ register, interrupt and read-back parts would take: $alone (rank 1)."
 } else {
     lappend report "Pinned: none (b1_pinned_groups is empty)."
 }
+lappend report ""
+lappend report {*}[b1_plan_lines $full $plan]
 lappend report ""
 lappend report "Needs of the chosen groups (ns), setup at the slow corner and hold at the fast corner"
 lappend report {*}[b1_row_lines $rows]
@@ -275,5 +283,8 @@ if {[llength $faults]} {
 set out [open $build/b1_groups.tcl.partial w]
 puts $out "# Spare groups of revision B1 on [file normalize $::env(B1_START)], chosen by b1_choose"
 puts $out [list set b1_groups $chosen]
+if {[dict size $plan]} {
+    puts $out [list set b1_full_plan [b1_plan_names $plan]]
+}
 close $out
 file rename -force $build/b1_groups.tcl.partial $build/b1_groups.tcl

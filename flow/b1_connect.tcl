@@ -8,6 +8,8 @@ read_db $::env(B1_START)
 set block [ord::get_db_block]
 set nets [b1_find]
 set groups [b1_read_groups B]
+set plan [b1_read_plan $nets B $groups]
+set nets [b1_plan_nets $nets $plan]
 
 # Spares of the change, in the groups that b1_choose picked
 # Each used gate input and the flop's D must still be on a tie, and each gate output open.
@@ -36,6 +38,16 @@ set warm_inv [spare read_back inv_1]
 set read_gate [spare read_back a21oi]
 set flag_buffer [spare flag buf2_0]
 set used [list $flop $mux $done_nand $flag_nand $flag_nor $frame_inv $request_nor $warm_inv $read_gate $flag_buffer]
+dict for {key way} $plan {
+    if {[lindex $way 0] eq "buffer"} {
+        set buffer [b1_inst [lindex $way 1]]
+        set fault [b1_spare_fault $buffer]
+        if {[llength $fault]} {
+            utl::error FLW {*}$fault
+        }
+        lappend used $buffer
+    }
+}
 
 # Only the used spares and their tie nets lose dont_touch, since odb refuses to disconnect a dont_touch pin
 set touched [dict create]
@@ -68,6 +80,29 @@ proc connect {inst pin net role} {
     }
 }
 set taps {}
+
+# Taps at the fanout limit
+# A tap on a copy needs nothing more. Otherwise the moved load and the new tap hang on the spare buffer,
+# whose input takes the moved load's place, and the full net is routed again whole.
+dict for {key way} $plan {
+    if {[lindex $way 0] ne "buffer"} {
+        continue
+    }
+    lassign $way kind name moved full
+    set buffered [odb::dbNet_create $block b1_${key}_buffered]
+    if {$buffered eq "NULL"} {
+        utl::error FLW 323 "revision B1: net b1_${key}_buffered exists"
+    }
+    set moved_inst [$moved getInst]
+    set moved_pin [[$moved getMTerm] getName]
+    connect [b1_inst $name] A $full tap
+    connect [b1_inst $name] X $buffered new
+    connect $moved_inst $moved_pin $buffered new
+    dict set touched [$full getName] cut
+    dict set nets $key $buffered
+    utl::info FLW 325 "revision B1: [$full getName] is at the fanout limit, so [$moved_inst getName]/$moved_pin\
+moves onto $name, which drives it and the $key tap"
+}
 
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -128,11 +163,17 @@ connect [[dict get $nets warm_pin] getInst] [[[dict get $nets warm_pin] getMTerm
 dict set touched [[dict get $nets warm_term] getName] cut
 
 # Wiring of nets that lost a pin
-# Their old wires still reach the pin they left, so they are routed again whole. Every such net lies on
-# Metal1 to Metal3 in revision B.
+# Their old wires still reach the pin they left, so they are routed again whole on the change's layers. A
+# net wired above them would lose shapes on layers that the change keeps, so it stops the change.
 foreach {name role} $touched {
     if {$role in {tie cut}} {
         set net [$block findNet $name]
+        foreach layer [b1_wire_layers $net] {
+            if {$layer ni $b1_layers} {
+                utl::error FLW 326 "revision B1: $name loses a pin and is routed again whole on [lindex $b1_layers 0] to\
+[lindex $b1_layers end], but revision B wires it on $layer, which the change must keep"
+            }
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

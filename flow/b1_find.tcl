@@ -410,7 +410,7 @@ proc b1_find {{revision B} {select_nets 1}} {
     set b1_mask [expr {(1 << $b1_vectors) - 1}]
     set b1_forces {}
     set b1_context b1_plain
-    foreach cache {b1_plain b1_forced b1_sources b1_gates b1_changed b1_flops} {
+    foreach cache {b1_plain b1_forced b1_sources b1_gates b1_changed b1_flops b1_copy_cache} {
         unset -nocomplain ::$cache
     }
     set ones $b1_mask
@@ -682,6 +682,74 @@ proc b1_fanout {net depth} {
         set front $next
     }
     return [dict keys $found]
+}
+
+# The input net of a net's driver where that is a buffer or an inverter, and 1 for an inverter, or nothing
+proc b1_unary {net} {
+    set gate [b1_gate $net]
+    if {![llength $gate] || [llength [lindex $gate 1]] != 1} {
+        return {}
+    }
+    lassign $gate inst inputs function pins nets
+    set input [lindex $nets 0]
+    if {$input eq "NULL"} {
+        return {}
+    }
+    set high [apply $function 1 1]
+    set low [apply $function 0 1]
+    if {$high == 1 && $low == 0} {
+        return [list $input 0]
+    }
+    if {$high == 0 && $low == 1} {
+        return [list $input 1]
+    }
+    return {}
+}
+
+# Copies of a net: the other nets of its buffer tree, from the source that drives the tree's first buffer or
+# inverter, behind as many inverters as the net modulo 2, as {source copies}. Each copy must also carry the
+# net's vector.
+proc b1_copies {net} {
+    global b1_copy_cache
+    if {[info exists b1_copy_cache($net)]} {
+        return $b1_copy_cache($net)
+    }
+    set source $net
+    set parity 0
+    while {[llength [set up [b1_unary $source]]]} {
+        lassign $up source inverted
+        set parity [expr {$parity ^ $inverted}]
+    }
+    set copies {}
+    set seen [dict create]
+    set stack [list [list $source 0]]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] current level
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen $current]} {
+            continue
+        }
+        dict set seen $current 1
+        if {$level == $parity && $current ne $net} {
+            lappend copies $current
+        }
+        foreach load [b1_loads $current] {
+            foreach output [b1_gate_outputs [$load getInst]] {
+                set up [b1_unary $output]
+                if {[llength $up] && [lindex $up 0] eq $current} {
+                    lappend stack [list $output [expr {$level ^ [lindex $up 1]}]]
+                }
+            }
+        }
+    }
+    set value [b1_eval $net]
+    foreach copy $copies {
+        if {[b1_eval $copy] != $value} {
+            utl::error FLW 374 "revision B1: [$copy getName] in the buffer tree of [$net getName] does not carry its value"
+        }
+    }
+    set b1_copy_cache($net) [list [$source getName] $copies]
+    return $b1_copy_cache($net)
 }
 
 # Of a set of copies with one vector, the copy that the others are buffered from

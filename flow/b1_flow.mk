@@ -138,7 +138,7 @@ endif
 # each group alone, and a failed choice leaves no b1_groups.tcl, so that nothing after it can run.
 define b1_choose_run
 mkdir -p $(1); rm -f $(1)/b1_groups.tcl $(1)/b1_choose.log $(1)/b1_choose.txt; \
-FLOW_BUILD=$(1) B1_START=$(2) B1_START_SPEF=$(3) \
+FLOW_BUILD=$(1) B1_START=$(2) B1_START_SPEF=$(3) B1_BASE_REVISION=$(4) \
 	timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit flow/b1_choose_hold.tcl \
 	> $(1)/b1_choose_hold.log 2>&1 || { tail -n 20 $(1)/b1_choose_hold.log; false; } && \
 { FLOW_BUILD=$(1) B1_START=$(2) B1_START_SPEF=$(3) B1_BASE_REVISION=$(4) B1_CASE=$(strip $(5)) \
@@ -177,6 +177,11 @@ b1-needs: b1-choose
 # best candidate's figures and leave no groups behind
 B1_CHOOSE_FAULTS := 'no choice of spare groups meets every need; the best, register spare_[a-z]*_[0-9]*, ' \
 	'read_data\[2\] D has [0-9.-]* ns, under its need of 5.000 ns'
+
+# Bad case of a tap at the fanout limit: the done net at 8 loads without a copy, and the pinned group without
+# its size-2 buffers
+B1_FANOUT_FAULTS := 'tap done: [^ ]* has 8 loads and takes 1 more, over the fanout limit of 8; it has no copy in a buffer tree' \
+	'and spare_[a-z]*_[0-9]* has no free size-2 buffer'
 b1-choose-fails:
 	@if $(call b1_choose_run,$(B1_NEEDS_DIR)_choose_bad,$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),\
 		tests/cases/b1_choose_bad.tcl); then echo "b1-choose-fails: FAIL the bad case passed"; exit 1; fi
@@ -185,7 +190,16 @@ b1-choose-fails:
 		{ echo "b1-choose-fails: FAIL the choice did not report: $$fault"; exit 1; }; done
 	@test ! -e $(B1_NEEDS_DIR)_choose_bad/b1_groups.tcl || \
 		{ echo "b1-choose-fails: FAIL the failed choice left $(B1_NEEDS_DIR)_choose_bad/b1_groups.tcl"; exit 1; }
+	@if $(call b1_choose_run,$(B1_NEEDS_DIR)_fanout_bad,$(B1_NEEDS_DB),$(B1_NEEDS_SPEF),$(B1_NEEDS_REVISION),\
+		tests/cases/b1_fanout_bad.tcl); then echo "b1-choose-fails: FAIL the tap at the fanout limit passed"; exit 1; fi
+	@for fault in $(B1_FANOUT_FAULTS); do \
+		grep -q "^b1-choose: FAIL the groups that b1_pinned_groups names miss a need.*$$fault" \
+			$(B1_NEEDS_DIR)_fanout_bad/b1_choose.log || \
+		{ echo "b1-choose-fails: FAIL the choice did not report: $$fault"; exit 1; }; done
+	@test ! -e $(B1_NEEDS_DIR)_fanout_bad/b1_groups.tcl || \
+		{ echo "b1-choose-fails: FAIL the failed choice left $(B1_NEEDS_DIR)_fanout_bad/b1_groups.tcl"; exit 1; }
 	@echo "b1-choose-fails: PASS the choice failed on tests/cases/b1_choose_bad.tcl with its best candidate's figures"
+	@echo "b1-choose-fails: PASS the choice failed on tests/cases/b1_fanout_bad.tcl, a tap at the fanout limit without a way"
 
 # Bad case of the check: on the groups chosen for the database, a spare path costing 5 ns must leave the
 # write path and read_data[2] short of their needs

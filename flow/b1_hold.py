@@ -149,6 +149,9 @@ piece_clearance = int(1.0 * dbu)
 cuts = {}
 branches = []
 for name, loads in sorted(new_loads.items()):
+    # A tap on a net that is new or lost a pin is routed whole under that role
+    if roles.get(name) != "tap":
+        continue
     net = block.findNet(name)
     shapes = wire_shapes(net)
     if within_change(shapes):

@@ -17,6 +17,8 @@ if {[info exists ::env(B1_CASE)] && $::env(B1_CASE) ne ""} {
 set revision [expr {[info exists ::env(B1_BASE_REVISION)] ? $::env(B1_BASE_REVISION) : "B"}]
 set nets [b1_find $revision 2]
 set groups [b1_read_groups $revision]
+set full [b1_full_taps $nets $revision]
+set plan [b1_read_plan $nets $revision $groups]
 set hold [b1_read_hold]
 
 read_wire_rc
@@ -24,9 +26,9 @@ read_spef $::env(B1_START_SPEF)_slow.spef
 set ::clock_tree_built 1
 read_constraints func
 
-set rows [b1_rows $nets $groups [b1_read_setup $nets] $hold]
+set rows [b1_rows $nets $groups [b1_read_setup $nets] $hold 1 $plan]
 set faults [b1_faults $rows]
-set lines [b1_row_lines $rows]
+set lines [concat [b1_plan_lines $full $plan] [b1_row_lines $rows]]
 set groups_line "spare groups: [join [lmap {part group} $groups {list $part $group}] {, }]"
 set out [open $::env(B1_OUT) w]
 puts $out "func: setup slack (slow) and hold slack (fast) and their needs (ns) of revision B1's paths on\

@@ -24,6 +24,13 @@ set b1_tap_cost 0.105
 set b1_spare_cost 0.391
 set b1_spare_cost_150 0.545
 
+# Fanout
+# The specification's limit on loads per net. A size-2 spare buffer in front of a spare gate is charged
+# the gate's own share of the spare cost at 100 um, although it drives a shorter wire.
+set b1_fanout_limit 8
+set b1_load_buffers {buf2_1 buf2_0}
+set b1_buffer_cost 0.280
+
 # Route of the touched nets
 # Each branch's pin abuts the held pieces of its own net, which the router counts as shorts it cannot
 # mend, so it always runs every iteration.
