@@ -48,7 +48,8 @@ module mooring_qp (
   logic core_reset_copy_n;
   logic axil_reset_n;
   logic axil_reset_copy_n;
-  logic axil_port_reset_n;
+  logic core_reset_clk_n;
+  logic core_reset_axil_n;
 
   // Register requests
   logic        write_request;
@@ -175,7 +176,8 @@ module mooring_qp (
     .core_reset_copy_n (core_reset_copy_n),
     .axil_reset_n      (axil_reset_n),
     .axil_reset_copy_n (axil_reset_copy_n),
-    .axil_port_reset_n (axil_port_reset_n)
+    .core_reset_clk_n  (core_reset_clk_n),
+    .core_reset_axil_n (core_reset_axil_n)
   );
 
   qp_stream_in u_stream_in (
@@ -218,8 +220,9 @@ module mooring_qp (
     .axil_clk          (axil_clk),
     .reset_n           (axil_reset_n),
     .reset_copy_n      (axil_reset_copy_n),
-    .port_reset_n      (axil_port_reset_n),
-    .core_reset_copy_n (core_reset_copy_n),
+    .core_reset_n      (core_reset_n),
+    .core_reset_clk_n  (core_reset_clk_n),
+    .core_reset_axil_n (core_reset_axil_n),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -257,6 +260,7 @@ module mooring_qp (
     .reset_n           (core_reset_n),
     .reset_copy_n      (core_reset_copy_n),
     .axil_reset_copy_n (axil_reset_copy_n),
+    .core_reset_axil_n (core_reset_axil_n),
     .axil_clken        (axil_clken),
     .write_request     (write_request),
     .write_address     (write_address),

@@ -1,13 +1,15 @@
 // AXI4-Lite slave on axil_clk, taking one write and one read at a time.
 // A taken access is passed to qp_regs as a request level that stays high until qp_regs raises its
-// acknowledge, and a new request waits until that acknowledge has fallen again. core_available follows the
-// core reset, and while it is low the READY outputs stay low and an access in flight is answered SLVERR.
+// acknowledge, and a new request waits until that acknowledge has fallen again. The interface is outside the
+// core reset and samples it at axil_clk edges: from the first edge after rst_n falls it raises no READY and
+// no request, and it answers every access not yet answered with SLVERR itself.
 module qp_axil_if (
   input  logic        axil_clk,
   input  logic        reset_n,
   input  logic        reset_copy_n,
-  input  logic        port_reset_n,
-  input  logic        core_reset_copy_n,
+  input  logic        core_reset_n,
+  input  logic        core_reset_clk_n,
+  input  logic        core_reset_axil_n,
 
   input  logic [7:0]  s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -43,6 +45,8 @@ module qp_axil_if (
 );
 
   logic core_available;
+  logic core_answerable;
+  logic core_ready;
   logic write_ready;
   logic write_pending;
   logic write_taken;
@@ -55,13 +59,20 @@ module qp_axil_if (
   logic read_slave_error;
 
   // Core hold-off
-  always_ff @(posedge axil_clk or negedge port_reset_n) begin
-    if (!port_reset_n) begin
+  // Every flop below resets on the synchronous copy of axil_rst_n and samples the core reset only as data,
+  // so the outputs, the handshake record and the answers change only at axil_clk edges. Answers see the
+  // core reset through flops alone. READY and the requests also stop on the unsampled reset, so that
+  // nothing is taken or sent on after the first axil_clk edge that follows the fall of rst_n.
+  always_ff @(posedge axil_clk) begin
+    if (!reset_copy_n) begin
       core_available <= 1'b0;
     end else begin
-      core_available <= core_reset_copy_n;
+      core_available <= core_reset_n & ((core_reset_clk_n & core_reset_axil_n) | ~core_available);
     end
   end
+
+  assign core_answerable = core_available & core_reset_clk_n;
+  assign core_ready = core_answerable & core_reset_n & core_reset_axil_n;
 
   // READY outputs
   assign s_axil_awready = write_ready;
@@ -70,13 +81,13 @@ module qp_axil_if (
   assign write_taken = write_ready & s_axil_awvalid & s_axil_wvalid;
   assign read_taken = read_ready & s_axil_arvalid;
 
-  always_ff @(posedge axil_clk or negedge port_reset_n) begin
-    if (!port_reset_n) begin
+  always_ff @(posedge axil_clk) begin
+    if (!reset_copy_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else begin
-      write_ready <= core_available & ~write_ready & ~write_pending & ~s_axil_bvalid & s_axil_awvalid & s_axil_wvalid;
-      read_ready <= core_available & ~read_ready & ~read_pending & ~s_axil_rvalid & s_axil_arvalid;
+      write_ready <= core_ready & ~write_ready & ~write_pending & ~s_axil_bvalid & s_axil_awvalid & s_axil_wvalid;
+      read_ready <= core_ready & ~read_ready & ~read_pending & ~s_axil_rvalid & s_axil_arvalid;
     end
   end
 
@@ -100,27 +111,27 @@ module qp_axil_if (
       read_request <= 1'b0;
     end else begin
       if (write_request) begin
-        write_request <= core_available & ~write_ack;
+        write_request <= core_ready & ~write_ack;
       end else begin
-        write_request <= core_available & ~write_ack & (write_taken | write_pending);
+        write_request <= core_ready & ~write_ack & (write_taken | write_pending);
       end
 
       if (read_request) begin
-        read_request <= core_available & ~read_ack;
+        read_request <= core_ready & ~read_ack;
       end else begin
-        read_request <= core_available & ~read_ack & (read_taken | read_pending);
+        read_request <= core_ready & ~read_ack & (read_taken | read_pending);
       end
     end
   end
 
   // Responses
-  assign write_answer = write_pending & (~core_available | (write_request & write_ack));
-  assign read_answer = read_pending & (~core_available | (read_request & read_ack));
+  assign write_answer = write_pending & (~core_answerable | (write_request & write_ack));
+  assign read_answer = read_pending & (~core_answerable | (read_request & read_ack));
   assign s_axil_bresp = {write_slave_error, 1'b0};
   assign s_axil_rresp = {read_slave_error, 1'b0};
 
-  always_ff @(posedge axil_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge axil_clk) begin
+    if (!reset_copy_n) begin
       write_pending <= 1'b0;
       s_axil_bvalid <= 1'b0;
       write_slave_error <= 1'b0;
@@ -128,7 +139,6 @@ module qp_axil_if (
       s_axil_rvalid <= 1'b0;
       read_slave_error <= 1'b0;
       s_axil_rdata <= 32'd0;
-      irq <= 1'b0;
     end else begin
       if (write_taken) begin
         write_pending <= 1'b1;
@@ -138,7 +148,7 @@ module qp_axil_if (
 
       if (write_answer) begin
         s_axil_bvalid <= 1'b1;
-        write_slave_error <= ~core_available | write_error;
+        write_slave_error <= ~core_answerable | write_error;
       end else if (s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
       end
@@ -151,12 +161,19 @@ module qp_axil_if (
 
       if (read_answer) begin
         s_axil_rvalid <= 1'b1;
-        read_slave_error <= ~core_available | read_error;
-        s_axil_rdata <= core_available ? read_data : 32'd0;
+        read_slave_error <= ~core_answerable | read_error;
+        s_axil_rdata <= core_answerable ? read_data : 32'd0;
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
       end
+    end
+  end
 
+  // Interrupt
+  always_ff @(posedge axil_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      irq <= 1'b0;
+    end else begin
       irq <= irq_request;
     end
   end

@@ -8,6 +8,7 @@ module qp_regs (
   input  logic              reset_n,
   input  logic              reset_copy_n,
   input  logic              axil_reset_copy_n,
+  input  logic              core_reset_axil_n,
   input  logic              axil_clken,
 
   input  logic              write_request,
@@ -107,8 +108,8 @@ module qp_regs (
 
   // Request arbitration
   // A write waiting together with a read goes first.
-  assign write_waiting = axil_reset_copy_n & write_request & ~write_ack;
-  assign read_waiting = axil_reset_copy_n & read_request & ~read_ack & ~write_waiting;
+  assign write_waiting = axil_reset_copy_n & core_reset_axil_n & write_request & ~write_ack;
+  assign read_waiting = axil_reset_copy_n & core_reset_axil_n & read_request & ~read_ack & ~write_waiting;
   assign write_taken = axil_clken & write_waiting;
   assign read_taken = axil_clken & read_waiting;
 
