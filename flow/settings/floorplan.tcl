@@ -1,8 +1,8 @@
 # Mooring-QP floorplan settings
 
 # Standard cells, scan included, and macros fill core_utilization of the core, in a die aspect_ratio wide.
-# With 0.63 mm2 of cells and 0.88 mm2 of macros that is a core of 2.79 mm2, 1871 x 1489 um, in a die of
-# 1901 x 1520 um. The margins are whole sites and rows, so the core starts on the cell grid.
+# With 0.63 mm2 of cells and 0.88 mm2 of macros that is a core of 2.80 mm2, 1872.00 x 1493.10 um, in a die
+# of 1902.72 x 1523.34 um. The margins are whole sites and rows, so the core starts on the cell grid.
 set core_utilization 0.54
 set aspect_ratio 1.25
 # Release 1.2's outline, from the frozen RTL at core_utilization and aspect_ratio, is kept for the next base.
@@ -30,7 +30,7 @@ set macro_gap 160.0
 
 # Cell bands between the macro rows, north to south, as shares of the height that macros and halos leave.
 # The four macro rows take 118.78 + 2 x 191.34 + 118.78 = 620 um of the core height and their seven halos
-# inside the core 280 um, which leaves about 590 um for the bands at 1489 um. The MAC band between the
+# inside the core 280 um, which leaves about 593 um for the bands in the core height of 1493.10 um. The MAC band between the
 # matrix rows holds the lanes and the tree; the vector band holds the vector unit, sequencer and
 # registers; the bands under R and along the south edge hold the stream-in parser and the AXI4-Lite
 # interface.
