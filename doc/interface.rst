@@ -113,6 +113,8 @@ cause name           found at
 3     late tlast     the last payload beat of the last segment without tlast
 ===== ============== =============================================================
 
+When one beat shows more than one cause, the lowest cause number is reported.
+
 Every payload beat taken before the error is written, the beat that carries an
 early tlast or lacks a late one included. A header with an error writes
 nothing. After the error, beats are taken and dropped up to and including the
@@ -131,7 +133,7 @@ rows 0 to 506, R words 0 to 62, x_0 words 0 to 2). Frames that write part of a
 range are good, and change no flag. A frame error and rst_n clear all three.
 problem_valid is the AND of the three, and a start needs it.
 
-warm_valid is set when a solve completes (its last output beat is taken). It
+warm_valid is set when a solve completes, together with STATUS.done. It
 is cleared by rst_n and by a frame error. A warm start while it is clear runs
 as a cold start.
 
@@ -148,12 +150,14 @@ A solve starts in either of two ways:
 In both cases CTRL.warm selects a warm start (the value written with the start
 bit, for a start by register). The core then runs the solve of the
 specification and sends z_0 to z_14, one stage a beat, on the output stream
-(elements 0 to 3 are axes 0 to 3), with tlast on z_14. STATUS.done is set when
-the last beat is taken. STATUS.converged, STATUS.iterations and RESIDUALS then
+(elements 0 to 3 are axes 0 to 3), with tlast on z_14. STATUS.done and
+warm_valid are set at the clk edge after the one that takes the last output
+beat. STATUS.converged, STATUS.iterations and RESIDUALS then
 give the outcome of the solve.
 
-STATUS.busy is 1 from the first beat of a frame to its tlast, and from the
-start of a solve to its last output beat. While a solve or its output runs, the
+STATUS.busy is 1 from the first beat of a frame until its outcome is known,
+two cycles after its tlast beat, and from the start of a solve until
+STATUS.done is set. While a solve or its output runs, the
 input stream takes no beat (s_axis_tready is 0). After the tlast beat of a good
 frame that starts a solve, the input takes no further beat until that solve's
 output is done.
@@ -195,9 +199,12 @@ offset  name         access   reset        fields
 ======= ============ ======== ============ =====================================================
 
 The cycle counts let the host check its timing margin. SOLVE_CYCLES stops at
-65,535. An iteration is counted from the start of its terminal stage to the
-end of its residual test, and a forward stage from its first matrix read to the
-first matrix read of the next stage.
+65,535. PERF counts an iteration from the first cycle of its terminal stage,
+after the four cycles that load xref_15 and s, to the cycle of its residual
+test. At eight lanes it reads 1,091, five cycles less than the 1,096-cycle
+iteration period. A forward stage is counted from its first matrix read to the
+first matrix read of the next stage. PERF is cleared when a solve starts and
+then holds the longest iteration and forward stage of that solve so far.
 
 STATUS:
 
@@ -307,8 +314,8 @@ Access rules
 - Writes to STATUS (write 1 to clear) and IRQ_ENABLE are taken at any time.
   IRQ_ENABLE ignores bits 31:2 of the write data in revisions A and B, and bits
   31:3 in revision B1.
-- A write to ITER_LIMIT whose bits 4:0 are 0 or more than 16 answers SLVERR and
-  changes nothing. Bits 31:5 are ignored.
+- A write to ITER_LIMIT with lane 0 enabled whose bits 4:0 are 0 or more than
+  16 answers SLVERR and changes nothing. Bits 31:5 are ignored.
 - A write to RESIDUALS, SOLVE_CYCLES or PERF, and any access to an address not
   in the table, answers SLVERR and changes nothing. Such a read returns 0.
 - The slave takes one write and one read at a time. AWREADY and WREADY rise

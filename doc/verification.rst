@@ -38,14 +38,19 @@ The ten runs take about 1.2 s of simulation together.
 
 The workload run gives the cycle figures of the specification's goals:
 
-======================== ========= ==========
-figure                   measured  bound
-======================== ========= ==========
-iteration cycles         1,091     1,400
-forward stage cycles     32        37
-solve cycles (16 iter.)  17,737    22,425
-update cycles            19,833    28,750
-======================== ========= ==========
+=================================================== ========= ==========
+figure                                              measured  bound
+=================================================== ========= ==========
+iteration period (SOLVE_CYCLES, 16 and 2 iter.)     1,096     1,400
+iteration as PERF counts it                         1,091
+forward stage cycles (PERF)                         32        37
+solve cycles, 16 iterations (SOLVE_CYCLES)          17,710    22,425
+start to last output beat, 16 iterations            17,737
+update cycles, first input beat to last output beat 19,833    28,750
+=================================================== ========= ==========
+
+PERF's iteration span starts after the four cycles that load xref_15 and s,
+so it is five cycles shorter than the iteration period.
 
 Coverage and mutants
 --------------------
@@ -241,8 +246,8 @@ timing check on a late beat         fails at event 1                           m
 lines covered                       99.7% (1,163 of 1,166)                     make eco-signoff-function
 branches covered                    98.9% (533 of 539)                         make eco-signoff-function
 mutants caught                      28 of 30, and 19 of 20 in control logic    make eco-signoff-function
-iteration and forward stage cycles  1,091 and 32, as in revision A             make eco-signoff-function
-solve and update cycles             17,737 and 19,833, as in revision A        make eco-signoff-function
+PERF iteration and forward stage    1,091 and 32, as in revision A             make eco-signoff-function
+SOLVE_CYCLES (16 iter.) and update  17,710 and 19,833, as in revision A        make eco-signoff-function
 =================================== ========================================== ==========================
 
 The lines and branches not reached are revision A's. The three survivors of
@@ -392,8 +397,8 @@ revision B's trace, one beat wrong  fails at event 1 (late) and 2 (data)       m
 lines covered                       99.743% (1,163 of 1,166)                   make b1-signoff-function
 branches covered                    98.887% (533 of 539)                       make b1-signoff-function
 mutants caught                      28 of 30, and 19 of 20 in control logic    make b1-signoff-function
-iteration and forward stage cycles  1,091 and 32, as in revision B             make b1-signoff-function
-solve and update cycles             17,737 and 19,833, as in revision B        make b1-signoff-function
+PERF iteration and forward stage    1,091 and 32, as in revision B             make b1-signoff-function
+SOLVE_CYCLES (16 iter.) and update  17,710 and 19,833, as in revision B        make b1-signoff-function
 =================================== ========================================== ==========================
 
 On revision B's RTL each run fails at its first read-back of IRQ_ENABLE.sat or

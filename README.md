@@ -41,9 +41,9 @@ command's own extraction.
 | pin edges (west, east, south, none north) | as specified | check-targets passes | pins and pin order frozen, 0 changes | pins and pin order frozen, 0 changes | 19 | closed |
 | signals Metal1-Metal5, grid Metal5 and TopMetal1 | as specified | routing and check-targets pass | routing passes | routing passes; new wiring on Metal1 to Metal3 only | 19 | closed |
 | static IR drop per rail | 2.5% | 0.0248% (VSS), 0.0245% (VDD) at 39.01 mW | 0.025% (VSS), 0.0247% (VDD) at 38.97 mW | 0.0251% (VSS), 0.0247% (VDD) at 38.94 mW | 19 | closed |
-| iteration cycles | 1,400 | 1,091 | 1,091 | 1,091 | bench workload; 19 | closed |
+| iteration period, cycles (from SOLVE_CYCLES of the 16- and 2-iteration solves) | 1,400 | 1,096 | 1,096 | 1,096 | bench workload; 19 | closed |
 | forward stage cycles | 37 | 32 | 32 | 32 | bench workload; 19 | closed |
-| solve cycles, 16 iterations | 22,425 | 17,737 | 17,737 | 17,737 | bench workload; 19 | closed |
+| solve cycles, 16 iterations (SOLVE_CYCLES) | 22,425 | 17,710 | 17,710 | 17,710 | bench workload; 19 | closed |
 | update cycles | 28,750 | 19,833 | 19,833 | 19,833 | bench workload; 19 | closed |
 | cell count (estimate about 31,000, ceiling 62,000) | 62,000 | 37,651 synthesized (the size check's count, buffers and ties aside), 50,431 in the final database | 38,457 synthesized, 50,602 in the final database | 37,587 synthesized, 50,602 in the final database (revision B's cells) | 19 | closed (the planned size is corrected in the specification) |
 | ECO size | at most 300 cells added, removed, resized or moved | n/a | 149 added, 0 removed, 4 resized, 0 moved (frozen check); 175 changed in the project's count, which also takes the repair's 22 diodes | 0 added, 0 removed, 0 resized, 0 moved (metal-only); 10 spares reconnected, 51 nets rerouted | 19 | closed |
