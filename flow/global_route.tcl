@@ -35,10 +35,13 @@ if {$overflow > 0} {
 # Repair with route parasitics
 # Nets between the bands run around the macro rows through g, longer than placement estimated them.
 # repair_design runs again after repair_timing, whose buffer removal can leave a long net undriven.
+# The incremental route of the repairs' changes may leave overflow, which the full route at the end of the
+# stage clears (GRT-0116 stopped the stage on the hold buffers of the AXI4-Lite reset change).
 proc route_changes {} {
+    global build
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/7_global_route_incremental.rpt
 }
 
 estimate_parasitics -global_routing
@@ -94,6 +97,13 @@ if {$antennas || $electrical} {
     utl::error FLW 86 "$antennas antenna nets and $electrical slew or capacitance violations after $antenna_rounds rounds"
 }
 check_antennas -report_file $build/7_global_route_antennas.rpt
+
+# Full route of the repaired design, whose guides detailed routing follows
+set overflow [route_and_count 7_global_route_final -verbose]
+utl::info FLW 93 "global route overflow $overflow after the repairs"
+if {$overflow > 0} {
+    utl::error FLW 94 "global route left an overflow of $overflow after the repairs"
+}
 
 # Checks
 check_constraints
