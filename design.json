@@ -62,7 +62,8 @@
       "+test=start_races",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_axil"
+      "+test=reset_axil",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,7 +63,7 @@ the test or run that covers it.
    * - R7
      - medium
      - rst_n asserting while qp_axil_if samples qp_regs (or axil_rst_n while qp_regs samples a write) gave corrupt read data, a split hold-off state or a stray write.
-     - Flops that feed the other domain take a synchronously asserted reset copy, and each side ignores the other's requests while it is active.
+     - Flops that feed the other side assert and release their reset only at clock edges, and each side ignores the other's requests while the other is in reset.
      - bench reset_core (accesses in flight, six solve phases) and reset_axil
    * - R8
      - high
@@ -107,9 +107,9 @@ the test or run that covers it.
      - bench frame_errors (reload cut after 1,000 beats) and reset_core (power-up)
    * - S2
      - medium
-     - An AXI4-Lite access in flight when rst_n fell was never answered, and new accesses were taken during the reset.
-     - READY falls with rst_n, and an access in flight is answered with SLVERR.
-     - bench reset_core (accesses in flight across rst_n)
+     - An AXI4-Lite access in flight when rst_n fell was never answered, and new accesses were taken during the reset. With READY cleared by rst_n in mid-cycle, a master that sees the port through its interconnect delay counted a transfer as taken that the port never recorded or answered.
+     - The interface is outside the core reset and sees it only at axil_clk edges. READY is 0 from the first edge after rst_n falls, and the interface itself answers a transfer taken at that edge, and every access not yet answered, with SLVERR and read data 0. A flop held to the next axil_clk edge catches a rst_n pulse shorter than a clk cycle.
+     - bench reset_core (accesses in flight across rst_n) and reset_edge (rst_n at several points before the edge that ends a READY pulse, and a short pulse, seen through 6 ns)
    * - S3
      - medium
      - The level interrupt had no defined clear, and a clear during busy would have answered SLVERR.

@@ -382,23 +382,47 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released inside the block through
-synchronizers, so a reset takes effect at once and ends a few clock cycles after
-its pin rises.
+synchronizers. The core reset takes effect at once and ends two clk cycles
+after rst_n rises. The AXI4-Lite interface is outside the core reset, and it
+sees both resets only at axil_clk edges, so its outputs never change in the
+middle of an axil_clk cycle.
 
 rst_n alone returns the solver, both streams and every register of qp_regs to
 their reset values, including the stage offset, the valid flags, STATUS.sat
 in revisions B and B1, and IRQ_ENABLE.sat in revision B1. The contents of the
-SRAMs are kept but are no longer valid. While it is asserted, s_axis_tready and m_axis_tvalid are 0, an output
-beat not yet taken is abandoned, and the AXI4-Lite port takes no transfer
-(AWREADY, WREADY and ARREADY are 0 from the moment rst_n falls). An access that was taken before
-rst_n fell and not yet answered is answered with SLVERR (read data 0), and has
-no effect. The port takes transfers again once the core has left reset.
+SRAMs are kept but are no longer valid. While it is asserted, s_axis_tready and
+m_axis_tvalid are 0, and an output beat not yet taken is abandoned.
 
-axil_rst_n alone returns the AXI4-Lite interface and irq to reset: every READY
-and VALID output is 0 while it is asserted, and an access in flight is
-abandoned, though a write that had already reached the registers takes effect.
-A running solve goes on, and STATUS keeps its flags, so irq reflects them again
-once the interface has left reset.
+The AXI4-Lite port takes no transfer into the core while the core is in reset:
+
+- AWREADY, WREADY and ARREADY are 0 from the first axil_clk edge after rst_n
+  falls until the core has left reset. A READY that is already high when rst_n
+  falls stays high up to that edge.
+- A transfer taken at that edge, and every access taken before it and not yet
+  answered, is answered with SLVERR (read data 0) and has no effect. The
+  answer is given at the first axil_clk edge after the first clk edge that
+  follows the fall, or at the first edge after the transfer if that is later. An access
+  that the registers had already answered before rst_n fell can still be
+  answered normally at the first of these edges.
+- This holds also for a pulse on rst_n shorter than a clk cycle, which resets
+  the core even when no clk edge sees the pin low.
+- The READY outputs can rise again from the second axil_clk edge after the
+  core has left reset.
+
+For example, with ARREADY high in the axil_clk cycle that ends at edge E and
+rst_n falling 3 ns before E, a master that sees the port through 6 ns of
+interconnect counts the read as taken at E. The port records it at E and
+answers it with SLVERR and read data 0 at the next axil_clk edge.
+
+axil_rst_n alone returns the AXI4-Lite interface and irq to reset. irq is 0 at
+once. The interface samples axil_rst_n through a two-flop synchronizer on
+axil_clk, so every READY and VALID output is 0 from the third axil_clk edge
+after axil_rst_n falls for as long as it stays low, and axil_rst_n must be held
+low for at least two axil_clk cycles. The master must hold ARVALID, AWVALID and
+WVALID at 0 while axil_rst_n is low, as AXI requires. An access in flight is
+abandoned, though a write whose handshake was complete before axil_rst_n fell
+still takes effect. A running solve goes on, and STATUS keeps its flags, so irq
+reflects them again once the interface has left reset.
 
 In shift mode (test_mode and scan_en high) both synchronized resets are held
 inactive, so every flop shifts.

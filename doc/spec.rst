@@ -372,12 +372,20 @@ path, and a path from axil_clk to clk has one clk period (8.695 ns) where it
 launches in the first half of the axil_clk period.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Flops that feed the other domain take a
-synchronously asserted copy of their reset (the pin through two clk flops), and
-each side ignores the other's requests while that copy is active. qp_regs acts
-on a request from qp_axil_if only in the clk cycle in which axil_clken is high,
-so each request is taken exactly once, and an event from clk to axil_clk is a
-level held until the other side has taken it.
+synchronizer in its own domain. The AXI4-Lite interface is outside the core
+reset and has no asynchronous clear except on irq. Its flops reset on a
+synchronously asserted copy of axil_rst_n (the pin through two axil_clk flops)
+and take the core reset only as data, so its outputs change only at axil_clk
+edges. It sees the core reset through three signals: core_reset_n itself,
+which stops READY and the requests at the first axil_clk edge after rst_n falls,
+core_reset_n sampled at each clk edge, from which the answers are formed, and
+a flop that clears with the core reset and is set again at the next axil_clk
+edge, so that a core reset between two axil_clk edges is still seen. qp_regs
+takes no request while that flop is clear or the copy of axil_rst_n is active,
+and its answer flops reset on a copy of rst_n through two clk flops. qp_regs
+acts on a request from qp_axil_if only in the clk cycle in which axil_clken is
+high, so each request is taken exactly once, and an event from clk to axil_clk
+is a level held until the other side has taken it.
 
 There are two modes, each with its own constraints. In func, test_mode and
 scan_en are 0. In shift, both are 1, every clock gate is held open through its

@@ -29,12 +29,33 @@ registers            reset values, strobes, SLVERR cases, clears against new eve
 reset_core           rst_n at power-up, during a frame, at six phases of a solve, during the
                      output, with accesses in flight and held; a pulse between two clk edges
 reset_axil           axil_rst_n around writes and reads, during a solve and the output
+reset_edge           register accesses of a master behind the interconnect, with rst_n falling
+                     against the edge that ends READY, as a pulse between two clk edges, while
+                     the access is in flight, and before READY can rise
 ==================== ========================================================================
 
-Every run also checks the stream and AXI4-Lite protocols, that READY and VALID
-are low during each reset, that no control output is unknown, and that columns
-12 to 15 of the 12-column matrix rows (filled with random values) are ignored.
-The ten runs take about 1.2 s of simulation together.
+Every run also checks the stream and AXI4-Lite protocols, that READY is low
+from the first axil_clk edge after rst_n falls until the core has left reset,
+that READY and VALID are low from the third axil_clk edge after axil_rst_n
+falls, that no control output is unknown, and that columns 12 to 15 of the
+12-column matrix rows (filled with random values) are ignored. The eleven runs
+take about 1.4 s of simulation together.
+
+In reset_edge the testbench is a master that sees the AXI4-Lite outputs 6 ns
+late (inside the 9.6 ns output budget), samples them at each axil_clk edge and
+counts a transfer as taken when it sees READY high. rst_n falls 0.5 to 12 ns
+before the edge that ends a READY pulse, also as a pulse that no clk edge sees,
+later while the access is in flight, and just before READY could rise. Every
+transfer that the master sees taken must get exactly one answer. Where the
+reset meets it, that is SLVERR with read data 0 at the first edge after a clk
+edge that sees the core in reset, or at the edge after the transfer if that is
+later. An access in flight may instead get its normal answer when rst_n falls
+in the second clk cycle of an axil_clk cycle, and a transfer taken after the
+reset is answered OKAY. The registers read back afterwards must hold their
+reset values (or the value of a write taken after the reset), and a missing
+answer fails the run 40 axil_clk cycles after the reset. On the RTL of 8c93830
+the run fails at its first step ("read of 0x10 seen taken at axil_clk edge 2
+was never answered").
 
 The workload run gives the cycle figures of the specification's goals:
 

@@ -874,8 +874,54 @@ def reset_axil():
     return s
 
 
+def reset_edge():
+    """rst_n falling against the edge that ends a READY pulse, seen by a master behind the interconnect."""
+    s = Script('reset_edge', 21)
+    held = 0x00120034
+    cut = 0x00560078
+
+    # each access meets the reset, and TOL is back at its reset value afterwards
+    for read in (True, False):
+        for before in (0.5, 3.0, 4.3, 7.7, 12.0):
+            s.step('%s%.1f' % ('r' if read else 'w', before))
+            s.write(m.ADDR_TOL, held)
+            if read:
+                s.reset_edge(m.ADDR_STATUS if before == 3.0 else m.ADDR_TOL, read=True, before=before)
+            else:
+                s.reset_edge(m.ADDR_TOL, cut, before=before)
+            s.read(m.ADDR_TOL)
+
+    # pulses that no clk edge sees, in either clk cycle of the axil_clk cycle, which still reset every register
+    for read, before, width in ((True, 4.3, 3.3), (False, 4.3, 3.3), (True, 7.7, 2.7), (False, 12.0, 2.0)):
+        s.step('p%s%.1f' % ('r' if read else 'w', before))
+        s.write(m.ADDR_TOL, held)
+        s.write(m.ADDR_IRQ_ENABLE, 3)
+        s.reset_edge(m.ADDR_TOL, 0 if read else cut, read=read, before=before, pulse=width)
+        s.read(m.ADDR_TOL)
+        s.read(m.ADDR_IRQ_ENABLE)
+        s.irq(0)
+
+    # accesses in flight, with rst_n in either half of the next two axil_clk cycles
+    for later in (1, 2):
+        for before in (12.0, 3.0):
+            for read in (True, False):
+                s.step('f%s%d-%.0f' % ('r' if read else 'w', later, before))
+                s.write(m.ADDR_TOL, held)
+                s.reset_edge(m.ADDR_TOL, 0 if read else cut, read=read, before=before, later=later)
+                s.read(m.ADDR_TOL)
+
+    # rst_n before READY could rise, so that the request waits for the end of the reset and then takes effect
+    s.step('ahead')
+    s.write(m.ADDR_TOL, held)
+    s.reset_edge(m.ADDR_TOL, cut, before=2.0, ahead=True)
+    s.read(m.ADDR_TOL)
+    s.write(m.ADDR_RHO, 0x2345)
+    s.reset_edge(m.ADDR_RHO, read=True, before=2.0, ahead=True)
+    return s
+
+
 RUNS = [workload, cold_reference, convergence, saturation, backpressure, frame_errors, start_races, registers,
-        reset_core, reset_axil]
+        reset_core, reset_axil, reset_edge]
 
 
 def main():

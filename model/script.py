@@ -31,6 +31,7 @@ OP_AXIL_ABORT = 0x18
 OP_AW_ALONE = 0x1A
 OP_READY_DELAY = 0x1B
 OP_STEP = 0x1C
+OP_RESET_EDGE = 0x1D
 OP_DATA = 0x80
 OP_BEAT = 0x81
 OP_WORD = 0x82
@@ -197,6 +198,35 @@ class Script:
             outcome = self.core.frame(beats)
             assert not (outcome['good'] and self.core.run and self.core.problem_valid)
         self.estimate += hold + len(beats) + 20
+
+    def reset_edge(self, address, value=0, read=False, before=3.0, hold=10, pulse=None, ahead=False, later=0):
+        """An access by the master behind the interconnect, with rst_n falling `before` ns ahead of the axil_clk
+        edge that ends the READY pulse, or of the edge `later` axil_clk cycles after it, or with ahead, of the
+        first edge after the request. rst_n is held for hold clk cycles, or rises again after pulse ns.
+
+        Inside the READY pulse the master sees the transfer taken at the edge after the fall, so it meets the
+        reset and is answered SLVERR with read data 0, without effect. After the pulse the access is in flight,
+        and a normal answer is also allowed where the rules give one. Ahead of the first edge READY stays low
+        until the core has left reset, and the request is taken and answered afterwards."""
+        assert not (ahead and later)
+        flags = int(read) | int(pulse is not None) << 1 | int(ahead) << 2 | int(not ahead and not later) << 3 | \
+            int(later > 0) << 4
+        width = hold if pulse is None else round(pulse * 10)
+
+        # a read carries the data of a normal answer, read before the reset when in flight and after it otherwise
+        if read and later:
+            value, resp = self.core.read(address)
+        self.core.reset_core()
+        self.pending = []
+        if read and not later:
+            value, resp = self.core.read(address)
+        elif ahead:
+            resp, _ = self.core.write(address, value)
+        assert not (read or ahead) or resp == m.OKAY
+        strobe = 0 if read else 0xF
+        self.rec(OP_RESET_EDGE, flags, width << 56 | round(before * 10) << 48 | address << 40 | strobe << 36 |
+                 later << 32 | value)
+        self.estimate += 2 * width + 120
 
     def send_wait(self):
         self.rec(OP_SEND_WAIT)
