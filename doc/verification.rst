@@ -76,16 +76,20 @@ so it is five cycles shorter than the iteration period.
 Coverage and mutants
 --------------------
 
-The runs reach 99.7% of the RTL's lines and 98.9% of its branches. The
+The runs reach 99.7% of the RTL's lines and 98.5% of its branches (the
+branches not reached include the test-mode bypass of each reset). The
 sign-off mutant check was run with three draws. Five survivors got new steps
 in reset_core. Eight survivors are left, and the RTL shows that none of them
 can change a port:
 
-- u_clock_reset.u_core_copy.stage1 stuck at 1. The copy only clears
-  core_available, which the port reset already clears, and the qp_regs answer
-  flops, whose requests have fallen before core_available can rise again. A
-  difference needs axil_clken held low across a reset, which the interface
-  forbids.
+- u_clock_reset.u_core_copy.stage1 stuck at 1. The copy only resets the
+  qp_regs answer flops and irq_request. irq_request is recomputed from the
+  cleared registers at the first clk edge after rst_n falls, the answer data is
+  reloaded in every cycle in which a request waits, and the interface drops its
+  requests at the first axil_clk edge after rst_n falls, so an acknowledge left
+  high falls before the next request can be raised. The draw of the release
+  RTL with the interface of reset_edge (28 of 30 caught, 20 of 20 in control
+  logic) leaves this mutant and the upper_ones bit below.
 - matrix_read[1] stuck at 1. The upper pair is read in extra idle cycles, where
   nothing loads the data. The release draw found the same fault one step
   earlier, as bit 1 of issue_next.read stuck at 1. That bit feeds only
