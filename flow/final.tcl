@@ -1,6 +1,6 @@
 # Mooring-QP final database, DEF, netlist and parasitics
 source flow/common.tcl
-read_stage 13_shift_hold
+read_stage 14_recovery
 
 # Checks
 check_placement
@@ -50,7 +50,7 @@ write_spef $build/final_fast.spef
 
 # Figures
 puts $report [string trim [read [open $build/12_repair_last_report.txt]]]
-puts $report [string trim [read [open $build/13_shift_hold_report.txt]]]
+puts $report [string trim [read [open $build/14_recovery_report.txt]]]
 write_stage_summary $report
 close $report
 puts [read [open $build/final_report.txt]]

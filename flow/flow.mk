@@ -36,7 +36,7 @@ global-route: $(B)/7_global_route.odb
 detail-route: $(B)/8_detail_route.odb
 route-repair: $(B)/9_route_repair.odb
 repair-eco: $(B)/10_repair_eco.odb
-repair-final: $(B)/11_repair_final.odb $(B)/12_repair_last.odb $(B)/13_shift_hold.odb
+repair-final: $(B)/11_repair_final.odb $(B)/12_repair_last.odb $(B)/13_shift_hold.odb $(B)/14_recovery.odb
 final: $(B)/final.gds
 flow: final
 flow-ci: place check-targets
@@ -185,9 +185,20 @@ $(B)/13_shift_hold.odb: $(B)/13_shift_hold.stamp
 	$(call run_stage,REPAIR_MODE=shift REPAIR_FROM=12_repair_last FLOW_STAGE=13_shift_hold $(OPENROAD_RUN) flow/route_repair.tcl,13_shift_hold)
 	@cat $(B)/13_shift_hold_report.txt
 
+# Recovery checks on the routed database, which repair_timing does not repair
+$(B)/14_recovery.stamp: flow/recovery_repair.tcl flow/settings/recovery.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+		$(FLOW_SDC) $(B)/13_shift_hold.odb FORCE
+	$(stamp)
+$(B)/14_recovery.odb: $(B)/14_recovery.stamp
+	$(call run_stage,FLOW_STAGE=13_shift_hold $(OPENROAD_RUN) flow/extract.tcl,13_shift_hold_extract)
+	$(call timing_reports,13_shift_hold)
+	@cat $(B)/13_shift_hold_timing.txt
+	$(call run_stage,REPAIR_FROM=13_shift_hold FLOW_STAGE=14_recovery $(OPENROAD_RUN) flow/recovery_repair.tcl,14_recovery)
+	@cat $(B)/14_recovery_report.txt
+
 # The final stage writes the database, DEF, netlist and parasitics, and KLayout streams the GDS from the DEF.
 $(B)/final.stamp: flow/final.tcl flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
-		$(B)/13_shift_hold.odb FORCE
+		$(B)/14_recovery.odb FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,$(OPENROAD_RUN) flow/final.tcl,final)

@@ -1,0 +1,162 @@
+# Mooring-QP recovery repair on the routed database
+# repair_timing does not repair recovery checks, and the repair passes' fanout and weak-driver buffers on the
+# reset trees are size-1 and size-2 cells. Every buffer and inverter on a path to an asynchronous clear under
+# recovery_margin is sized up here, on the last extraction, and only the nets that the sizing touched are
+# routed again.
+source flow/common.tcl
+source flow/settings/recovery.tcl
+set source_stage $::env(REPAIR_FROM)
+set stage $::env(FLOW_STAGE)
+read_stage $source_stage
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/${source_stage}_$corner.spef
+}
+read_wire_rc
+set ::clock_tree_built 1
+read_constraints func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+
+# Cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+report_stage_timing ${stage}_before
+
+# Sizing
+# Each round takes the worst path to every asynchronous clear under the margin and gives each buffer or
+# inverter on it the next size up, to at most recovery_max_size.
+proc recovery_paths {} {
+    global recovery_margin
+    return [find_timing_paths -path_group asynchronous -path_delay max -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $recovery_margin -sort_by_slack]
+}
+
+set resized [dict create]
+for {set round 1} {$round <= $recovery_rounds} {incr round} {
+    set paths [recovery_paths]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set sized 0
+    set seen [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set master [get_name [get_lib_cells -of_objects $cell]]
+            if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> base size] || $size >= $recovery_max_size} {
+                continue
+            }
+            set bigger ""
+            foreach candidate {2 4 8 16} {
+                if {$candidate > $size && $candidate <= $recovery_max_size && "${base}_$candidate" ni $repair_dont_use &&
+                    [get_lib_cells -quiet ${base}_$candidate] ne ""} {
+                    set bigger ${base}_$candidate
+                    break
+                }
+            }
+            if {$bigger eq ""} {
+                continue
+            }
+            replace_cell $cell $bigger
+            if {![dict exists $resized $name]} {
+                dict set resized $name $master
+            }
+            incr sized
+        }
+    }
+    utl::info FLW 390 [format "recovery round %d: %d paths under %.3f ns, worst %.3f ns, %d cells sized up" \
+        $round [llength $paths] $recovery_margin $worst $sized]
+    if {$sized == 0} {
+        break
+    }
+}
+set paths [recovery_paths]
+set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+utl::info FLW 391 "recovery repair: [dict size $resized] cells sized up, [llength $paths] paths still under\
+$recovery_margin ns (worst $worst)"
+
+# Only resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] ||
+        [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of changed cells
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 95 "[dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_iterations $repair_congestion_iterations -allow_congestion
+
+# Route
+filler_placement $filler_cells
+global_connect
+check_placement
+if {[dict size $changed_nets] > 0} {
+    detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1 \
+        -drc_report_iter_step 1
+}
+utl::teeStringBegin
+check_antennas -report_file $build/${stage}_antennas.rpt
+set text [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $text -> antennas]} {
+    utl::error FLW 92 "check_antennas gave no count"
+}
+set violations 0
+if {[file exists $build/${stage}_drc.rpt]} {
+    set violations [regexp -all -line {^violation type:} [read [open $build/${stage}_drc.rpt]]]
+}
+check_supplies
+check_constraints
+set report [open $build/${stage}_report.txt w]
+puts $report "cells sized up     [dict size $resized]"
+puts $report "nets routed again  [dict size $changed_nets]"
+puts $report "router violations  $violations"
+puts $report "antenna nets       $antennas"
+write_stage_summary $report
+close $report
+puts [read [open $build/${stage}_report.txt]]
+write_scan_chains $stage
+if {$violations > 0 || $antennas > 0} {
+    save_stage ${stage}_violations
+    utl::error FLW 96 "$violations routing violations and $antennas antenna nets after the repair"
+}
+save_stage $stage
