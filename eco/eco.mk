@@ -38,8 +38,8 @@ endef
 
 $(ECO_BUILD)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(ECO_INPUTS) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 $(ECO_BUILD)/src.stamp: $(ECO_BUILD)/inputs.sha256
 	@if [ -f $(ECO_BUILD)/applied.patch ] && [ -d $(ECO_SRC) ] && [ -d $(ECO_BUILD)/base ]; then \

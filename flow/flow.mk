@@ -47,8 +47,8 @@ flow-ci: place check-targets
 # differs, so its date moves exactly then, and a failed stage leaves its output older than its stamp.
 define stamp
 	@mkdir -p $(B)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # A stage's log is printed from its end when the stage fails.
