@@ -1,8 +1,8 @@
-# Mooring-QP recovery repair on the routed database
+# Mooring-QP last sizing on the routed database
 # repair_timing does not repair recovery checks, and the repair passes' fanout and weak-driver buffers on the
 # reset trees are size-1 and size-2 cells. Every buffer and inverter on a path to an asynchronous clear under
-# recovery_margin is sized up here, on the last extraction, and only the nets that the sizing touched are
-# routed again.
+# recovery_margin is sized up here, on the last extraction, as is a size-1 driver near its capacitance limit,
+# and only the nets that the sizing touched are routed again.
 source flow/common.tcl
 source flow/settings/recovery.tcl
 set source_stage $::env(REPAIR_FROM)
@@ -86,6 +86,40 @@ set paths [recovery_paths]
 set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
 utl::info FLW 391 "recovery repair: [dict size $resized] cells sized up, [llength $paths] paths still under\
 $recovery_margin ns (worst $worst)"
+
+# Size-1 drivers near their limit
+# The repair passes give a size-1 driver over route_repair_cap its size-2 twin, but the fourth pass's own
+# fanout buffers are routed after that check: fanout17268 (buf_1) read 313.6 fF in the sign-off command's
+# extraction against its 300 fF limit. The same check runs here on the last extraction.
+set_max_capacitance $route_repair_cap [current_design]
+report_check_types -max_capacitance -violators > $build/${stage}_cap.rpt
+set_max_capacitance 100.0 [current_design]
+set text [read [set channel [open $build/${stage}_cap.rpt]]]
+close $channel
+set loaded 0
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+    }
+    set pin [sta::find_pin $inst_name/$pin_name]
+    if {$pin eq ""} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^(.*)_1$} [[$inst getMaster] getName] -> base]} {
+        continue
+    }
+    set twin [[ord::get_db] findMaster ${base}_2]
+    if {$twin eq "NULL"} {
+        continue
+    }
+    if {![dict exists $resized [$inst getName]]} {
+        dict set resized [$inst getName] [[$inst getMaster] getName]
+    }
+    $inst swapMaster $twin
+    incr loaded
+}
+utl::info FLW 392 "$loaded size-1 drivers over $route_repair_cap pF sized up"
 
 # Only resized cells move
 set locked {}
