@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/settings/b1.tcl
 source flow/b1_find.tcl
 source flow/b1_rule.tcl
+source flow/b1_prune.tcl
 read_kit
 read_db $::env(B1_START)
 set block [ord::get_db_block]
@@ -63,12 +64,13 @@ foreach inst $used {
 }
 
 # Connections
-# A tap keeps its net's wiring, which the route only extends. Nets that lose a pin and new nets are routed
-# whole.
+# A tap keeps its net's wiring, which the route only extends. New nets and tie nets are routed whole. A
+# net that loses a pin keeps its wiring too, less the branch that led to that pin.
 proc connect {inst pin net role} {
-    global touched taps
+    global touched taps lost
     set iterm [b1_pin $inst $pin]
     if {[$iterm getNet] ne "NULL"} {
+        dict lappend lost [[$iterm getNet] getName] $iterm
         $iterm disconnect
     }
     $iterm connect $net
@@ -80,10 +82,11 @@ proc connect {inst pin net role} {
     }
 }
 set taps {}
+set lost [dict create]
 
 # Taps at the fanout limit
 # A tap on a copy needs nothing more. Otherwise the moved load and the new tap hang on the spare buffer,
-# whose input takes the moved load's place, and the full net is routed again whole.
+# whose input takes the moved load's place on the full net.
 dict for {key way} $plan {
     if {[lindex $way 0] ne "buffer"} {
         continue
@@ -98,7 +101,6 @@ dict for {key way} $plan {
     connect [b1_inst $name] A $full tap
     connect [b1_inst $name] X $buffered new
     connect $moved_inst $moved_pin $buffered new
-    dict set touched [$full getName] cut
     dict set nets $key $buffered
     utl::info FLW 325 "revision B1: [$full getName] is at the fanout limit, so [$moved_inst getName]/$moved_pin\
 moves onto $name, which drives it and the $key tap"
@@ -144,33 +146,31 @@ connect $flag_nand Y $flag_term new
 connect $flag_nor A $done_term new
 connect $flag_nor B $flag_term new
 connect $flag_nor Y $flag_request new
-connect $frame_inv A [dict get $nets frame_term] cut
+connect $frame_inv A [dict get $nets frame_term] tap
 connect $frame_inv Y $frame_n new
 connect $request_nor A $frame_n new
 connect $request_nor B $flag_request new
 connect $request_nor Y $request_term new
 connect [[dict get $nets request_pin] getInst] [[[dict get $nets request_pin] getMTerm] getName] $request_term new
-dict set touched [[dict get $nets frame_term] getName] cut
 
 # Read-back: the CTRL.warm term of read data bit 2 is ANDed with !(address 2 & enable)
-connect $warm_inv A [dict get $nets warm_term] cut
+connect $warm_inv A [dict get $nets warm_term] tap
 connect $warm_inv Y $warm_n new
 connect $read_gate A1 $enable tap
 connect $read_gate A2 [dict get $nets address2] tap
 connect $read_gate B1 $warm_n new
 connect $read_gate Y $read_term new
 connect [[dict get $nets warm_pin] getInst] [[[dict get $nets warm_pin] getMTerm] getName] $read_term new
-dict set touched [[dict get $nets warm_term] getName] cut
 
-# Wiring of nets that lost a pin
-# Their old wires still reach the pin they left, so they are routed again whole on the change's layers. A
-# net wired above them would lose shapes on layers that the change keeps, so it stops the change.
+# Tie nets
+# Their old wires still reach the inputs they lost, so they are routed again whole on the change's layers,
+# and must lie on them.
 foreach {name role} $touched {
-    if {$role in {tie cut}} {
+    if {$role eq "tie"} {
         set net [$block findNet $name]
         foreach layer [b1_wire_layers $net] {
             if {$layer ni $b1_layers} {
-                utl::error FLW 326 "revision B1: $name loses a pin and is routed again whole on [lindex $b1_layers 0] to\
+                utl::error FLW 326 "revision B1: tie net $name is routed again whole on [lindex $b1_layers 0] to\
 [lindex $b1_layers end], but revision B wires it on $layer, which the change must keep"
             }
         }
@@ -180,10 +180,81 @@ foreach {name role} $touched {
     }
 }
 
+# Nets that lost a pin
+# The branch that led to the pin goes, and the route extends what stays to the net's new load like a tap's.
+# Only a branch with a shape above the change's layers stops the change. A net that lost its only load
+# has nothing left to extend, so it is routed again whole.
+set pruned {}
+dict for {name pins} $lost {
+    if {[dict get $touched $name] eq "tie"} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[dict get $touched $name] ne "tap"} {
+        utl::error FLW 321 "revision B1: $name loses a pin but gains no load, so the route has nothing to extend"
+    }
+    set pin_names [lmap iterm $pins {b1_pin_name $iterm}]
+    set plan [b1_prune_plan $net $pins]
+    set outside [b1_prune_outside $plan]
+    if {[llength $outside]} {
+        set whole [expr {"kept" ni [dict values [dict get $plan fates]] ? " (its whole wire, as it had no other load)" : ""}]
+        utl::error FLW 326 "revision B1: $name loses [join $pin_names {, }], and the branch of its wire that led\
+there$whole holds shapes above [lindex $b1_layers end] ([join [lmap {layer count} $outside {list $layer $count}] {, }]),\
+which the change must keep"
+    }
+
+    # What stays may not lie on the pin that left nor depend on its metal to join the other pins. Such a
+    # net is routed again whole if it lies on the change's layers.
+    set fault ""
+    if {[llength [dict get $plan over]]} {
+        set fault "what stays of its wire would lie on that pin's [join [dict get $plan over] {, }]"
+    } elseif {[llength [dict get $plan apart]]} {
+        set fault "its wire runs through that pin, so what stays would no longer reach\
+[join [dict get $plan apart] {, }]"
+    }
+    if {$fault ne ""} {
+        foreach layer [b1_wire_layers $net] {
+            if {$layer ni $b1_layers} {
+                utl::error FLW 327 "revision B1: $name loses [join $pin_names {, }], but $fault, and it is wired on\
+$layer, which the change must keep"
+            }
+        }
+        utl::info FLW 322 "revision B1: $name loses [join $pin_names {, }], but $fault, so it is routed again whole"
+        odb::dbWire_destroy [$net getWire]
+        dict set touched $name cut
+        continue
+    }
+
+    b1_prune_write $net $plan
+    if {[$net getWire] eq "NULL"} {
+        dict set touched $name cut
+    }
+    lappend pruned [list $name $pin_names $plan]
+    set figures {}
+    foreach key [lsort [dict keys [dict get $plan counts]]] {
+        lappend figures "$key [dict get $plan counts $key]"
+    }
+    utl::info FLW 329 "revision B1: $name loses [join $pin_names {, }] and the branch of its wire to it\
+([join $figures {, }])"
+}
+
 # Records of the change
 set file [open $::env(FLOW_BUILD)/b1_nets.txt w]
 foreach {name role} $touched {
     puts $file [list $role $name]
+}
+close $file
+# Shapes that each pruned net lost, in database units: removed ones, and segments cut back (old box, new box)
+set file [open $::env(FLOW_BUILD)/b1_pruned.txt w]
+foreach entry $pruned {
+    lassign $entry name pin_names plan
+    puts $file [list net $name $pin_names]
+    foreach shape [dict get $plan removed] {
+        puts $file [list removed {*}$shape]
+    }
+    foreach shape [dict get $plan cut_back] {
+        puts $file [list cut {*}$shape]
+    }
 }
 close $file
 set file [open $::env(FLOW_BUILD)/b1_taps.txt w]

@@ -81,7 +81,7 @@ $(B1F)/b1_needs.txt: $(B1F)/b1_needs.stamp
 	@$(call b1_needs_run,$(B1F),$(E)/final.odb,$(E)/final,B,,b1_needs)
 
 # The spares' new connections, made only once the needs are met
-$(B1F)/b1_connect.stamp: flow/b1_connect.tcl flow/b1_rule.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) \
+$(B1F)/b1_connect.stamp: flow/b1_connect.tcl flow/b1_prune.tcl flow/b1_rule.tcl flow/b1_find.tcl flow/common.tcl $(B1_SETTINGS) \
 		$(E)/final.odb $(B1F)/b1_groups.tcl FORCE | $(B1F)/b1_needs.txt
 	$(b1_stamp)
 $(B1F)/b1_connect.def: $(B1F)/b1_connect.stamp
