@@ -415,9 +415,50 @@ def find_xor(netlist, value, mask, target, root):
     return None
 
 
+LANE_REGISTERS = [('value', 16), ('dual', 16), ('stage1_sum', 16), ('new_slack', 16), ('stage1_value', 16),
+                  ('stage1_slack', 16), ('new_dual', 16), ('weighted', 20), ('product', 20)]
+EDGES = [0, 1, -1, 2, -2, 0x7fff, -0x8000, 0x7ffe, -0x7fff, 0x4000, -0x4000]
+
+
+def lane_corners(netlist, seed):
+    """Lane register values drawn around one random value per sample, so that operands are often equal,
+    opposite, sum or differ to a saturation limit, or sit at a limit."""
+    generator = random.Random(seed)
+    columns = {}
+    for sample in range(WIDTH):
+        pivot = generator.randrange(-0x8000, 0x8000)
+        for lane in range(4):
+            for name, width in LANE_REGISTERS:
+                kind = generator.randrange(6)
+                offset = generator.randrange(-2, 3)
+                if kind == 0:
+                    number = generator.getrandbits(width)
+                elif kind == 1:
+                    number = pivot + offset
+                elif kind == 2:
+                    number = -pivot + offset
+                elif kind == 3:
+                    number = generator.choice([0x7fff, -0x8000, 0x8000, -0x8001]) - pivot + offset
+                elif kind == 4:
+                    number = generator.choice(EDGES)
+                else:
+                    number = generator.choice([pivot, 0]) + generator.choice(EDGES)
+                number &= (1 << width) - 1
+                for bit in range(width):
+                    net = netlist.q('u_vector_unit.g_lane[%d].u_lane.%s[%d]' % (lane, name, bit))
+                    columns[net] = columns.get(net, 0) | (((number >> bit) & 1) << sample)
+    return columns
+
+
 def lane_nets(netlist, seed):
     """The saturation selects of the four vector lanes."""
-    value, mask = simulate(netlist, seed, {})
+    # A net is taken only if it matches on uniform random registers and on corner values both. On uniform
+    # values alone two operands are never equal, and lane 3's low primal select matched a net that is also
+    # true for equal operands.
+    uniform, uniform_mask = simulate(netlist, seed, {})
+    corner, corner_mask = simulate(netlist, seed, lane_corners(netlist, seed + 1))
+    value = {net: uniform[net] | (corner[net] << WIDTH) for net in uniform}
+    mask = uniform_mask | (corner_mask << WIDTH)
     report = []
     finder = Finder(netlist, value, mask, report)
 

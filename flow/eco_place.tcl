@@ -149,6 +149,53 @@ proc lane_net {name} {
     return $net
 }
 
+# A copy of a net in its buffer tree, nearest to a point, with room for one more load and two antenna
+# diodes. The flag's reset and scan enable are taken this way, because the nets of its neighbours may be
+# full: b_valid's reset net had eight loads on the new base, and the flag made it nine.
+proc tree_copy {net x y} {
+    global eco_max_fanout
+    set root $net
+    while {1} {
+        set driver [net_driver $root]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni $::buffer_cells} {
+            break
+        }
+        set root [[$driver findITerm A] getNet]
+    }
+    set best ""
+    set best_distance 1e9
+    set pending [list $root]
+    while {[llength $pending]} {
+        set copy [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set loads 0
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $::buffer_cells} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+        set driver [net_driver $copy]
+        if {$driver eq "NULL" || $loads > $eco_max_fanout - 3} {
+            continue
+        }
+        lassign [inst_centre $driver] driver_x driver_y
+        set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $copy
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 206 "no copy of [$net getName] with [expr {$eco_max_fanout - 3}] loads or fewer"
+    }
+    return $best
+}
+
 proc tapped {name} {
     lassign [signal $name] net inverted
     return [list [tap $net $name] $inverted]
@@ -217,10 +264,15 @@ $accumulator11 connect $new_d
 # included) and lie up to 1.7 mm from the flag, so an OR tree that qualifies each select on its own and ORs
 # the lanes in the band missed the flag's setup by 1.97 ns (runs/11). Each lane qualifies and ORs its own
 # selects in two AOI levels beside them. The qualifiers are shared by the four lanes and carry the solve's
-# start, so that the flag's next state is one NAND of the events. Each lane's event and each cost event
-# then reaches the flag from a size-8 buffer.
+# start, so that the flag's next state is one NAND of the events. Each lane's event then reaches the flag
+# from a size-8 buffer, and each cost event, the latest, as a NAND2 into a size-8 inverter (runs/22 missed
+# by 0.129 ns on lane 2's cost event through an AND2 and a buffer).
+# Every qualifier net keeps four loads at most, since the route's antenna diodes count as loads too: the
+# stage-2 qualifier of all four lanes had eight loads and three diodes, and the repair's fanout buffer that
+# took them over ended with eleven.
 set clear [tap [register_net solve_start] solve_start]
 set not_clear [gate sg13g2_inv_1 not_clear [list A $clear]]
+set flag_not_clear [gate sg13g2_inv_1 flag_not_clear [list A $clear]]
 set word [tap [register_net u_sequencer.vector_word] word]
 set project [tap [register_net u_sequencer.vector_project] project]
 set stage2 [tap [register_net u_sequencer.vector_load_ref] stage2]
@@ -228,14 +280,17 @@ set stage1_project [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.stage1_p
 set stage3 [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.feed_weighted}] stage3]
 set load_cost [tap [register_net {u_vector_unit.g_lane\[0\].u_lane.load_cost}] load_cost]
 set word_qualifier [gate sg13g2_and3_1 word_qualifier [list A $word B $project C $not_clear]]
-set stage2_qualifier [gate sg13g2_and3_1 stage2_qualifier [list A $stage2 B $stage1_project C $not_clear]]
+set stage2_qualifiers {}
+foreach half {0 1} {
+    lappend stage2_qualifiers [gate sg13g2_and3_1 stage2_qualifier$half [list A $stage2 B $stage1_project C $not_clear]]
+}
 set stage3_qualifier [gate sg13g2_and2_1 stage3_qualifier [list A $stage3 B $not_clear]]
 set cost_qualifier [gate sg13g2_and2_1 cost_qualifier [list A $load_cost B $not_clear]]
 
-# A gate whose output crosses to the flag drives it through a size-8 buffer beside it
-proc drive {net name} {
+# A gate whose output crosses to the flag drives it through a size-8 buffer or inverter beside it
+proc drive {net name {master sg13g2_buf_8}} {
     global drives
-    set output [gate sg13g2_buf_8 drive_$name [list A $net]]
+    set output [gate $master drive_$name [list A $net]]
     lappend drives [net_driver $output]
     return $output
 }
@@ -247,6 +302,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
         set select($source) [positive [lane_source lane${lane}_$source] lane${lane}_${source}_positive]
     }
     # A22OI: !(A1 & A2 | B1 & B2); O21AI: !((A1 | A2) & B1)
+    set stage2_qualifier [lindex $stage2_qualifiers [expr {$lane / 2}]]
     set first [gate sg13g2_a22oi_1 lane${lane}_events_first [list A1 $word_qualifier A2 $select(sum) \
         B1 $stage2_qualifier B2 $select(dual_update)]]
     set skip_pin([net_driver $first]) {A1 B1}
@@ -257,14 +313,15 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set skip_pin([net_driver $third]) {A}
     set event [gate sg13g2_nand3_1 lane${lane}_event [list A $first B $second C $third]]
     lappend lane_events [drive $event lane${lane}]
-    set cost [gate sg13g2_and2_1 lane${lane}_cost_event [list A $cost_qualifier B $select(cost)]]
-    set skip_pin([net_driver $cost]) {A}
-    lappend cost_events [drive $cost lane${lane}_cost]
+    set no_cost [gate sg13g2_nand2_1 lane${lane}_cost_event [list A $cost_qualifier B $select(cost)]]
+    set skip_pin([net_driver $no_cost]) {A}
+    lappend cost_events [drive $no_cost lane${lane}_cost sg13g2_inv_8]
 }
 
 # Saturation flag
 # The flop takes the reserved ungated leaf, the core reset of b_valid's flop and the scan enable of the
-# chain neighbour that it is placed before. Its next state is flag | MAC event | vector events, each term
+# chain neighbour that it is placed before, each of the last two from the nearest copy in its buffer tree
+# with room. Its next state is flag | MAC event | vector events, each term
 # already qualified by !solve_start, as one NAND4 of inverted terms beside the flop.
 set report [open $build/eco_place_report.txt w]
 set leaf [report_reserved_leaf $report]
@@ -279,20 +336,23 @@ set flag_q [odb::dbNet_create $block u_mac_engine.saturation_flag]
 set saturation_any [gate sg13g2_nand3_1 mac_saturation_any [list A [lindex [tapped select_a] 0] \
     B [lindex [tapped select_b] 0] C [lindex [tapped not_high] 0]]]
 set mac_qualifier [gate sg13g2_and3_1 mac_qualifier [list A [tap [register_net u_mac_engine.b_valid] b_valid] \
-    B [tap [register_net {u_mac_engine.b_control\[16\]}] last] C $not_clear]]
+    B [tap [register_net {u_mac_engine.b_control\[16\]}] last] C $flag_not_clear]]
 set no_mac_event [gate sg13g2_nand2_1 no_mac_event [list A $mac_qualifier B $saturation_any]]
-set flag_kept [gate sg13g2_nand2_1 flag_kept [list A $flag_q B $not_clear]]
+set flag_kept [gate sg13g2_nand2_1 flag_kept [list A $flag_q B $flag_not_clear]]
 set no_lane_event [gate sg13g2_nor4_1 no_lane_event [list A [lindex $lane_events 0] B [lindex $lane_events 1] \
     C [lindex $lane_events 2] D [lindex $lane_events 3]]]
 set no_cost_event [gate sg13g2_nor4_1 no_cost_event [list A [lindex $cost_events 0] B [lindex $cost_events 1] \
     C [lindex $cost_events 2] D [lindex $cost_events 3]]]
-set flag_d [gate sg13g2_nand4_1 flag_d [list A $no_lane_event B $no_cost_event C $no_mac_event D $flag_kept]]
+# The cost events, the latest term, take the NAND4's fastest input
+set flag_d [gate sg13g2_nand4_1 flag_d [list A $no_cost_event B $no_lane_event C $no_mac_event D $flag_kept]]
 [$flag findITerm D] connect $flag_d
 [$flag findITerm CLK] connect $leaf_net
-[$flag findITerm RESET_B] connect [[register_pin u_mac_engine.b_valid RESET_B] getNet]
+lassign [inst_centre $leaf_driver] leaf_x leaf_y
+set flag_reset [tree_copy [[register_pin u_mac_engine.b_valid RESET_B] getNet] $leaf_x $leaf_y]
+[$flag findITerm RESET_B] connect $flag_reset
 lappend added $flag
 set flag_cells {eco_flag_d eco_no_lane_event eco_no_cost_event eco_no_mac_event eco_flag_kept eco_mac_qualifier
-    eco_mac_saturation_any eco_flag_read}
+    eco_mac_saturation_any eco_flag_read eco_flag_not_clear}
 
 # STATUS bit 15
 # The flag enters bit 15 of the read value at the one pin of read_data[15]'s next-state logic that
@@ -334,7 +394,6 @@ $read_pin disconnect
 $read_pin connect $read_value
 
 # Scan: the flop goes into the chain ahead of the scan flop nearest to the leaf's driver
-lassign [inst_centre $leaf_driver] leaf_x leaf_y
 set next ""
 set best 1e9
 foreach inst [$block getInsts] {
@@ -356,8 +415,14 @@ set chain_net [$next_scan getNet]
 $next_scan disconnect
 $next_scan connect [gate sg13g2_dlygate4sd3_1 scan_delay [list A $flag_q]]
 [$flag findITerm $scan_data_pin] connect $chain_net
-[$flag findITerm $scan_enable_pin] connect [[$next findITerm $scan_enable_pin] getNet]
+set flag_enable [tree_copy [[$next findITerm $scan_enable_pin] getNet] $leaf_x $leaf_y]
+[$flag findITerm $scan_enable_pin] connect $flag_enable
 puts $report [format "saturation flag    before %s in its chain, %.1f um from the leaf driver" [$next getName] $best]
+foreach {pin net} [list RESET_B $flag_reset $scan_enable_pin $flag_enable] {
+    lassign [inst_centre [net_driver $net]] x y
+    puts $report [format "flag %-13s %s, %d loads, driver %.1f um from the leaf driver" $pin [$net getName] \
+        [expr {[llength [$net getITerms]] - 1}] [expr {hypot($x - $leaf_x, $y - $leaf_y)}]]
+}
 
 # Placement
 # Each new cell starts at the centre of the drivers of its inputs and of the cells that its output already
