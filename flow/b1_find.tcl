@@ -343,6 +343,34 @@ proc b1_one {what matches inverted number} {
     utl::error FLW $number "revision B1: [llength $matches] candidates are $what: [join [b1_names $matches] {, }]"
 }
 
+# Pairs of nets where each half has copies: every pair of a copy of the first with a copy of the second
+# matches, and the pair of the last copies is kept.
+proc b1_last_copy_pairs {pairs} {
+    if {[llength $pairs] < 2} {
+        return $pairs
+    }
+    set firsts {}
+    set seconds {}
+    foreach pair $pairs {
+        lassign $pair first second
+        if {$first ni $firsts} {
+            lappend firsts $first
+        }
+        if {$second ni $seconds} {
+            lappend seconds $second
+        }
+    }
+    if {[llength $firsts] * [llength $seconds] != [llength $pairs]} {
+        return $pairs
+    }
+    set first [b1_last_copy $firsts]
+    set second [b1_last_copy $seconds]
+    if {[llength $first] != 1 || [llength $second] != 1} {
+        return $pairs
+    }
+    return [list [list [lindex $first 0] [lindex $second 0]]]
+}
+
 # Copies through buffers carry the same vector. Of a set of nets with one vector, keep the one that no other
 # one drives through buffers alone, which is the copy nearest the logic that reads it.
 proc b1_last_copy {nets} {
@@ -567,6 +595,9 @@ proc b1_find {{revision B} {select_nets 1}} {
     if {$size == 1} {
         set matches [b1_last_copy $matches]
         set inverted [b1_last_copy $inverted]
+    } else {
+        set matches [b1_last_copy_pairs $matches]
+        set inverted [b1_last_copy_pairs $inverted]
     }
     set address2 [b1_one "the IRQ_ENABLE read select" $matches $inverted 365]
     if {[llength $address2] > $select_nets} {

@@ -9,9 +9,10 @@ set b1_pinned_groups {}
 
 # Search of the tap points by function
 # Vectors simulated at once; a reference function must be 1 in at least b1_min_hits of them. The read
-# select of IRQ_ENABLE is 1 in about one vector in 1,800. Ports held by case analysis in functional mode
+# select of IRQ_ENABLE is 1 in about one vector in 3,600, since a request is taken only while
+# core_reset_axil_n is high. Ports held by case analysis in functional mode
 # take their held value.
-set b1_vectors 65536
+set b1_vectors 131072
 set b1_min_hits 16
 set b1_held_ports {test_mode 0 scan_en 0}
 
