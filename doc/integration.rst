@@ -152,9 +152,12 @@ Resets
 rst_n and axil_rst_n are active low and asynchronous. Each is asserted at once
 and released through a two-flop synchronizer in its own clock domain, so the
 top can release it at any time. Each pin also feeds the D input of a two-flop
-stage that makes the synchronously asserted copy for the other domain, which
-gives it a setup arc in the models (rst_n -0.74 ns and axil_rst_n -0.67 ns for
-a rising pin at the slow corner). The block's SDC bounds the path from each
+stage that makes a synchronously asserted copy, which gives it a setup arc in
+the models (rst_n -0.90 ns and axil_rst_n -0.98 ns at the slow corner, in the
+first entry of each table of revision A's views of runs/23). The AXI4-Lite
+interface takes axil_rst_n only through its copy, so its READY and VALID
+outputs fall at the third axil_clk edge after the pin, and the pin must stay
+low for at least two axil_clk cycles (interface, Resets). The block's SDC bounds the path from each
 reset pin to these flops at one clk period (8.695 ns) without clock latency
 and drops its hold check, which the synchronizers make unnecessary. In shift
 mode test_mode holds both synchronized resets inactive.
@@ -191,16 +194,17 @@ and is not the block's power.
 =============================== ============ =================
 figure                          release 1.2  next base, rev. A
 =============================== ============ =================
-without the macros (command)    24.11 mW     22.93 mW
-macros, counted                 16.83 mW     15.61 mW
-block                           40.93 mW     38.54 mW
-command's total                 39.01 mW     30.07 mW
-static IR drop, worst rail      0.025%       0.053%
+without the macros (command)    24.11 mW     23.27 mW
+macros, counted                 16.83 mW     15.62 mW
+block                           40.93 mW     38.89 mW
+command's total                 39.01 mW     30.41 mW
+static IR drop, worst rail      0.025%       0.031%
 =============================== ============ =================
 
-The next base's figures are revision A's in the repository's build
-(runs/22). Revisions B and B1 of the next base are not made yet. In release
-1.2 they drew 0.04 and 0.07 mW less than revision A by the command's figure.
+The next base's figures are revision A's with the AXI4-Lite reset change, in
+the repository's build (runs/23). Revisions B and B1 of the next base are not
+signed off. In release 1.2 they drew 0.04 and 0.07 mW less than revision A by
+the command's figure.
 
 Keep-out
 --------

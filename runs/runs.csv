@@ -30,3 +30,4 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 20,measurement of release 1.2's revision A (runs/19's build; no flow run),+0.106 (release 1.2),0.000,+0.0302 (release 1.2),0,0,50431,780729,20_power_measurement.rst
 21,trial of the next base's revision A to its final database at b9ebb4b (353b5c8 as a separate build: final -0.020),+0.171 (final; sign-off +0.1331),0.000,+0.030 (final shift; sign-off hold +0.0442),0,0,50519,783993,21_power_trial.rst
 22,revision A of the next base to its final database and sign-off (057a9c2),+0.173 (final; sign-off +0.1316),0.000,+0.031 (final shift; sign-off hold +0.0433),0,0,50157,775427,22_next_base_a.rst
+23,revision A with the AXI4-Lite reset change to its final database and sign-off (build of 11652dd's scripts; the last sizing stage added),+0.060 (final; sign-off +0.0307),0.000,+0.047 (final; sign-off hold +0.0512),0,0,50981,780426,23_reset_edge.rst

@@ -67,54 +67,62 @@ come after the floorplan, so release 1.1 keeps that outline.
 
 Release 1.2 (commit 4401e59) is the signed-off release, and the table above
 gives its figures. Main is the next base of revisions A, B and B1, which
-recovers power with every other target held (specification, Power). It is
-not a release, and only revision A of it is signed off, in the repository's
-own build.
+recovers power with every other target held (specification, Power), with the
+AXI4-Lite interface's reset change. It is not a release, and only revision A
+of it is signed off, in the repository's own build.
 
 Main has reached:
 
-- The measurement of release 1.2's power (runs/20) and the trial of the
-  measures to a final database (runs/21), from which the power goal was set:
-  the sign-off command's power without the macros at most 23.9 mW
-  (logic_power_mw in the locked limits), and the macros' counted power at
-  most 15.7 mW (`make macro-count`, which bills each SRAM's clock-pin energy
-  by the Liberty row of its sampled enables every clock).
-- Revision A closed on the new base (runs/22, the figures of commit 057a9c2's
-  build). One `make final`, `make handoff-views` and `make signoff-run` in the
-  repository's build gave `SIGNOFF PASS mooring_qp: 29 passed`, with setup
-  +0.1316 ns and hold +0.0433 ns, and `make own-checks` passed. The command
-  reads 30.067 mW, 22.929 mW of it without the macros. The macros count
-  15.614 mW, so the block draws 38.54 mW, against 40.93 mW for release 1.2
-  (-5.8%) and 39.30 mW for the trial.
-- The measures: macros read only for a used word with A_REN high only on a
-  read, the stream-in write data and the sequencer's word pipeline loaded
-  only with a used word (0.176 and 0.220 mW measured against estimates of
-  0.166 and 0.207 mW), buf_2 tree leaves where the slew allows, the stream-in
-  handshake beside its ports, and power recovery sizing in the first route
-  repair pass on its extraction, which keeps 0.545 ns and holds revision B1's
-  read-out endpoints at their needs. Three route repair passes routed nets
-  again (31, 26 and 18 minutes), where release 1.2's four all did. The
-  testbench, its run list and the cases are locked for this work and
-  unchanged, and every bench run passes against the frozen traces.
-- Revision B1's taps are found by simulating the netlist against the
-  functions the change needs (`make a-readout`), and its spare groups are
-  chosen by the read-out on the database the change starts from (spare_g_01
-  on the new base). `make b1` first checks the read-out endpoints' needs on
-  revision B's database (`make b1-needs`).
+- The AXI4-Lite interface sees both resets only at axil_clk edges (commit
+  23b768f). A master behind the interconnect that saw READY high at the edge
+  where rst_n had just cleared it lost its transfer, which was never answered.
+  Now READY is 0 from the first axil_clk edge after rst_n falls, every access
+  not yet answered then is answered SLVERR with read data 0 by the interface
+  itself, a rst_n pulse that no clk edge sees is still caught, and axil_rst_n
+  reaches the interface through its synchronous copy (interface, Resets). The
+  bench run reset_edge, a master that sees the port 6 ns late, fails on the
+  old RTL and passes on the new, and every frozen trace still matches.
+- Revision A with that change (runs/23, the build of commit 11652dd's
+  scripts with the RTL of 23b768f). One `make final`, `make handoff-views`
+  and `make signoff-run SIGNOFF_RECORD=--record` in the repository's build
+  gave `SIGNOFF PASS mooring_qp: 29 passed`, with setup +0.0307 ns and hold
+  +0.0512 ns. The command reads 30.410 mW, 23.270 mW of it without the macros
+  (goal 23.9). The macros count 15.617 mW (bound 15.7), so the block draws
+  38.89 mW, against 40.93 mW for release 1.2. `make own-checks` passed (the
+  B1 read-out after the finder change of 0dea0f1), and runs/signoff.csv holds
+  this run's figures.
+- The flow gained a last sizing stage on the routed database (14_recovery):
+  the fourth route repair pass had put size-1 fanout buffers into the core
+  reset tree, and repair_timing does not see recovery checks (-1.22 ns before
+  the stage, +0.63 ns after it). Global route also ends with a full route of
+  the repaired design, which must leave no overflow.
+- The measures of the power goal (runs/20 to runs/22): macros read only for a
+  used word, the stream-in write data and the word pipeline loaded only with a
+  used word, buf_2 tree leaves, the stream-in handshake beside its ports, and
+  power recovery sizing in the first route repair pass on its extraction.
 
 Open on main:
 
-- Revision B fails sign-off on the new base (runs/22). Its taps are now
-  found by function and `make eco` makes it within the count (161 cells
-  changed, the flag on the reserved leaf and in chain 5), but STATUS reads
-  return bit 15 set where the model expects 0 (gatesim, equivalence and rtl
-  fail), setup misses by 0.129 ns on the lane-2 cost event into the flag, and
-  the flag's reset net has a fanout of 9. Revision B1 waits on it.
+- Revision B is made by `make eco` on run 23's revision A (148 cells added,
+  the flag on its reserved ungated leaf and in chain 5). Its STATUS bit 15
+  fault is mended (a lane select that eco_nets.py had matched on uniform
+  random values alone was also true for equal operands), and the equivalence,
+  bench, electrical and frozen checks pass, but the sign-off command's slack
+  check fails: setup -0.755 ns from lane 1's product[6] through the cost event
+  into the saturation flag, whose lane term arrives at 8.88 ns of 8.43. Gate
+  sizing alone cannot close it.
+- Revision B1 is not made. The frame-error term that it cuts has a single
+  load on the new base, so the branch of its wire that the change removes is
+  the whole wire, which revision B routes on Metal4 and Metal5, and the change
+  must keep those layers (FLW-0326). The cut needs another point of the
+  interrupt's cone.
 - No fresh-clone `make signoff` of the three revisions and no `--release`
   run; release 1.3 is not named.
-- The share of u_regs's endpoints with 0.545 ns fell to 68.4% (trial 97.4%,
-  release 1.2 57.9%), because the sizing now sees the routed read mux. The
-  block's share is 95.0% (release 1.2 92.9%).
+- The root of the core reset tree carries 1.44 ns of hold delay cells,
+  because the interface takes core_reset_n as data. Taking it from
+  core_held instead is left for the next run of the base.
+- `make b1-spare-check-fails` names the groups of release 1.2
+  (spare_south_03), so on the new base one of its bad cases no longer fails.
 - The sign-off command takes an SRAM's enable pins as independent, so its
   macro figure (7.14 mW) is not the macros' power. The block's power is the
   command's figure without the macros plus the count, and the command's
@@ -246,8 +254,8 @@ through global placement with its target check, the sign-off command's early
 run on the placed database, and the project's own checks, and prints a count
 of the steps that passed and failed. The steps run in three lanes side by
 side: revision A's bench; the flow with the checks on its placed database;
-revisions B and B1 with the adder reach. In a clean clone of commit 1ad6c0a
-with an empty HOME, through `.ci/run`, it passed 12 of 12 steps in 11 minutes
+revisions B and B1 with the adder reach. In a clean clone of commit 4f32323
+with an empty HOME, through `.ci/run`, it passed 12 of 12 steps in 10 minutes
 (23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
