@@ -183,8 +183,10 @@ stays the default, and make eco-cases fails if the patched model writes any of
 revision A's scripts differently. The model's self-test checks the rounding
 examples of the specification and the flag's sources.
 
-The ten runs of revision A run on revision B with revision B's values, and two
-runs are added, which makes the twelve that the sign-off bench allows:
+Revision A's runs but reset_edge run on revision B with revision B's values,
+and two runs are added, which makes the twelve that the sign-off bench allows.
+reset_edge tests the AXI4-Lite interface, which revision B leaves as it is, so
+it runs on revision A only:
 
 ============ ===================================================================
 run          contents
