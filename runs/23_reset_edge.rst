@@ -121,7 +121,35 @@ worst setup margin of 0.345 ns at read_data[2].
 Revision B
 ----------
 
-REVISION_B
+Run 22's revision B read STATUS bit 15 as 1 from the first reads. The flag
+was set by lane 3's primal event with stage1_value = new_slack = 0: eco_nets.py
+had taken _10603_ for lane 3's low primal select, which equals the model's
+select on uniform random register values, where two operands are never equal,
+but is also true for equal operands. The lane selects must now match on
+uniform values and on correlated corner values both (equal and opposite
+operands, sums at the limits, edge values). The flag's RESET_B and scan enable
+go on copies in their buffer trees with room (run 22 had 9 loads on b_valid's
+reset net), and the flag's event gates were rebuilt for the cost event that
+missed setup (commit 11652dd). These were found on a scratch build of run 22's
+revision A, where a gate-level run of eco_place's netlist then passed all
+twelve revision B runs.
+
+``make eco`` on this run's revision A added 148 cells in eco_place (157 in the
+final database with the repair's), put the flag on clknet_leaf_69 (5 of 8
+sinks, 32.8 um away) and into chain 5, and routed 258 nets again with no
+router violation. ``make eco-handoff-views eco-design`` and
+``make eco-signoff-run`` then gave
+
+    SIGNOFF FAIL mooring_qp_eco (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
+    fail setup/func/slow_1p08V_125C: -0.75504 ns (at least 0), u_vector_unit.g_lane[1].u_lane.product[6]$_DFF_P_/Q to u_mac_engine.saturation_flag$_DFF_PN0_/D; 1 of 12061 endpoints miss
+
+gatesim (24 of 24), equivalence, rtl, bench, frozen and electrical now pass.
+The record check fails because runs/signoff.csv holds release 1.2's revision B
+figures. The one failing path is lane 1's cost event into the flag. Its lane
+term leaves an a21oi_1 with eight loads at 8.88 ns, and the flag's tap, the
+event gates, the NOR4 and the NAND4 add 1.55 ns against 9.70 ns required, so
+gate sizing cannot close it. The flag's RESET_B copy is 416 um from the leaf
+driver. The ECO's own checks (count, flop, scan flush) were not run on it.
 
 Not run or open
 ---------------
