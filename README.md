@@ -106,11 +106,13 @@ Open on main:
 - Revision B is made by `make eco` on run 23's revision A (148 cells added,
   the flag on its reserved ungated leaf and in chain 5). Its STATUS bit 15
   fault is mended (a lane select that eco_nets.py had matched on uniform
-  random values alone was also true for equal operands), and the equivalence,
-  bench, electrical and frozen checks pass, but the sign-off command's slack
-  check fails: setup -0.755 ns from lane 1's product[6] through the cost event
-  into the saturation flag, whose lane term arrives at 8.88 ns of 8.43. Gate
-  sizing alone cannot close it.
+  random values alone was also true for equal operands), and the sign-off
+  command passes 29 checks (gatesim, equivalence, rtl, bench, frozen and
+  electrical among them) but fails slack: setup -0.755 ns from lane 1's
+  product[6] through the cost event into the saturation flag, whose lane term
+  leaves the lane at 8.88 ns against 9.70 ns required at the flag. Gate sizing
+  alone cannot close it. Revision A's flow would have to keep slack at the
+  flag's lane taps, as it does for revision B1's read-out.
 - Revision B1 is not made. The frame-error term that it cuts has a single
   load on the new base, so the branch of its wire that the change removes is
   the whole wire, which revision B routes on Metal4 and Metal5, and the change
