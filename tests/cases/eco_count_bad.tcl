@@ -9,6 +9,9 @@ foreach kind {removed resized shifted flipped fill_removed fill_moved} {
     set picked($kind) {}
 }
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
     switch [[$inst getMaster] getName] {
         sg13g2_tiehi {set kind removed; set wanted 40}
         sg13g2_buf_1 {set kind resized; set wanted 80}
