@@ -149,7 +149,17 @@ figures. The one failing path is lane 1's cost event into the flag. Its lane
 term leaves an a21oi_1 with eight loads at 8.88 ns, and the flag's tap, the
 event gates, the NOR4 and the NAND4 add 1.55 ns against 9.70 ns required, so
 gate sizing cannot close it. The flag's RESET_B copy is 416 um from the leaf
-driver. The ECO's own checks (count, flop, scan flush) were not run on it.
+driver.
+
+Revision B's own checks, run one by one with ``make -k`` since the hand-off
+read-back stops on the negative setup: eco-count passes (165 cells changed:
+157 added, 0 removed, 8 resized, 0 moved), eco-flop passes (6 of 8 sinks,
+flop 306 of chain 5), scan flush (8 chains, 5,343 flops), reset simulation,
+counted macros (15.584 mW) and the bad cases of eco-flop, eco-nets and
+b1-needs pass. eco-count-fails first stopped without a verdict, because its
+planted script destroyed the first tie cells it found, which on the new base
+are the spare groups' (ODB-0362); it skips dont_touch cells now and fails as
+it must (121684f). The spare check was not run on revision B.
 
 Not run or open
 ---------------
