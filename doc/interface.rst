@@ -401,9 +401,9 @@ The AXI4-Lite port takes no transfer into the core while the core is in reset:
 - A transfer taken at that edge, and every access taken before it and not yet
   answered, is answered with SLVERR (read data 0) and has no effect. The
   answer is given at the first axil_clk edge after the first clk edge that
-  follows the fall, or at the first edge after the transfer if that is later. An access
-  that the registers had already answered before rst_n fell can still be
-  answered normally at the first of these edges.
+  follows the fall, or at the first edge after the transfer if that is later.
+  An access that the registers had already answered before rst_n fell can
+  still be answered normally at the first of these edges.
 - This holds also for a pulse on rst_n shorter than a clk cycle, which resets
   the core even when no clk edge sees the pin low.
 - The READY outputs can rise again from the second axil_clk edge after the
