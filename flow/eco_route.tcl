@@ -223,6 +223,151 @@ foreach inst [$block getInsts] {
 size_cycle_b
 report_stage_timing ${stage}_sized
 
+# Long nets on the flag's paths
+# The flag's lane terms come from lane logic that lies on both sides of an SRAM, and some of its nets are
+# long wires behind size-1 and size-2 drivers: in run 23 lane 1's product[6] reached its cost select through
+# a 310 um net that the global route led round the SRAM's east end (1.64 mm, 3.4 ns through three wire
+# buffers), and lane 0's product[2] drove 0.16 pF from its flop (1.05 ns). The flag then missed setup by
+# 0.755 ns, and no larger size of those cells fits where it stands. Each such net on a flag path under the
+# target, driven by a size-1 or size-2 cell, gets one strong buffer beside its driver, which takes every
+# load of the net; the driver then sees only the buffer's input. The new gates' own nets are taken too:
+# lane 1's event gates lie up to 400 um apart, and the repair of the new cells, which has no larger
+# o21ai, left the flag at -0.053 ns after the final extraction. The nets are chosen on this pass's timing
+# before any buffer goes in.
+proc buffer_flag_paths {} {
+    global eco_flag_target eco_flag_paths eco_flag_stage_delay eco_flag_net_span eco_flag_buffer stage build
+    set block [ord::get_db_block]
+    set flag [get_cells -quiet -hierarchical {u_mac_engine.saturation_flag*}]
+    if {[llength $flag] != 1} {
+        utl::error FLW 218 "[llength $flag] saturation flag cells"
+    }
+    set flag_d [get_pins -of_objects $flag -filter "name == D"]
+    set master [[ord::get_db] findMaster $eco_flag_buffer]
+    set report [open $build/${stage}_flag_buffers.txt w]
+    # The worst paths from each register of the flag's fan-in. The worst paths to the flag alone all ran
+    # through one lane's late cost select, and left the next lane's event gates out.
+    set starts [dict create]
+    set stack [list [[[$block findInst [get_full_name $flag]] findITerm D] getNet]]
+    set seen [dict create]
+    while {[llength $stack] > 0} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                dict set starts [$inst getName] 1
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend stack [$input getNet]
+                }
+            }
+        }
+    }
+    # A path's objects last only to the next search, so each path is read as it is found: its slack and
+    # each stage's output pin with the stage's delay.
+    set chosen [dict create]
+    set count 0
+    set worst none
+    foreach start [lsort [dict keys $starts]] {
+        set clock_pin [get_pins -quiet "$start/CLK"]
+        if {[llength $clock_pin] != 1} {
+            utl::error FLW 220 "no clock pin CLK on $start in the flag's fan-in"
+        }
+        # A path's points start at the register's output, so its own stage counts from its clock pin. The
+        # arrival is read before the search, since any later query ends the paths found.
+        set clock_arrival [get_property $clock_pin arrival_max_rise]
+        foreach path [find_timing_paths -path_delay max -from $clock_pin -to $flag_d \
+                          -group_path_count $eco_flag_paths -endpoint_path_count $eco_flag_paths \
+                          -slack_max $eco_flag_target] {
+            incr count
+            set slack [get_property $path slack]
+            if {$worst eq "none" || $slack < $worst} {
+                set worst $slack
+            }
+            set previous $clock_arrival
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {[get_property $pin direction] eq "output" && $previous ne ""} {
+                    # The database's names escape the brackets that the timer's names show
+                    set iterm [sta::sta_to_db_pin $pin]
+                    set delay [expr {$arrival - $previous}]
+                    if {$iterm ne "" && $iterm ne "NULL" && [regexp {_[12]$} [[[$iterm getInst] getMaster] getName]] &&
+                        $delay >= $eco_flag_stage_delay} {
+                        set inst [$iterm getInst]
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $chosen [$net getName]]} {
+                            # Half perimeter of the net's pins in um
+                            set xs {}
+                            set ys {}
+                            foreach iterm [$net getITerms] {
+                                set box [[$iterm getInst] getBBox]
+                                lappend xs [$box xMin] [$box xMax]
+                                lappend ys [$box yMin] [$box yMax]
+                            }
+                            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / \
+                                double([$block getDbUnitsPerMicron])}]
+                            if {$span >= $eco_flag_net_span} {
+                                dict set chosen [$net getName] [list $net $inst $delay $span $slack]
+                            }
+                        }
+                    }
+                }
+                set previous $arrival
+            }
+        }
+    }
+    puts $report "flag fan-in: [dict size $starts] registers; paths under $eco_flag_target ns: $count, worst $worst"
+    # Each pass numbers its buffers on from those that the first pass added
+    set index 0
+    set added 0
+    dict for {name entry} $chosen {
+        lassign $entry net driver delay span slack
+        while {[$block findInst eco_flag_buffer_$index] ne "NULL" || [$block findNet eco_flag_buffer_${index}_net] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $master eco_flag_buffer_$index]
+        set output [odb::dbNet_create $block eco_flag_buffer_${index}_net]
+        if {$buffer eq "NULL" || $output eq "NULL"} {
+            utl::error FLW 219 "cannot create eco_flag_buffer_$index"
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set location [$driver getLocation]
+        $buffer setLocation [lindex $location 0] [lindex $location 1]
+        $buffer setPlacementStatus PLACED
+        puts $report [format "eco_flag_buffer_%-3d %-40s driver %-30s %-18s %.3f ns, %4.0f um, %d loads, path %.3f ns" \
+            $index $name [$driver getName] [[$driver getMaster] getName] $delay $span [llength $loads] $slack]
+        incr index
+        incr added
+    }
+    puts $report "buffers added: $added"
+    close $report
+    puts [read [open $build/${stage}_flag_buffers.txt]]
+}
+buffer_flag_paths
+
+
 # Cells and nets that are dont_touch in revision A, the spares and their ties, stay so after the repair.
 set held_before {}
 foreach object [concat [$block getInsts] [$block getNets]] {
@@ -251,7 +396,7 @@ report_stage_timing ${stage}_before
 # (runs/11), so the new wires are left to the drivers chosen in eco_place.tcl.
 set_max_fanout $eco_max_fanout [current_design]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 
 # The repair's buffers take the ECO's prefix, so that every new cell is named eco_*

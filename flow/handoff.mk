@@ -26,20 +26,21 @@ define handoff_stamp
 endef
 .PRECIOUS: $(HANDOFF)/work/sdc_%.stamp $(HANDOFF)/work/model_%.stamp
 
+# A view is copied whenever its content differs from the final stage's file. Revisions B and B1 run these
+# rules with their own final files marked old (-o), so that a date would never show a new ECO result.
 define copy_view
 	@mkdir -p $(HANDOFF)/work
-	@cp -f $< $@.partial
-	@mv -f $@.partial $@
+	@if ! cmp -s $< $@; then cp -f $< $@.partial && mv -f $@.partial $@; fi
 endef
 
 # Views that the final stage wrote
-$(HANDOFF)/mooring_qp.gds: $(B)/final.gds
+$(HANDOFF)/mooring_qp.gds: $(B)/final.gds FORCE
 	$(copy_view)
-$(HANDOFF)/mooring_qp.v: $(B)/final.v $(B)/final.odb
+$(HANDOFF)/mooring_qp.v: $(B)/final.v $(B)/final.odb FORCE
 	$(copy_view)
-$(HANDOFF)/mooring_qp_slow_1p08V_125C.spef: $(B)/final_slow.spef $(B)/final.odb
+$(HANDOFF)/mooring_qp_slow_1p08V_125C.spef: $(B)/final_slow.spef $(B)/final.odb FORCE
 	$(copy_view)
-$(HANDOFF)/mooring_qp_fast_1p32V_m40C.spef: $(B)/final_fast.spef $(B)/final.odb
+$(HANDOFF)/mooring_qp_fast_1p32V_m40C.spef: $(B)/final_fast.spef $(B)/final.odb FORCE
 	$(copy_view)
 
 # Typical parasitics

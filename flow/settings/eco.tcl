@@ -15,3 +15,19 @@ set eco_max_fanout 8
 set eco_size_target 0.12
 set eco_size_rounds 10
 set eco_size_window 0.08
+
+# Long nets on the flag's paths
+# A net on a flag path under the target, driven by a size-1 or size-2 cell, gets a buffer beside its driver
+# where the driver's stage takes this long and the net's pins span this far (half perimeter, um). The
+# paths are the worst eco_flag_paths from each register of the flag's fan-in. The target leaves room for
+# the flow's extraction against sign-off's.
+set eco_flag_target 0.15
+set eco_flag_paths 20
+set eco_flag_stage_delay 0.35
+set eco_flag_net_span 150
+set eco_flag_buffer sg13g2_buf_8
+
+# Setup margin of the repair of the new cells. Only the new cells and nets may change, so the margin binds
+# no cell of revision A. With no margin the second pass left the flag at +0.021 ns on its estimates, and the
+# final extraction read -0.053 ns through a new gate's wire (lane 1's event gates).
+set eco_setup_margin 0.15
