@@ -27,6 +27,24 @@ read_constraints func
 set setup [b1_read_setup $nets]
 set full [b1_full_taps $nets $revision]
 
+# Spare pins under a held Metal2 wire, from b1_access.py on the same database
+set access_file $build/b1_access.txt
+if {![file isfile $access_file]} {
+    utl::error FLW 386 "revision B1: no list of blocked spare pins in $access_file, which b1_access.py writes"
+}
+set blocked [dict create]
+set file [open $access_file]
+foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[llength $line] < 3} {
+        utl::error FLW 386 "revision B1: unread line in $access_file: $line"
+    }
+    dict lappend blocked [lindex $line 0] "[lindex $line 1] under [lrange $line 2 end]"
+}
+close $file
+
 # Groups whose spares are free, for each part
 set parts [b1_revision_parts $revision]
 set groups {}
@@ -47,6 +65,10 @@ foreach part $parts {
                 set fault [list 0 "${group}_$function does not exist"]
             } else {
                 set fault [b1_spare_fault $inst]
+            }
+            if {![llength $fault] && [dict exists $blocked ${group}_$function]} {
+                set fault [list 0 "${group}_$function: pin [join [dict get $blocked ${group}_$function] {, }],\
+a held Metal2 wire"]
             }
             if {[llength $fault]} {
                 break
@@ -117,6 +139,13 @@ foreach first $free(register) {
             lappend choices [list $first $second $second]
         }
     }
+}
+
+# With a read select of two nets the read-back part takes a MUX2 too, which the register part also uses
+if {"mux2" in [dict get $b1_parts read_back]} {
+    set choices [lmap choice $choices {
+        expr {[lindex $choice 0] eq [lindex $choice 2] ? [continue] : $choice}
+    }]
 }
 
 # Worst margin of the rows whose labels match one of the patterns, and the row that sets it

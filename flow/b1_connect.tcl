@@ -7,7 +7,7 @@ source flow/b1_prune.tcl
 read_kit
 read_db $::env(B1_START)
 set block [ord::get_db_block]
-set nets [b1_find]
+set nets [b1_find B 2]
 set groups [b1_read_groups B]
 set plan [b1_read_plan $nets B $groups]
 set nets [b1_plan_nets $nets $plan]
@@ -39,6 +39,11 @@ set warm_inv [spare read_back inv_1]
 set read_gate [spare read_back a21oi]
 set flag_buffer [spare flag buf2_0]
 set used [list $flop $mux $done_nand $flag_nand $flag_nor $frame_inv $request_nor $warm_inv $read_gate $flag_buffer]
+set select_pair [expr {[llength [dict get $nets address2]] == 2}]
+if {$select_pair} {
+    set select_and [spare read_back mux2]
+    lappend used $select_and
+}
 dict for {key way} $plan {
     if {[lindex $way 0] eq "buffer"} {
         set buffer [b1_inst [lindex $way 1]]
@@ -157,7 +162,17 @@ connect [[dict get $nets request_pin] getInst] [[[dict get $nets request_pin] ge
 connect $warm_inv A [dict get $nets warm_term] tap
 connect $warm_inv Y $warm_n new
 connect $read_gate A1 $enable tap
-connect $read_gate A2 [dict get $nets address2] tap
+if {$select_pair} {
+    # The read select's two nets meet in the MUX2, whose A0 stays on its tie-low: X = S & A1
+    lassign [dict get $nets address2] select_first select_second
+    set read_select [new_net b1_read_select]
+    connect $select_and S $select_first tap
+    connect $select_and A1 $select_second tap
+    connect $select_and X $read_select new
+    connect $read_gate A2 $read_select new
+} else {
+    connect $read_gate A2 [dict get $nets address2] tap
+}
 connect $read_gate B1 $warm_n new
 connect $read_gate Y $read_term new
 connect [[dict get $nets warm_pin] getInst] [[[dict get $nets warm_pin] getMTerm] getName] $read_term new

@@ -558,7 +558,8 @@ proc b1_find {{revision B} {select_nets 1}} {
             lappend inverted $pin
         }
     }
-    set warm_pin [b1_one "a read-back point of CTRL.warm in read data bit 2" [b1_smallest $matches] [b1_smallest $inverted] 368]
+    set warm_pin [b1_one "a read-back point of CTRL.warm in read data bit 2" [b1_smallest [b1_cuttable $matches]] \
+        [b1_smallest [b1_cuttable $inverted]] 368]
     set warm_term [$warm_pin getNet]
 
     # The read select, judged by the change itself: the new bit ANDed with it at the read-back point must
@@ -603,6 +604,9 @@ proc b1_find {{revision B} {select_nets 1}} {
     if {[llength $address2] > $select_nets} {
         set names [lindex [b1_names [list $address2]] 0]
         utl::error FLW 373 "revision B1: the IRQ_ENABLE read select is $names, and the change's read gate takes one net"
+    }
+    if {[llength $address2] == 2} {
+        b1_select_pair
     }
 
     # Interrupt term
@@ -806,6 +810,25 @@ proc b1_first_copy {nets} {
 }
 
 # Of a set of pins, the ones whose net has the fewest sources in its fan-in
+# Pins whose net is wired on the change's layers alone, so that the branch which a cut removes is too. A
+# net with one load loses its whole wire. Where no pin's net is, all stay, and the change stops on the cut.
+proc b1_cuttable {pins} {
+    global b1_layers
+    set kept {}
+    foreach pin $pins {
+        set inside 1
+        foreach layer [b1_wire_layers [$pin getNet]] {
+            if {$layer ni $b1_layers} {
+                set inside 0
+            }
+        }
+        if {$inside} {
+            lappend kept $pin
+        }
+    }
+    return [expr {[llength $kept] ? $kept : $pins}]
+}
+
 proc b1_smallest {pins} {
     set best {}
     set size 0

@@ -52,7 +52,7 @@ $(B1F)/1_synth.v: $(B1F)/1_synth.stamp
 	@cat $(B1F)/1_synth_report.txt
 
 # Spare groups of the change, chosen by the read-out on revision B's final database
-$(B1F)/b1_choose.stamp: flow/b1_choose.tcl flow/b1_choose_hold.tcl flow/b1_rule.tcl flow/b1_find.tcl flow/common.tcl \
+$(B1F)/b1_choose.stamp: flow/b1_choose.tcl flow/b1_choose_hold.tcl flow/b1_access.py flow/b1_rule.tcl flow/b1_find.tcl flow/common.tcl \
 		$(B1_SETTINGS) $(FLOW_SDC) $(E)/final.odb $(E)/final_slow.spef $(E)/final_fast.spef FORCE
 	$(b1_stamp)
 $(B1F)/b1_groups.tcl: $(B1F)/b1_choose.stamp
@@ -137,7 +137,9 @@ endif
 # case. The hold figures come from a run at the fast corner first. The report is shown up to the table of
 # each group alone, and a failed choice leaves no b1_groups.tcl, so that nothing after it can run.
 define b1_choose_run
-mkdir -p $(1); rm -f $(1)/b1_groups.tcl $(1)/b1_choose.log $(1)/b1_choose.txt; \
+mkdir -p $(1); rm -f $(1)/b1_groups.tcl $(1)/b1_choose.log $(1)/b1_choose.txt $(1)/b1_access.txt; \
+B1_LAYERS="Metal1 Metal2 Metal3" timeout 900 $(OPENROAD) -python -no_splash -exit flow/b1_access.py $(2) \
+	$(1)/b1_access.txt > $(1)/b1_access.log 2>&1 || { tail -n 20 $(1)/b1_access.log; false; } && \
 FLOW_BUILD=$(1) B1_START=$(2) B1_START_SPEF=$(3) B1_BASE_REVISION=$(4) \
 	timeout 1800 $(OPENROAD) -no_init -no_splash -threads $(B1_THREADS) -exit flow/b1_choose_hold.tcl \
 	> $(1)/b1_choose_hold.log 2>&1 || { tail -n 20 $(1)/b1_choose_hold.log; false; } && \

@@ -103,6 +103,45 @@ def within_change(shapes):
     return True
 
 
+# A net whose wiring is destroyed must reach its pins again. Where another net that stays held crosses one
+# of its pins with Metal2, the router can only short to it (run 24: _08361_ under _09262_), so such a net
+# is kept as it is. The Metal2 shapes of every wired net are gathered once, by name.
+metal2 = {}
+bucket_size = int(10 * dbu)
+
+
+def metal2_buckets():
+    # Metal2 shapes of every wired net, in 10 um squares: {(i, j): [(net, x1, y1, x2, y2)]}
+    if not metal2:
+        for other in block.getNets():
+            if other.isSpecial() or other.getWire() is None:
+                continue
+            for shape in wire_shapes(other):
+                if shape[0] != "Metal2":
+                    continue
+                x1, y1, x2, y2 = shape[1:5]
+                for i in range(x1 // bucket_size, x2 // bucket_size + 1):
+                    for j in range(y1 // bucket_size, y2 // bucket_size + 1):
+                        metal2.setdefault((i, j), []).append((other.getName(), x1, y1, x2, y2))
+    return metal2
+
+
+def pins_reachable(net, leaving):
+    buckets = metal2_buckets()
+    for iterm in net.getITerms():
+        box = iterm.getBBox()
+        px1, py1, px2, py2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+        for i in range(px1 // bucket_size, px2 // bucket_size + 1):
+            for j in range(py1 // bucket_size, py2 // bucket_size + 1):
+                for other, x1, y1, x2, y2 in buckets.get((i, j), []):
+                    if other == net.getName() or other in leaving:
+                        continue
+                    if (x1 <= px1 and x2 >= px2 and y1 < py2 and y2 > py1) or \
+                            (y1 <= py1 and y2 >= py2 and x1 < px2 and x2 > px1):
+                        return False
+    return True
+
+
 # Neighbours
 # Other wires cross the spare groups, over pins that were tied until now. Nets on Metal1 to Metal3 with a
 # shape over a used spare may be moved aside, so they are routed again whole.
@@ -121,6 +160,8 @@ for net in block.getNets():
                for shape in shapes for area in areas)
     if over and within_change(shapes):
         moved.append(net.getName())
+leaving = set(moved) | set(roles)
+moved = [name for name in moved if pins_reachable(block.findNet(name), leaving)]
 for name in moved:
     roles[name] = "moved"
     odb.dbWire_destroy(block.findNet(name).getWire())
@@ -209,6 +250,27 @@ for name, loads in sorted(new_loads.items()):
     roles[branch.getName()] = "branch"
     roles[name] = "tap_held"
     branches.append((name, branch.getName(), layer, cut, distance / dbu))
+
+# Neighbours of the branch pins
+# A branch's pin lies between the held wires beside its piece, and the router shorted new wires to them at
+# three of four branch pins on run 24's revision B. Nets on Metal1 to Metal3 near a pin are moved aside too.
+pin_areas = [(cut[0] - margin * 2, cut[1] - margin * 2, cut[2] + margin * 2, cut[3] + margin * 2)
+             for name, branch_name, layer, cut, distance in branches]
+near_pins = []
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in roles or net.getWire() is None or net.getSigType() == "CLOCK":
+        continue
+    shapes = wire_shapes(net)
+    over = any(shape[1] < area[2] and shape[3] > area[0] and shape[2] < area[3] and shape[4] > area[1]
+               for shape in shapes for area in pin_areas)
+    if over and within_change(shapes):
+        near_pins.append(net.getName())
+leaving = set(near_pins) | set(roles)
+near_pins = [name for name in near_pins if pins_reachable(block.findNet(name), leaving)]
+for name in near_pins:
+    roles[name] = "moved"
+    odb.dbWire_destroy(block.findNet(name).getWire())
+moved += near_pins
 
 with open(os.path.join(build, "b1_branches.txt"), "w") as file:
     for name, branch, layer, cut, distance in branches:

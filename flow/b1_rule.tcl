@@ -23,6 +23,16 @@ set b1_tap_inputs {
     flag_read {flag buf2_0}
 }
 
+# A read select of two nets
+# Where synthesis has split the IRQ_ENABLE read decode, the select is the AND of two nets. The read-back
+# group's MUX2 forms it, with its A0 left on its tie-low (X = S & A1), and feeds the read gate's A2. The
+# register part, whose MUX2 is the load mux, then takes another group.
+proc b1_select_pair {} {
+    global b1_parts b1_tap_inputs
+    dict set b1_parts read_back {inv_1 a21oi mux2}
+    dict set b1_tap_inputs address2 {read_back mux2}
+}
+
 # Taps whose spare takes over a pin that leaves the net, so that the net's load count stays
 set b1_cut_taps {frame_term warm_term}
 

@@ -1,23 +1,39 @@
-# Tap that revision B1's choice must refuse: STATUS.done's net loaded to the fanout limit and every part pinned to the
-# group nearest the done flop, whose size-2 buffers are taken away
+# Tap that revision B1's choice must refuse: STATUS.done's net loaded to the fanout limit and the interrupt part,
+# which takes the done tap, pinned with the read-back part to the nearest group to the done flop whose spares for
+# both have no pin under a held wire (b1_access.txt); that group's size-2 buffers are taken away. The register
+# part stays free: with a read select of two nets the read-back part uses the group's MUX2 as well.
 set block [ord::get_db_block]
 set done [b1_register u_regs.done]
 set net [b1_pin_net $done Q]
 lassign [b1_centre $done] x y
 
+set blocked_spares {}
+set file [open $::env(FLOW_BUILD)/b1_access.txt]
+foreach line [split [string trim [read $file]] \n] {
+    lappend blocked_spares [lindex $line 0]
+}
+close $file
+
 # Group nearest the flop
 set group ""
 foreach inst [$block getInsts] {
     if {[string match spare_*_flop [$inst getName]]} {
+        set candidate [string range [$inst getName] 0 end-5]
+        set group_free 1
+        foreach function [concat [dict get $b1_parts interrupt] [dict get $b1_parts read_back] mux2] {
+            if {"${candidate}_$function" in $blocked_spares} {
+                set group_free 0
+            }
+        }
         lassign [b1_centre $inst] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$group eq "" || $distance < $nearest} {
-            set group [string range [$inst getName] 0 end-5]
+        if {$group_free && ($group eq "" || $distance < $nearest)} {
+            set group $candidate
             set nearest $distance
         }
     }
 }
-set b1_pinned_groups [list register $group interrupt $group read_back $group]
+set b1_pinned_groups [list interrupt $group read_back $group]
 
 # Buffers taken away
 foreach function {buf2_0 buf2_1} {
