@@ -38,16 +38,17 @@ mooring_qp_eco,bench_forward_stage_cycles,32
 mooring_qp_eco,bench_iteration_cycles,1091
 mooring_qp_eco,bench_solve_cycles,17737
 mooring_qp_eco,bench_update_cycles,19833
-mooring_qp_eco,cell_area_um2,782342
+mooring_qp_eco,cell_area_um2,782669
 mooring_qp_eco,core_area_um2,2.79508e+06
 mooring_qp_eco,die_area_um2,2.89849e+06
 mooring_qp_eco,excepted_endpoints,24
 mooring_qp_eco,exceptions,6
-mooring_qp_eco,hold_slack_ns,0.031091
+mooring_qp_eco,hold_slack_ns,0.051569
+mooring_qp_eco,logic_power_mw,23.291
 mooring_qp_eco,max_delays_ns,8.695
 mooring_qp_eco,period_ns,8.695
-mooring_qp_eco,power_mw,38.9749
-mooring_qp_eco,setup_slack_ns,0.116562
-mooring_qp_eco,synth_cells,38473
-mooring_qp_eco,timed_endpoints,25712
-mooring_qp_eco,wire_length_um,3.48931e+06
+mooring_qp_eco,power_mw,30.4351
+mooring_qp_eco,setup_slack_ns,0.105111
+mooring_qp_eco,synth_cells,38029
+mooring_qp_eco,timed_endpoints,25841
+mooring_qp_eco,wire_length_um,3.46284e+06

@@ -68,8 +68,8 @@ come after the floorplan, so release 1.1 keeps that outline.
 Release 1.2 (commit 4401e59) is the signed-off release, and the table above
 gives its figures. Main is the next base of revisions A, B and B1, which
 recovers power with every other target held (specification, Power), with the
-AXI4-Lite interface's reset change. It is not a release, and only revision A
-of it is signed off, in the repository's own build.
+AXI4-Lite interface's reset change. It is not a release. Revisions A and B
+of it are signed off, in the repository's own build; revision B1 is not made.
 
 Main has reached:
 
@@ -101,30 +101,40 @@ Main has reached:
   used word, buf_2 tree leaves, the stream-in handshake beside its ports, and
   power recovery sizing in the first route repair pass on its extraction.
 
+- Revision B on run 23's revision A (runs/24). `make eco` now buffers the
+  long nets on the saturation flag's paths in both passes of its repair: lane
+  logic on both sides of an SRAM had left the flag 0.755 ns short, one lane
+  term going round the macro through three wire buffers (3.4 ns). The ECO
+  changes 202 cells (194 added, 8 resized; limit 300), and
+  `make eco-signoff-run SIGNOFF_RECORD=--record` gave `SIGNOFF PASS
+  mooring_qp_eco: 30 passed`, with setup +0.1051 ns and hold +0.0516 ns
+  (30.435 mW in the command's figure, 23.291 mW without the macros; macros
+  counted 15.584 mW). `make eco-own-checks` passed (macro-count and
+  b1-needs-fails run again on their own), with the hand-off views now copied
+  whenever the final files' content differs.
+- Revision B1 is not made on the new base. `make b1` on runs/24's revision B
+  now chooses its groups, connects its spares and holds the rest, and its
+  route stops at the route check with one violation outside the branch pins
+  (a short on Metal3 at (812.5, 76.0) um in the crowded south band, where the
+  idle tap's new wire crosses a held net). On the way the change gained a
+  read select of two nets (synthesis splits the IRQ_ENABLE decode on this
+  base; the read-back group's MUX2 forms their AND), a read-back point whose
+  net lies on Metal1 to Metal3 (the first one's whole wire was on Metal4 and
+  Metal5), a list of spare pins under held Metal2 wires that the choice
+  avoids (flow/b1_access.py), and neighbours of the branch pins moved aside
+  unless that would leave a pin of theirs unreachable (runs/24).
 Open on main:
 
-- Revision B is made by `make eco` on run 23's revision A (148 cells added,
-  the flag on its reserved ungated leaf and in chain 5). Its STATUS bit 15
-  fault is mended (a lane select that eco_nets.py had matched on uniform
-  random values alone was also true for equal operands), and the sign-off
-  command passes 29 checks (gatesim, equivalence, rtl, bench, frozen and
-  electrical among them) but fails slack: setup -0.755 ns from lane 1's
-  product[6] through the cost event into the saturation flag, whose lane term
-  leaves the lane at 8.88 ns against 9.70 ns required at the flag. Gate sizing
-  alone cannot close it. Revision A's flow would have to keep slack at the
-  flag's lane taps, as it does for revision B1's read-out.
-- Revision B1 is not made. The frame-error term that it cuts has a single
-  load on the new base, so the branch of its wire that the change removes is
-  the whole wire, which revision B routes on Metal4 and Metal5, and the change
-  must keep those layers (FLW-0326). The cut needs another point of the
-  interrupt's cone.
 - No fresh-clone `make signoff` of the three revisions and no `--release`
-  run; release 1.3 is not named.
+  run; release 1.3 is not named. Revision B is signed off in the
+  repository's build only, on run 23's revision A.
 - The root of the core reset tree carries 1.44 ns of hold delay cells,
   because the interface takes core_reset_n as data. Taking it from
   core_held instead is left for the next run of the base.
 - `make b1-spare-check-fails` names the groups of release 1.2
-  (spare_south_03), so on the new base one of its bad cases no longer fails.
+  (spare_south_03). On a base whose revision B1 uses other groups one of its
+  bad cases would no longer fail; with no revision B1 on the new base it was
+  not run.
 - The sign-off command takes an SRAM's enable pins as independent, so its
   macro figure (7.14 mW) is not the macros' power. The block's power is the
   command's figure without the macros plus the count, and the command's
@@ -215,7 +225,10 @@ and the saturation flag's logic beside the nets they read, puts the flag on
 an existing ungated clock leaf and splices it into the nearest chain, routes
 incrementally, repairs in both modes at both corners, and sizes up gates of
 revision A on the worst cycle B paths where the larger cell fits at the same
-origin, so that no cell of revision A moves (runs/11, runs/12).
+origin, so that no cell of revision A moves (runs/11, runs/12). Both repair
+passes put a size-8 buffer beside each slow size-1 or size-2 driver of a long
+net on the saturation flag's paths, new or of revision A, which takes the
+net's loads (runs/24).
 
 ## Revision B1
 
