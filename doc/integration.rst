@@ -202,9 +202,11 @@ static IR drop, worst rail      0.025%       0.031%
 =============================== ============ =================
 
 The next base's figures are revision A's with the AXI4-Lite reset change, in
-the repository's build (runs/23). Revisions B and B1 of the next base are not
-signed off. In release 1.2 they drew 0.04 and 0.07 mW less than revision A by
-the command's figure.
+the repository's build (runs/23). Revision B of the next base is signed off
+in the same build (runs/24): the command reads 30.435 mW, 23.291 mW without
+the macros, and its macros count 15.584 mW, so it draws 38.875 mW. Revision
+B1 of the next base is not made. In release 1.2 revisions B and B1 drew 0.04
+and 0.07 mW less than revision A by the command's figure.
 
 Keep-out
 --------

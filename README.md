@@ -100,7 +100,6 @@ Main has reached:
   used word, the stream-in write data and the word pipeline loaded only with a
   used word, buf_2 tree leaves, the stream-in handshake beside its ports, and
   power recovery sizing in the first route repair pass on its extraction.
-
 - Revision B on run 23's revision A (runs/24). `make eco` now buffers the
   long nets on the saturation flag's paths in both passes of its repair: lane
   logic on both sides of an SRAM had left the flag 0.755 ns short, one lane
@@ -112,6 +111,9 @@ Main has reached:
   counted 15.584 mW). `make eco-own-checks` passed (macro-count and
   b1-needs-fails run again on their own), with the hand-off views now copied
   whenever the final files' content differs.
+
+Open on main:
+
 - Revision B1 is not made on the new base. `make b1` on runs/24's revision B
   now chooses its groups, connects its spares and holds the rest, and its
   route stops at the route check with one violation outside the branch pins
@@ -123,11 +125,14 @@ Main has reached:
   Metal5), a list of spare pins under held Metal2 wires that the choice
   avoids (flow/b1_access.py), and neighbours of the branch pins moved aside
   unless that would leave a pin of theirs unreachable (runs/24).
-Open on main:
-
 - No fresh-clone `make signoff` of the three revisions and no `--release`
   run; release 1.3 is not named. Revision B is signed off in the
   repository's build only, on run 23's revision A.
+- Revision A places vector lane logic on both sides of SRAM u_mem_m2, so
+  some lane nets run round the macro (runs/24). Revision B's buffers make up
+  for it on the flag's paths; revision A's own worst setup path, +0.0307 ns
+  at sign-off, is a vector lane add too. Keeping each lane in one band is
+  left for the next run of the base.
 - The root of the core reset tree carries 1.44 ns of hold delay cells,
   because the interface takes core_reset_n as data. Taking it from
   core_held instead is left for the next run of the base.
@@ -269,8 +274,8 @@ through global placement with its target check, the sign-off command's early
 run on the placed database, and the project's own checks, and prints a count
 of the steps that passed and failed. The steps run in three lanes side by
 side: revision A's bench; the flow with the checks on its placed database;
-revisions B and B1 with the adder reach. In a clean clone of commit a36a480
-with an empty HOME, through `.ci/run`, it passed 12 of 12 steps in 9 minutes
+revisions B and B1 with the adder reach. In a clean clone of commit d62a5d6
+with an empty HOME, through `.ci/run`, it passed 12 of 12 steps in 8 minutes
 (23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
