@@ -144,12 +144,16 @@ def pins_reachable(net, leaving):
 
 # Neighbours
 # Other wires cross the spare groups, over pins that were tied until now. Nets on Metal1 to Metal3 with a
-# shape over a used spare may be moved aside, so they are routed again whole.
+# shape within 20 um of a used spare may be moved aside, so they are routed again whole. Within 1 um, the
+# route of run 24's revision B1 kept one short on Metal3 16 um from spare_south_04_nand2_1, where the idle
+# tap's new wire met a held net's Metal3 along the group; within 20 um, 329 nets moved and the route check
+# passed.
 margin = int(margin_um * dbu)
+approach = int(20 * dbu)
 areas = []
 for inst in used:
     box = inst.getBBox()
-    areas.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+    areas.append((box.xMin() - approach, box.yMin() - approach, box.xMax() + approach, box.yMax() + approach))
 
 moved = []
 for net in block.getNets():
