@@ -108,12 +108,13 @@ since revisions B and B1 run the hand-off rules with their own final files
 marked old. They are now copied whenever their content differs
 (flow/handoff.mk).
 
-Revision B1: not made
----------------------
+Revision B1: made, misses setup
+-------------------------------
 
 ``make b1`` on this revision B stopped five times, each at a new obstacle of
-the new base. Each attempt is a full ``make b1`` from the choice of groups,
-except where only the hold and route steps' inputs changed.
+the new base, and the sixth run made revision B1's final database and GDS.
+Each attempt is a full ``make b1`` from the choice of groups, except where
+only the hold and route steps' inputs changed.
 
 1. b1_connect stopped with FLW-0373: no single net is the IRQ_ENABLE read
    select on this netlist; synthesis split the decode, and the select is the
@@ -150,15 +151,52 @@ except where only the hold and route steps' inputs changed.
    violation: a short on Metal3 at (812.5, 76.0) um between the idle tap
    _08338_, which is routed whole from (630, 420) um down to
    spare_south_04_nand2_1, and the held net15112, whose Metal3 runs along
-   y = 76 um from x = 792 to 820 um.
+   y = 76 um from x = 792 to 820 um, 16 um from the spare.
+6. Nets on Metal1 to Metal3 within 20 um of a used spare are moved aside,
+   where it was 1 um (329 nets moved, 357 routed, 16 iterations). The route
+   check passed (4 violations, all at branch pins against their own nets),
+   and the splice, final stage and GDS followed. This is what the scripts of
+   commit ff8964a make; attempts 4 and 5 ran with 48 router iterations.
 
-Attempts 4 and 5 ran with 48 router iterations; the committed setting is 16,
-with which the scripts as committed were not run to the end. The fifth
-obstacle is open: the idle tap's wire could be left to a moved net15112 or
-the idle net could take a branch like the nets that reach Metal4. Revision
-B1's sign-off, hand-off views and own checks were not run, and
-``make b1-spare-check-fails``, whose bad cases name release 1.2's groups,
-was not run either.
+Revision B1's flow timing misses setup by 0.827 ns at read_data[2]:
+
+    read_address[0] ... place11273/X (buf_1)                     5.37
+    _57793_/Y (a21oi_1, the CTRL.warm read term)   0.11 pF 1.25 ns  6.62
+    spare_south_04_inv_1/Y                                       6.90
+    spare_south_04_a21oi/Y                         0.08 pF 0.92 ns  7.81
+    ... read mux to read_data[2]/D                               10.79 against 9.97
+
+The read-back point that can be cut (_57794_/B1) lies 264.6 um from
+spare_south_04, whose spares are free of blocked pins, and the choice's cost
+model (0.391 ns for a path through a spare at 100 um, 0.105 ns per 100 um of
+tap) read the path as 0.034 ns inside its need. A size-1 gate driving those
+wires takes 1.25 and 0.92 ns. Every other used spare's path has 1.3 ns or
+more of setup slack (build/b1/flow/b1_paths.txt).
+
+``make b1-handoff-views b1-design`` and
+``make b1-signoff-run SIGNOFF_RECORD=--record`` on it: the sign-off command
+fails slack,
+
+    fail setup/func/slow_1p08V_125C: -0.86619 ns (at least 0), read_address[0]$_DFF_P_/Q to read_data[2]$_SDFFE_PN0P_/D; 1 of 12062 endpoints miss, by 0.8662 ns in all
+
+and lock, design, size, structure, bench, crossings, placement, grid,
+parasitics, electrical, corners, antenna, coverage, exceptions, constrained,
+clocks, equiv, sdc, frozen, macros, power, routing, gatesim, ir, mutants, rtl
+and lvs pass; drc had not ended when this record was written, so the
+command's verdict line and the record of its figures are not in it. Revision B1's own checks, run one by one since
+``make b1-own-checks`` stops at the hand-off read-back (setup -0.827 ns on the
+views): scan flush (8 chains, 5,343 flops) and reset simulation pass; the
+spare check fails with one fault,
+
+    spare-check: FAIL used: 1 fault: spare_south_04_mux2/A0 is still on the tie spare_south_04_tielo_0
+
+since the change leaves the read-back MUX2's A0 on its tie-low by design (the
+MUX2 is the AND of the two select nets), and the check holds every input of
+a used spare to be off its tie; and b1-spare-check-fails fails, because its
+bad cases name release 1.2's spare_south_03, which this revision B1 does not
+use, so the planted fault is not reported. The mask list against revision B
+differs in GDS layers 8, 19, 10, 29 and 30 only (Metal1, Via1, Metal2, Via2,
+Metal3). The counted macros were not run.
 
 The choice's bad case of a tap at the fanout limit (tests/cases/b1_fanout_bad.tcl)
 pinned every part to one group; with a read select of two nets the register
@@ -170,4 +208,6 @@ Not run
 -------
 
 - Revision A was not built again; its figures are run 23's.
+- Revision B1's counted macros, and its sign-off with the read_data[2] path
+  mended.
 - No fresh-clone ``make signoff`` and no ``--release`` run.

@@ -69,7 +69,8 @@ Release 1.2 (commit 4401e59) is the signed-off release, and the table above
 gives its figures. Main is the next base of revisions A, B and B1, which
 recovers power with every other target held (specification, Power), with the
 AXI4-Lite interface's reset change. It is not a release. Revisions A and B
-of it are signed off, in the repository's own build; revision B1 is not made.
+of it are signed off, in the repository's own build; revision B1 is made and
+misses setup.
 
 Main has reached:
 
@@ -114,17 +115,23 @@ Main has reached:
 
 Open on main:
 
-- Revision B1 is not made on the new base. `make b1` on runs/24's revision B
-  now chooses its groups, connects its spares and holds the rest, and its
-  route stops at the route check with one violation outside the branch pins
-  (a short on Metal3 at (812.5, 76.0) um in the crowded south band, where the
-  idle tap's new wire crosses a held net). On the way the change gained a
-  read select of two nets (synthesis splits the IRQ_ENABLE decode on this
-  base; the read-back group's MUX2 forms their AND), a read-back point whose
-  net lies on Metal1 to Metal3 (the first one's whole wire was on Metal4 and
-  Metal5), a list of spare pins under held Metal2 wires that the choice
-  avoids (flow/b1_access.py), and neighbours of the branch pins moved aside
-  unless that would leave a pin of theirs unreachable (runs/24).
+- Revision B1 on the new base is made but misses setup. `make b1` on
+  runs/24's revision B now takes a read select of two nets (synthesis splits
+  the IRQ_ENABLE decode on this base; the read-back group's MUX2 forms their
+  AND), a read-back point whose net lies on Metal1 to Metal3 (the first
+  one's whole wire was on Metal4 and Metal5), avoids spare pins under held
+  Metal2 wires (flow/b1_access.py), and moves aside the Metal1 to Metal3
+  nets within 20 um of a used spare. Its route check then passed and it made
+  the final database and GDS (runs/24, commit ff8964a), but the flow reads
+  setup -0.827 ns at read_data[2]: the read-back point lies 264.6 um from
+  spare_south_04, and size-1 gates drive those wires (1.25 and 0.92 ns),
+  where the choice's cost model read 0.034 ns of margin. The sign-off command
+  on it fails slack: setup -0.8662 ns on that path, 1 of 12,062 endpoints;
+  equivalence, frozen, gatesim, bench, routing, LVS and every other check but
+  drc, which had not ended, passed (runs/24). Its hand-off read-back stops on the setup miss,
+  and the spare check fails on the read-back MUX2, whose A0 the change leaves
+  on its tie-low by design but which the check holds to be off its tie as a
+  used spare.
 - No fresh-clone `make signoff` of the three revisions and no `--release`
   run; release 1.3 is not named. Revision B is signed off in the
   repository's build only, on run 23's revision A.
@@ -138,8 +145,8 @@ Open on main:
   core_held instead is left for the next run of the base.
 - `make b1-spare-check-fails` names the groups of release 1.2
   (spare_south_03). On a base whose revision B1 uses other groups one of its
-  bad cases would no longer fail; with no revision B1 on the new base it was
-  not run.
+  bad cases would no longer fail, and on runs/24's revision B1 it failed:
+  the check did not report the planted spare_south_03 fault.
 - The sign-off command takes an SRAM's enable pins as independent, so its
   macro figure (7.14 mW) is not the macros' power. The block's power is the
   command's figure without the macros plus the count, and the command's
