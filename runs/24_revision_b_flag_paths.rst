@@ -181,9 +181,13 @@ fails slack,
 
 and lock, design, size, structure, bench, crossings, placement, grid,
 parasitics, electrical, corners, antenna, coverage, exceptions, constrained,
-clocks, equiv, sdc, frozen, macros, power, routing, gatesim, ir, mutants, rtl
-and lvs pass; drc had not ended when this record was written, so the
-command's verdict line and the record of its figures are not in it. Revision B1's own checks, run one by one since
+clocks, equiv, sdc, frozen, macros, power, routing, gatesim, ir, mutants, rtl,
+lvs and drc pass:
+
+    SIGNOFF FAIL mooring_qp_b1 (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+
+The run was recorded, so runs/signoff.csv holds this failing run's figures
+for mooring_qp_b1. Revision B1's own checks, run one by one since
 ``make b1-own-checks`` stops at the hand-off read-back (setup -0.827 ns on the
 views): scan flush (8 chains, 5,343 flops) and reset simulation pass; the
 spare check fails with one fault,

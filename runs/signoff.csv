@@ -21,19 +21,20 @@ mooring_qp_b1,bench_forward_stage_cycles,32
 mooring_qp_b1,bench_iteration_cycles,1091
 mooring_qp_b1,bench_solve_cycles,17737
 mooring_qp_b1,bench_update_cycles,19833
-mooring_qp_b1,cell_area_um2,782342
+mooring_qp_b1,cell_area_um2,782669
 mooring_qp_b1,core_area_um2,2.79508e+06
 mooring_qp_b1,die_area_um2,2.89849e+06
 mooring_qp_b1,excepted_endpoints,24
 mooring_qp_b1,exceptions,6
-mooring_qp_b1,hold_slack_ns,0.029573
+mooring_qp_b1,hold_slack_ns,0.051569
+mooring_qp_b1,logic_power_mw,23.2778
 mooring_qp_b1,max_delays_ns,8.695
 mooring_qp_b1,period_ns,8.695
-mooring_qp_b1,power_mw,38.9434
-mooring_qp_b1,setup_slack_ns,0.116561
-mooring_qp_b1,synth_cells,37603
-mooring_qp_b1,timed_endpoints,25715
-mooring_qp_b1,wire_length_um,3.49122e+06
+mooring_qp_b1,power_mw,30.406
+mooring_qp_b1,setup_slack_ns,-0.866189
+mooring_qp_b1,synth_cells,37422
+mooring_qp_b1,timed_endpoints,25844
+mooring_qp_b1,wire_length_um,3.46595e+06
 mooring_qp_eco,bench_forward_stage_cycles,32
 mooring_qp_eco,bench_iteration_cycles,1091
 mooring_qp_eco,bench_solve_cycles,17737

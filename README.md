@@ -126,9 +126,10 @@ Open on main:
   setup -0.827 ns at read_data[2]: the read-back point lies 264.6 um from
   spare_south_04, and size-1 gates drive those wires (1.25 and 0.92 ns),
   where the choice's cost model read 0.034 ns of margin. The sign-off command
-  on it fails slack: setup -0.8662 ns on that path, 1 of 12,062 endpoints;
-  equivalence, frozen, gatesim, bench, routing, LVS and every other check but
-  drc, which had not ended, passed (runs/24). Its hand-off read-back stops on the setup miss,
+  on it gave `SIGNOFF FAIL mooring_qp_b1: 29 passed; failed: slack`, setup
+  -0.8662 ns on that path, 1 of 12,062 endpoints; equivalence, frozen,
+  gatesim, bench, routing, DRC and LVS pass (runs/24; runs/signoff.csv holds
+  this failing run's figures for revision B1). Its hand-off read-back stops on the setup miss,
   and the spare check fails on the read-back MUX2, whose A0 the change leaves
   on its tie-low by design but which the check holds to be off its tie as a
   used spare.
