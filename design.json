@@ -63,7 +63,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=reset_valid"
     ]
   },
   "spec": "doc/spec.rst",

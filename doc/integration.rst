@@ -155,9 +155,10 @@ top can release it at any time. Each pin also feeds the D input of a two-flop
 stage that makes a synchronously asserted copy, which gives it a setup arc in
 the models (rst_n -0.90 ns and axil_rst_n -0.98 ns at the slow corner, in the
 first entry of each table of revision A's views of runs/23). The AXI4-Lite
-interface takes axil_rst_n only through its copy, so its READY and VALID
-outputs fall at the third axil_clk edge after the pin, and the pin must stay
-low for at least two axil_clk cycles (interface, Resets). The block's SDC bounds the path from each
+interface clears irq, BVALID and RVALID at once on axil_rst_n and takes the pin
+otherwise only through its copy, so its READY outputs fall at the third
+axil_clk edge after the pin, and the pin must stay low for at least two
+axil_clk cycles (interface, Resets). The block's SDC bounds the path from each
 reset pin to these flops at one clk period (8.695 ns) without clock latency
 and drops its hold check, which the synchronizers make unnecessary. In shift
 mode test_mode holds both synchronized resets inactive.

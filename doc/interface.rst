@@ -414,15 +414,18 @@ rst_n falling 3 ns before E, a master that sees the port through 6 ns of
 interconnect counts the read as taken at E. The port records it at E and
 answers it with SLVERR and read data 0 at the next axil_clk edge.
 
-axil_rst_n alone returns the AXI4-Lite interface and irq to reset. irq is 0 at
-once. The interface samples axil_rst_n through a two-flop synchronizer on
-axil_clk, so every READY and VALID output is 0 from the third axil_clk edge
-after axil_rst_n falls for as long as it stays low, and axil_rst_n must be held
-low for at least two axil_clk cycles. The master must hold ARVALID, AWVALID and
-WVALID at 0 while axil_rst_n is low, as AXI requires. An access in flight is
-abandoned, though a write whose handshake was complete before axil_rst_n fell
-still takes effect. A running solve goes on, and STATUS keeps its flags, so irq
-reflects them again once the interface has left reset.
+axil_rst_n alone returns the AXI4-Lite interface and irq to reset. irq, BVALID
+and RVALID are 0 as soon as axil_rst_n falls, also at power-up, and stay 0
+until the second axil_clk edge after its release. The rest of the interface
+samples axil_rst_n through a two-flop synchronizer on axil_clk, so AWREADY,
+WREADY and ARREADY are 0 from the third axil_clk edge after axil_rst_n falls,
+and axil_rst_n must be held low for at least two axil_clk cycles. The master is
+reset with the interface and must hold ARVALID, AWVALID and WVALID at 0 while
+axil_rst_n is low, as AXI requires. An access in flight and a response not yet
+taken when axil_rst_n falls are abandoned, so no B or R beat for them follows
+the reset, though a write whose handshake was complete before axil_rst_n fell
+may still take effect. A running solve goes on, and STATUS keeps its flags, so
+irq reflects them again once the interface has left reset.
 
 In shift mode (test_mode and scan_en high) both synchronized resets are held
 inactive, so every flop shifts.

@@ -373,10 +373,11 @@ launches in the first half of the axil_clk period.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. The AXI4-Lite interface is outside the core
-reset and has no asynchronous clear except on irq. Its flops reset on a
-synchronously asserted copy of axil_rst_n (the pin through two axil_clk flops)
-and take the core reset only as data, so its outputs change only at axil_clk
-edges. It sees the core reset through three signals: core_reset_n itself,
+reset. irq, BVALID and RVALID clear asynchronously on the synchronized
+axil_rst_n, so they are 0 for as long as the pin is low. The other flops reset on
+a synchronously asserted copy of axil_rst_n (the pin through two axil_clk flops),
+and all of them take the core reset only as data, so the outputs change only
+at axil_clk edges while axil_rst_n is high. It sees the core reset through three signals: core_reset_n itself,
 which stops READY and the requests at the first axil_clk edge after rst_n falls,
 core_reset_n sampled at each clk edge, from which the answers are formed, and
 a flop that clears with the core reset and is set again at the next axil_clk

@@ -32,14 +32,21 @@ reset_axil           axil_rst_n around writes and reads, during a solve and the 
 reset_edge           register accesses of a master behind the interconnect, with rst_n falling
                      against the edge that ends READY, as a pulse between two clk edges, while
                      the access is in flight, and before READY can rise
+reset_valid          axil_rst_n for two axil_clk cycles while a B or R answer waits for its
+                     READY and while a write or read is in flight, each case followed by a
+                     read, a write and a read, after a watch of the port or at once
 ==================== ========================================================================
 
 Every run also checks the stream and AXI4-Lite protocols, that READY is low
 from the first axil_clk edge after rst_n falls until the core has left reset,
-that READY and VALID are low from the third axil_clk edge after axil_rst_n
-falls, that no control output is unknown, and that columns 12 to 15 of the
-12-column matrix rows (filled with random values) are ignored. The eleven runs
-take about 1.4 s of simulation together.
+that BVALID and RVALID are low whenever axil_rst_n is low, that AWREADY, WREADY
+and ARREADY are low from the third axil_clk edge after axil_rst_n falls, that
+BVALID and RVALID never rise without an access in flight, that no control
+output is unknown, and that columns 12 to 15 of the 12-column matrix rows
+(filled with random values) are ignored. At power-up axil_rst_n is low from
+time 0 without a falling edge, so a netlist started from random flop states may
+clear BVALID and RVALID only at the first axil_clk edge, and the check starts
+there. The twelve runs take about 1.3 s of simulation together.
 
 In reset_edge the testbench is a master that sees the AXI4-Lite outputs 6 ns
 late (inside the 9.6 ns output budget), samples them at each axil_clk edge and
@@ -56,6 +63,20 @@ reset values (or the value of a write taken after the reset), and a missing
 answer fails the run 40 axil_clk cycles after the reset. On the RTL of 8c93830
 the run fails at its first step ("read of 0x10 seen taken at axil_clk edge 2
 was never answered").
+
+In reset_valid axil_rst_n is held for exactly two axil_clk cycles, the minimum
+that the interface allows. It falls 1 ns after an axil_clk edge and rises 1 ns
+after the second edge that follows. The testbench acts as a master reset with
+the port, so it holds ARVALID, AWVALID and WVALID low during the reset. In two
+cases an answer waits (a read of STATUS, a write to TOL) with RREADY or BREADY
+low, the reset falls just after the edge at which the master first sees it,
+and READY rises with the release. In the other two the reset falls 1 ns after
+the edge that takes the access, with READY high. BVALID and RVALID must be low
+throughout the reset, also just before the release, and no B or R beat may
+come in the eight axil_clk edges after it. A read, a write and a read of TOL
+must then each be answered once with the right value. A write in flight may or
+may not take effect, so the first read accepts both values. The four cases run
+again with that read presented in the first axil_clk cycle after the reset.
 
 The workload run gives the cycle figures of the specification's goals:
 
@@ -183,10 +204,10 @@ stays the default, and make eco-cases fails if the patched model writes any of
 revision A's scripts differently. The model's self-test checks the rounding
 examples of the specification and the flag's sources.
 
-Revision A's runs but reset_edge run on revision B with revision B's values,
-and two runs are added, which makes the twelve that the sign-off bench allows.
-reset_edge tests the AXI4-Lite interface, which revision B leaves as it is, so
-it runs on revision A only:
+Revision A's runs but reset_edge and reset_valid run on revision B with
+revision B's values, and two runs are added, which makes the twelve that the
+sign-off bench allows. reset_edge and reset_valid test the AXI4-Lite
+interface, which revision B leaves as it is, so they run on revision A only:
 
 ============ ===================================================================
 run          contents

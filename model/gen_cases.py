@@ -920,8 +920,32 @@ def reset_edge():
     return s
 
 
+def reset_valid():
+    """axil_rst_n of two axil_clk cycles while a B or R beat waits for its READY or an access is in flight."""
+    s = Script('reset_valid', 22)
+    held = 0x00120034
+    cut = 0x00560078
+    after = 0x00340012
+
+    # each case is followed by a read, a write and a read, first after a watch of the port, then at once
+    for at_once in (False, True):
+        for in_flight in (False, True):
+            for read in (True, False):
+                s.step('%s%s%s' % ('r' if read else 'w', 'flight' if in_flight else 'wait', '1' if at_once else ''))
+                s.write(m.ADDR_TOL, held)
+                if read:
+                    s.valid_reset(m.ADDR_STATUS, read=True, in_flight=in_flight, at_once=at_once)
+                else:
+                    s.valid_reset(m.ADDR_TOL, cut, in_flight=in_flight, at_once=at_once)
+                s.read(m.ADDR_TOL, alternative=cut if in_flight and not read else None)
+                s.write(m.ADDR_TOL, after)
+                s.read(m.ADDR_TOL)
+    s.irq(0)
+    return s
+
+
 RUNS = [workload, cold_reference, convergence, saturation, backpressure, frame_errors, start_races, registers,
-        reset_core, reset_axil, reset_edge]
+        reset_core, reset_axil, reset_edge, reset_valid]
 
 
 def main():

@@ -32,6 +32,7 @@ OP_AW_ALONE = 0x1A
 OP_READY_DELAY = 0x1B
 OP_STEP = 0x1C
 OP_RESET_EDGE = 0x1D
+OP_VALID_RESET = 0x1E
 OP_DATA = 0x80
 OP_BEAT = 0x81
 OP_WORD = 0x82
@@ -227,6 +228,22 @@ class Script:
         self.rec(OP_RESET_EDGE, flags, width << 56 | round(before * 10) << 48 | address << 40 | strobe << 36 |
                  later << 32 | value)
         self.estimate += 2 * width + 120
+
+    def valid_reset(self, address, value=0, read=False, in_flight=False, at_once=False, hold=2):
+        """axil_rst_n for hold axil_clk cycles, falling 1 ns after the edge that takes the access (in_flight) or
+        after the edge at which the master first sees its answer waiting for BREADY or RREADY, and rising 1 ns
+        after an edge. No B or R beat may follow. With at_once the next access is presented right after the
+        release.
+
+        A waiting write has taken effect. A write in flight may or may not, so the model keeps the old value and
+        the caller's next read accepts either."""
+        assert hold >= 2
+        if not read and not in_flight:
+            self.core.write(address, value)
+        flags = int(read) | int(in_flight) << 1 | int(at_once) << 2
+        strobe = 0 if read else 0xF
+        self.rec(OP_VALID_RESET, flags, hold << 48 | address << 40 | strobe << 36 | value)
+        self.estimate += 2 * hold + 60
 
     def send_wait(self):
         self.rec(OP_SEND_WAIT)

@@ -2,7 +2,9 @@
 // A taken access is passed to qp_regs as a request level that stays high until qp_regs raises its
 // acknowledge, and a new request waits until that acknowledge has fallen again. The interface is outside the
 // core reset and samples it at axil_clk edges: from the first edge after rst_n falls it raises no READY and
-// no request, and it answers every access not yet answered with SLVERR itself.
+// no request, and it answers every access not yet answered with SLVERR itself. BVALID and RVALID clear at
+// once when axil_rst_n falls and stay 0 while the interface is in reset; an access in flight or an answer
+// not yet taken then is abandoned.
 module qp_axil_if (
   input  logic        axil_clk,
   input  logic        reset_n,
@@ -59,10 +61,11 @@ module qp_axil_if (
   logic read_slave_error;
 
   // Core hold-off
-  // Every flop below resets on the synchronous copy of axil_rst_n and samples the core reset only as data,
-  // so the outputs, the handshake record and the answers change only at axil_clk edges. Answers see the
-  // core reset through flops alone. READY and the requests also stop on the unsampled reset, so that
-  // nothing is taken or sent on after the first axil_clk edge that follows the fall of rst_n.
+  // Every flop below but BVALID, RVALID and irq resets on the synchronous copy of axil_rst_n, and all of
+  // them sample the core reset only as data, so the outputs, the handshake record and the answers change
+  // only at axil_clk edges while axil_rst_n is high. Answers see the core reset through flops alone. READY
+  // and the requests also stop on the unsampled core reset, so that nothing is taken or sent on after the
+  // first axil_clk edge that follows the fall of rst_n.
   always_ff @(posedge axil_clk) begin
     if (!reset_copy_n) begin
       core_available <= 1'b0;
@@ -133,10 +136,8 @@ module qp_axil_if (
   always_ff @(posedge axil_clk) begin
     if (!reset_copy_n) begin
       write_pending <= 1'b0;
-      s_axil_bvalid <= 1'b0;
       write_slave_error <= 1'b0;
       read_pending <= 1'b0;
-      s_axil_rvalid <= 1'b0;
       read_slave_error <= 1'b0;
       s_axil_rdata <= 32'd0;
     end else begin
@@ -147,10 +148,7 @@ module qp_axil_if (
       end
 
       if (write_answer) begin
-        s_axil_bvalid <= 1'b1;
         write_slave_error <= ~core_answerable | write_error;
-      end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
       end
 
       if (read_taken) begin
@@ -160,9 +158,29 @@ module qp_axil_if (
       end
 
       if (read_answer) begin
-        s_axil_rvalid <= 1'b1;
         read_slave_error <= ~core_answerable | read_error;
         s_axil_rdata <= core_answerable ? read_data : 32'd0;
+      end
+    end
+  end
+
+  // BVALID and RVALID clear on the synchronizer that asserts as soon as axil_rst_n falls, and reset_n stays
+  // low until two axil_clk edges after the release. The synchronous copy falls two edges after the fall, so
+  // by the release write_pending and read_pending have cleared and an answer formed meanwhile is dropped.
+  // The master is reset with axil_rst_n, so the fall of a VALID within a cycle meets no handshake.
+  always_ff @(posedge axil_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else begin
+      if (write_answer) begin
+        s_axil_bvalid <= 1'b1;
+      end else if (s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+
+      if (read_answer) begin
+        s_axil_rvalid <= 1'b1;
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
       end
