@@ -141,11 +141,35 @@ foreach first $free(register) {
     }
 }
 
-# With a read select of two nets the read-back part takes a MUX2 too, which the register part also uses
-if {"mux2" in [dict get $b1_parts read_back]} {
-    set choices [lmap choice $choices {
-        expr {[lindex $choice 0] eq [lindex $choice 2] ? [continue] : $choice}
-    }]
+# Read select of two nets
+# Its MUX2 takes the free group nearest both nets, or the next one where that is the register's group.
+set selects {}
+if {"read_select" in $parts} {
+    if {[dict exists $b1_pinned_groups read_select]} {
+        set selects [list [dict get $b1_pinned_groups read_select]]
+    } else {
+        set ranked {}
+        foreach group $free(read_select) {
+            set reach 0.0
+            foreach net [dict get $nets address2] {
+                set reach [expr {max($reach, [b1_tap_reach $net [b1_spare [list read_select $group] read_select mux2]])}]
+            }
+            lappend ranked [list $reach $group]
+        }
+        set selects [lmap entry [lrange [lsort -real -index 0 $ranked] 0 1] {lindex $entry 1}]
+    }
+    if {![llength $selects]} {
+        utl::error FLW 384 "revision B1: no spare group has a free MUX2 for the read select"
+    }
+}
+proc select_group {register} {
+    global selects
+    foreach group $selects {
+        if {$group ne $register} {
+            return [list read_select $group]
+        }
+    }
+    return {}
 }
 
 # Worst margin of the rows whose labels match one of the patterns, and the row that sets it
@@ -178,6 +202,13 @@ set candidates {}
 foreach choice $choices {
     lassign $choice register interrupt read_back
     set chosen [list register $register interrupt $interrupt read_back $read_back {*}$flag]
+    if {"read_select" in $parts} {
+        set select [select_group $register]
+        if {![llength $select]} {
+            continue
+        }
+        lappend chosen {*}$select
+    }
     set plan [b1_plan $full $chosen $setup]
     set rows [b1_rows $nets $chosen $setup $hold 0 $plan]
     set wire 0.0
@@ -227,6 +258,9 @@ if {$best eq ""} {
 }
 lassign $best met margin count wire choice
 set chosen [list register [lindex $choice 0] interrupt [lindex $choice 1] read_back [lindex $choice 2] {*}$flag]
+if {"read_select" in $parts} {
+    lappend chosen {*}[select_group [lindex $choice 0]]
+}
 set plan [b1_plan $full $chosen $setup]
 set rows [b1_rows $nets $chosen $setup $hold 1 $plan]
 set faults [b1_faults $rows]
@@ -254,7 +288,8 @@ lappend report "Choice: [choice_text $chosen]"
 lappend report [format "Worst setup margin %s ns (%s), hold margin %s ns, %s um of new wire" $margin \
     [lindex $best 5] [lindex $best 6] $wire]
 lappend report "Rule: the register, the interrupt gates and the read-back gates take one group whose spares are free, or are\
-split over two, and the flag buffer takes the group nearest the flag's read net. A tap that would take its net over\
+split over two, the flag buffer takes the group nearest the flag's read net, and a read select of two nets takes the\
+MUX2 of the group nearest both, other than the register's. A tap that would take its net over\
 the fanout limit of $b1_fanout_limit goes on the copy of the net nearest its spare that has room and keeps the tap's cost,\
 or else moves the net's load nearest a free size-2 buffer of the spare's group onto that buffer. A candidate that meets\
 every need ranks first, then the larger worst setup margin to 1 ps, fewer groups, less new wire (taps and links) and the\

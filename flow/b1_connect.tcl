@@ -41,7 +41,7 @@ set flag_buffer [spare flag buf2_0]
 set used [list $flop $mux $done_nand $flag_nand $flag_nor $frame_inv $request_nor $warm_inv $read_gate $flag_buffer]
 set select_pair [expr {[llength [dict get $nets address2]] == 2}]
 if {$select_pair} {
-    set select_and [spare read_back mux2]
+    set select_and [spare read_select mux2]
     lappend used $select_and
 }
 dict for {key way} $plan {
@@ -277,6 +277,7 @@ foreach tap $taps {
     puts $file $tap
 }
 close $file
+# Used spares: name, master, each pin's net, and the inputs that the change leaves on their tie on purpose
 set file [open $::env(FLOW_BUILD)/b1_spares.txt w]
 foreach inst $used {
     set pins {}
@@ -285,7 +286,8 @@ foreach inst $used {
             lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
         }
     }
-    puts $file [list [$inst getName] [[$inst getMaster] getName] $pins]
+    set kept_ties [expr {$select_pair && $inst eq $select_and ? {A0} : {}}]
+    puts $file [list [$inst getName] [[$inst getMaster] getName] $pins $kept_ties]
 }
 close $file
 # dont_touch as it stands after the untie, for the final database, which is read from DEF

@@ -56,7 +56,7 @@ foreach key {select write_data reset done idle flag_read address2 frame_term war
         set distance [b1_reach $net [b1_inst [dict get $spares $key]]]
         puts $out [format "  %-10s %-40s setup %7s  hold %7s  loads %d  reach %6.1f  cost %.3f" $key [$net getName] \
             [b1_slack -through [get_pins $driver] -path_delay max] [b1_slack -through [get_pins $driver] -path_delay min] \
-            [llength [b1_loads $net]] $distance [expr {$b1_tap_cost * $distance / 100.0}]]
+            [llength [b1_loads $net]] $distance [b1_tap_need $net $distance]]
     }
 }
 

@@ -24,13 +24,18 @@ set b1_tap_inputs {
 }
 
 # A read select of two nets
-# Where synthesis has split the IRQ_ENABLE read decode, the select is the AND of two nets. The read-back
-# group's MUX2 forms it, with its A0 left on its tie-low (X = S & A1), and feeds the read gate's A2. The
-# register part, whose MUX2 is the load mux, then takes another group.
+# Where synthesis has split the IRQ_ENABLE read decode, the select is the AND of two nets. A MUX2 forms it,
+# with its A0 left on its tie-low (X = S & A1), and feeds the read gate's A2. It is a part of its own, in the
+# group nearest the two nets other than the register's, whose MUX2 is the load mux: the select is decoded
+# early, and the read gate must stay near the CTRL.warm term, which may lie far from the decode.
 proc b1_select_pair {} {
-    global b1_parts b1_tap_inputs
-    dict set b1_parts read_back {inv_1 a21oi mux2}
-    dict set b1_tap_inputs address2 {read_back mux2}
+    global b1_parts b1_tap_inputs b1_links b1_endpoints
+    dict set b1_parts read_select {mux2}
+    dict set b1_tap_inputs address2 {read_select mux2}
+    dict set b1_links read_select {read_select mux2 read_back a21oi}
+    set b1_endpoints [lmap item $b1_endpoints {
+        expr {$item eq {warm_term address2 enable_read_back} ? {warm_term address2 enable_read_back read_select} : $item}
+    }]
 }
 
 # Taps whose spare takes over a pin that leaves the net, so that the net's load count stays
@@ -53,11 +58,13 @@ set b1_endpoints {
 }
 
 # Cost of a path through a spare at a reach in um
-# Measured at 100 and 150 um. Between and beyond, it is taken as linear in the reach, and under 100 um as
-# the 100 um figure, since nothing shorter was measured.
+# Given at 100 and 150 um, and linear between. Beyond 150 um the size-1 spares and the size-1 drivers of
+# the cut nets load long wires, so the cost rises with the far slope. Under 100 um it is the 100 um figure,
+# since nothing shorter was measured.
 proc b1_reach_cost {reach} {
-    global b1_spare_cost
-    return [expr {$b1_spare_cost + [b1_reach_slope] * max(0.0, $reach - 100.0)}]
+    global b1_spare_cost b1_spare_slope_far
+    return [expr {$b1_spare_cost + [b1_reach_slope] * min(50.0, max(0.0, $reach - 100.0)) \
+        + $b1_spare_slope_far * max(0.0, $reach - 150.0)}]
 }
 
 proc b1_reach_slope {} {
@@ -92,7 +99,12 @@ proc b1_spare_fault {inst} {
 }
 
 proc b1_revision_parts {revision} {
-    return [expr {$revision eq "B" ? {register interrupt read_back flag} : {register interrupt read_back}}]
+    global b1_parts
+    set parts [expr {$revision eq "B" ? {register interrupt read_back flag} : {register interrupt read_back}}]
+    if {[dict exists $b1_parts read_select]} {
+        lappend parts read_select
+    }
+    return $parts
 }
 
 # The groups chosen for this build by b1_choose, with one for each part of the revision
@@ -212,6 +224,69 @@ proc b1_arrival {net} {
     return $b1_arrivals($net)
 }
 
+# Cost of a tap on a net's other endpoints at a reach in um
+# The specification's figure per 100 um, or the driver's drive resistance times the new wire's capacitance
+# where that is more, since a size-1 driver slows much more than that figure under a long tap.
+proc b1_tap_need {net reach} {
+    global b1_tap_cost b1_tap_wire_cap
+    return [expr {max($b1_tap_cost * $reach / 100.0, [b1_drive_resistance $net] * $b1_tap_wire_cap * $reach)}]
+}
+
+proc b1_tap_how {net reach} {
+    global b1_tap_cost b1_tap_wire_cap
+    set resistance [b1_drive_resistance $net]
+    if {$resistance * $b1_tap_wire_cap * $reach > $b1_tap_cost * $reach / 100.0} {
+        return [format "%.2f kohm (%s) x %.5f pF per um x %.1f um" $resistance \
+            [[[b1_driver $net] getInst] getMaster] $b1_tap_wire_cap $reach]
+    }
+    return [format "%.3f per 100 um x %.1f um" $b1_tap_cost $reach]
+}
+
+# Largest drive resistance in kohm of a net's driver in the loaded libraries, 0 for a port
+proc b1_drive_resistance {net} {
+    global b1_drive_resistances
+    if {![info exists b1_drive_resistances($net)]} {
+        set driver [b1_driver $net]
+        set resistance 0.0
+        if {$driver ne "NULL" && [string match *dbITerm* $driver]} {
+            set name [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+            foreach port [get_lib_pins -quiet */$name] {
+                set resistance [expr {max($resistance, [get_property $port drive_resistance])}]
+            }
+        }
+        set b1_drive_resistances($net) $resistance
+    }
+    return $b1_drive_resistances($net)
+}
+
+# Latest arrival of a tap's net, of a link from a spare flop, whose Q already has its clock, or of a link
+# from a spare gate whose inputs are all taps, as the latest tap plus the spare cost at its reach; none
+# otherwise
+proc b1_element_arrival {element reaches} {
+    lassign $element key object distance spare
+    if {[string match *dbNet* $object]} {
+        return [b1_arrival $object]
+    }
+    if {[string match *_flop $object]} {
+        set q [[b1_inst $object] findITerm Q]
+        if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+            return [b1_arrival [$q getNet]]
+        }
+        return ""
+    }
+    set arrival ""
+    foreach other $reaches {
+        lassign $other other_key other_object other_distance other_spare
+        if {$other_spare eq $object && [string match *dbNet* $other_object]} {
+            set tap [expr {[b1_arrival $other_object] + [b1_reach_cost $other_distance]}]
+            if {$arrival eq "" || $tap > $arrival} {
+                set arrival $tap
+            }
+        }
+    }
+    return $arrival
+}
+
 # Hold figures at the fast corner, as b1_choose_hold wrote them for this build
 proc b1_read_hold {} {
     set file $::env(FLOW_BUILD)/b1_choose_hold.txt
@@ -267,32 +342,76 @@ proc b1_reaches {nets groups {plan {}}} {
 # copy's later arrival to the setup needs and its earlier one to the hold, and a tap through a spare
 # buffer adds the buffer and puts the moved load's path among the needs.
 proc b1_rows {nets groups setup hold {detail 1} {plan {}}} {
-    global b1_endpoints b1_tap_inputs b1_tap_cost b1_spare_cost readout_needs b1_buffer_cost
+    global b1_endpoints b1_tap_inputs b1_tap_cost b1_spare_cost b1_spare_slope_far readout_needs b1_buffer_cost
+    global b1_cut_taps
     set reaches [b1_reaches $nets $groups $plan]
     set rows {}
     foreach {key label elements} $b1_endpoints {
         set flop [dict get $nets $key]
-        set reach 0.0
-        set farthest ""
+
+        # Where the endpoint's new paths replace a cut net, each path returns from the spares to the cut pin.
+        # The spare costs were measured on paths whose way in and way out were equally long, so a path in
+        # at one reach and out at the cut tap's costs the mean of the two figures. It is judged against the
+        # cut net's arrival: one that arrives earlier has that much more time, one that arrives later less.
+        set cut ""
         foreach element $reaches {
             lassign $element element_key object distance spare
-            if {$element_key in $elements && $distance >= $reach} {
-                set reach $distance
-                set farthest $element
+            if {$element_key in $elements && $element_key in $b1_cut_taps} {
+                set cut $element
             }
         }
-        set need [b1_reach_cost $reach]
+        set need ""
+        set reach 0.0
+        set farthest ""
+        set credit 0.0
+        foreach element $reaches {
+            lassign $element element_key object distance spare
+            if {$element_key ni $elements} {
+                continue
+            }
+            set element_cost [b1_reach_cost $distance]
+            set element_credit 0.0
+            if {$cut ne ""} {
+                set element_cost [expr {($element_cost + [b1_reach_cost [lindex $cut 2]]) / 2.0}]
+                set arrival [b1_element_arrival $element $reaches]
+                if {$arrival ne ""} {
+                    set element_credit [expr {[b1_arrival [lindex $cut 1]] - $arrival}]
+                }
+            }
+            set element_need [expr {$element_cost - $element_credit}]
+            if {$need eq "" || $element_need > $need} {
+                set need $element_need
+                set reach $distance
+                set farthest $element
+                set credit $element_credit
+                set cost $element_cost
+            }
+        }
+        if {$need eq ""} {
+            set need [b1_reach_cost 0.0]
+        }
         set how ""
-        if {$detail} {
+        if {$detail && $farthest ne ""} {
             lassign $farthest element_key object distance spare
             set from [expr {[string match *dbNet* $object] ? [$object getName] : $object}]
             set farthest "$element_key $from to $spare"
-            set how [format "spare cost at %.1f um (%s) = %.3f" $reach $farthest $need]
+            set how [format "spare cost at %.1f um (%s) = %.3f" $reach $farthest [b1_reach_cost $reach]]
             if {$reach < 100.0} {
-                set how [format "spare cost at 100 um (%s is %.1f um) = %.3f" $farthest $reach $need]
+                set how [format "spare cost at 100 um (%s is %.1f um) = %.3f" $farthest $reach [b1_reach_cost $reach]]
+            } elseif {$reach > 150.0} {
+                set how [format "%.3f + 50 x %.5f + (%.1f - 150) x %.5f per um (%s) = %.3f" $b1_spare_cost \
+                    [b1_reach_slope] $reach $b1_spare_slope_far $farthest [b1_reach_cost $reach]]
             } elseif {$reach > 100.0} {
                 set how [format "%.3f + (%.1f - 100) x %.5f per um (%s) = %.3f" $b1_spare_cost $reach [b1_reach_slope] \
-                    $farthest $need]
+                    $farthest [b1_reach_cost $reach]]
+            }
+            if {$cut ne "" && $farthest ne $cut} {
+                append how [format ", mean with %.3f at the cut's %.1f um = %.3f" [b1_reach_cost [lindex $cut 2]] \
+                    [lindex $cut 2] $cost]
+            }
+            if {$credit != 0.0} {
+                append how [format ", %s %.3f ns (arrival against the cut %s) = %.3f" \
+                    [expr {$credit > 0.0 ? "-" : "+"}] [expr {abs($credit)}] [[lindex $cut 1] getName] $need]
             }
         }
         set extra 0.0
@@ -345,8 +464,8 @@ proc b1_rows {nets groups setup hold {detail 1} {plan {}}} {
             lappend rows [list "tap $key" [$net getName] full - [lindex [dict get $plan $key] 2]]
             continue
         }
-        set need [format %.3f [expr {$b1_tap_cost * $distance / 100.0}]]
-        set how [expr {$detail ? [format "%.3f per 100 um x %.1f um to %s" $b1_tap_cost $distance $spare] : ""}]
+        set need [format %.3f [b1_tap_need $net $distance]]
+        set how [expr {$detail ? "[b1_tap_how $net $distance] to $spare" : ""}]
         lappend rows [list "tap $key" [$net getName] [b1_setup_of $setup $key $net] $need $how]
     }
 
@@ -404,8 +523,9 @@ proc b1_rows {nets groups setup hold {detail 1} {plan {}}} {
         # Recovery and removal of the new flop, from bits 0 and 1
         if {[dict exists $tap_reach reset]} {
             set reach [dict get $tap_reach reset]
-            set need [expr {$b1_tap_cost * $reach / 100.0}]
-            set how [format "%.3f per 100 um x %.1f um" $b1_tap_cost $reach]
+            set reset_net [lindex [dict get [b1_plan_nets $nets $plan] reset] 0]
+            set need [b1_tap_need $reset_net $reach]
+            set how [b1_tap_how $reset_net $reach]
             if {[dict exists $plan reset] && [lindex [dict get $plan reset] 0] eq "buffer"} {
                 set need [b1_reach_cost $reach]
                 set how [format "spare cost at %.1f um through %s" $reach [lindex [dict get $plan reset] 1]]
@@ -719,7 +839,7 @@ proc b1_full_way {key net loads new groups setup taken} {
     foreach entry [lsort -real -index 0 $room] {
         lassign $entry reach copy
         set slack [b1_setup_of $setup $key $copy]
-        if {[b1_timed $slack] && $slack >= $b1_tap_cost * $reach / 100.0} {
+        if {[b1_timed $slack] && $slack >= [b1_tap_need $copy $reach]} {
             return [list copy $copy $net]
         }
     }

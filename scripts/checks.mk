@@ -245,8 +245,8 @@ B1_CHAINS ?= build/b1/flow/final_scan_chains.txt
 B1_SYNTH ?= build/b1/flow/1_synth.v
 B1_USED ?= build/b1/flow/b1_spares.txt
 B1_SPARE_ENV = SPARE_DB=$(B1_DB) SPARE_CHAINS=$(B1_CHAINS) SPARE_GRID=$(SPARE_GRID) SPARE_STAGE=final SPARE_USED=$(B1_USED)
-B1_UNLISTED_FAULTS := 'gates: [0-9]* faults*: spare_south_03_a21oi/A1 on [^ ]* not a tie of spare_south_03'
-B1_STILL_TIED_FAULTS := 'used: [0-9]* faults*: .*spare_south_03_xor2/A is still on the tie spare_south_03_tielo_0'
+B1_UNLISTED_FAULTS := 'gates: [0-9]* faults*: spare_[a-z]*_[0-9]*_a21oi/A1 on [^ ]* not a tie of spare_[a-z]*_[0-9]*'
+B1_STILL_TIED_FAULTS := 'used: [0-9]* faults*: .*spare_[a-z]*_[0-9]*_xor2/A is still on the tie spare_[a-z]*_[0-9]*_tielo_[0-9]'
 
 .PHONY: b1-scan-flush b1-reset-x b1-spare-check b1-spare-check-fails
 

@@ -93,7 +93,8 @@ if {$grid_total eq "" || $grid_total != [tcl::mathop::+ 0 {*}[dict values $grid]
     fail "grid report $grid_path: the regions do not add up to its total of groups"
 }
 
-# Spares used by a metal-only change, as its script lists them: name, master and each pin's net
+# Spares used by a metal-only change, as its script lists them: name, master, each pin's net, and the
+# inputs left on their tie on purpose (such as the A0 of a MUX2 used as an AND)
 set used [dict create]
 if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
     if {![file isfile $::env(SPARE_USED)]} {
@@ -101,10 +102,16 @@ if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
     }
     set file [open $::env(SPARE_USED)]
     foreach line [split [string trim [read $file]] \n] {
-        if {[catch {lassign $line name master pins} message] || [llength $line] != 3 || [llength $pins] % 2} {
+        if {[catch {lassign $line name master pins kept_ties} message] || [llength $line] != 4 \
+                || [llength $pins] % 2} {
             fail "used spares list: unread line $line"
         }
-        dict set used $name [list $master $pins]
+        foreach pin $kept_ties {
+            if {![dict exists $pins $pin]} {
+                fail "used spares list: $name keeps $pin on its tie but lists no net for it"
+            }
+        }
+        dict set used $name [list $master $pins $kept_ties]
     }
     close $file
     if {![dict size $used]} {
@@ -404,7 +411,7 @@ judge flops $problems \
 if {[dict size $used]} {
     set problems {}
     dict for {name entry} $used {
-        lassign $entry master pins
+        lassign $entry master pins kept_ties
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![string match spare_* $name]} {
             lappend problems "$name is no spare of the database"
@@ -427,7 +434,13 @@ if {[dict size $used]} {
                     [expr {$expected eq "" ? "no net" : $expected}]"
             } elseif {$actual ne "" && [$iterm isInputSignal]} {
                 set driver [net_driver $net]
-                if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                set tied [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+                set group [regsub {_[^_]+(_[0-9]+)?$} $name ""]
+                if {$pin in $kept_ties} {
+                    if {!$tied || ![string match ${group}_tie* [[$driver getInst] getName]]} {
+                        lappend problems "$name/$pin is listed as kept on a tie of $group but is on $actual"
+                    }
+                } elseif {$tied} {
                     lappend problems "$name/$pin is still on the tie [[$driver getInst] getName]"
                 }
             }

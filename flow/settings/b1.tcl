@@ -25,6 +25,15 @@ set b1_tap_cost 0.105
 set b1_spare_cost 0.391
 set b1_spare_cost_150 0.545
 
+# Beyond 150 um, in ns per um. Run 24's revision B1 put the read-back spares 264.6 um from the cut CTRL.warm
+# term, and read_data[2] went from 0.932 ns of slack to -0.866 ns in the sign-off command's timing, a cost
+# of 1.798 ns, so (1.798 - 0.545) / 114.6.
+set b1_spare_slope_far 0.01093
+
+# Capacitance of a tap's new wire in pF per um of reach, for a driver weaker than the specification's figure
+# assumes. Run 24's cut CTRL.warm net gained 0.089 pF at 264.6 um, where its a21oi_1 driver slowed by 0.99 ns.
+set b1_tap_wire_cap 0.000336
+
 # Fanout
 # The specification's limit on loads per net. A size-2 spare buffer in front of a spare gate is charged
 # the gate's own share of the spare cost at 100 um, although it drives a shorter wire.
@@ -34,5 +43,6 @@ set b1_buffer_cost 0.280
 
 # Route of the touched nets
 # Each branch's pin abuts the held pieces of its own net, which the router counts as shorts it cannot
-# mend, so it always runs every iteration.
-set b1_route_iterations 16
+# mend, so it always runs every iteration. On run 24's revision B the last short against a held net went
+# only after the 16th iteration.
+set b1_route_iterations 48

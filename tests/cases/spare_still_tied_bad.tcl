@@ -1,5 +1,7 @@
-# Fault that the revision B1 spare check must find: a listed spare whose input is still on its tie
-set inst [$block findInst spare_south_03_xor2]
+# Fault that the revision B1 spare check must find: a listed spare whose input is still on its tie, the
+# unused XOR2 of the group that holds the change's read-back gate
+set group [string range [lsearch -inline -glob [dict keys $used] spare_*_a21oi] 0 end-6]
+set inst [$block findInst ${group}_xor2]
 set pins {}
 foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -7,4 +9,4 @@ foreach iterm [$inst getITerms] {
     }
 }
 lappend pins X b1_read_term
-dict set used spare_south_03_xor2 [list sg13g2_xor2_1 $pins]
+dict set used ${group}_xor2 [list sg13g2_xor2_1 $pins {}]

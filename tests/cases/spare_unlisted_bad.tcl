@@ -1,2 +1,3 @@
 # Fault that the revision B1 spare check must find: a spare that the change used is left off the list
-dict unset used spare_south_03_a21oi
+set name [lsearch -inline -glob [dict keys $used] spare_*_a21oi]
+dict unset used $name
