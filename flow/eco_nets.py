@@ -477,6 +477,12 @@ def lane_nets(netlist, seed):
         overflow = total[16] ^ total[15]
         return overflow, overflow & ~total[16] & mask, overflow & total[16]
 
+    # The dual update and the primal and change residuals count only with stage1_project, which synthesis
+    # keeps in lane 0 for all four lanes. Where no net or pair of nets carries such a select, the select
+    # ANDed with stage1_project will do.
+    qualified = {'dual_update', 'primal', 'change'}
+    project = value[netlist.q('u_vector_unit.g_lane[0].u_lane.stage1_project')]
+
     found = {}
     for lane in range(4):
         base = 'u_vector_unit.g_lane[%d].u_lane.' % lane
@@ -515,15 +521,23 @@ def lane_nets(netlist, seed):
             for part, signature in (('high', high), ('low', low)):
                 net, inverted = finder.one('%s_%s' % (name, part), signature)
                 if net is None:
-                    pair = find_and(netlist, value, mask, signature,
-                                    [netlist.d('%s%s[%d]' % (base, target, bit))
-                                     for target in ('new_dual', 'stage2_primal', 'stage2_change',
-                                                    'stage3_difference', 'new_slack')
-                                     for bit in range(15 if target.startswith('stage2') else 16)])
-                    if pair is None:
+                    roots = [netlist.d('%s%s[%d]' % (base, target, bit))
+                             for target in ('new_dual', 'stage2_primal', 'stage2_change', 'stage3_difference',
+                                            'new_slack')
+                             for bit in range(15 if target.startswith('stage2') else 16)]
+                    pair = find_and(netlist, value, mask, signature, roots)
+                    if pair is not None:
+                        report.append(('%s_%s' % (name, part), 'AND(%s, %s)' % pair, 'same'))
+                        parts.append(('and', pair[0], pair[1]))
+                        continue
+                    product = None
+                    if source in qualified:
+                        product = find_product(netlist, value, mask, signature & project, roots)
+                    if product is None:
                         sys.exit('eco_nets: FAIL no net carries %s_%s' % (name, part))
-                    report.append(('%s_%s' % (name, part), 'AND(%s, %s)' % pair, 'same'))
-                    parts.append(('and', pair[0], pair[1]))
+                    report.append(('%s_%s' % (name, part), 'AND(%s) with stage1_project' % ', '.join(
+                        ('!' if inverted else '') + net for net, inverted in product), 'same'))
+                    parts.append(('product', product))
                 else:
                     parts.append(('net', net, inverted))
             found[name] = ('split', parts[0], parts[1])
@@ -551,6 +565,49 @@ def find_and(netlist, value, mask, target, roots):
             if value[first] & value[second] == target:
                 return first, second
     return None
+
+
+def find_product(netlist, value, mask, target, roots, most=4):
+    """Two to four nets of the roots' cones, each taken as it is or inverted, whose AND is the target,
+    as [(net, inverted), ...]. Only a net that is 1 wherever the target is can be a factor."""
+    cone = set()
+    stack = [(root, 0) for root in roots]
+    while stack:
+        net, depth = stack.pop()
+        if net in cone:
+            continue
+        cone.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None or 'sdfrbp' in netlist.insts[driver][0] or depth > 10:
+            continue
+        for direction, child in netlist.insts[driver][1].values():
+            if direction == 'INPUT':
+                stack.append((child, depth + 1))
+    # Nets taken as they are come first, since an inverted one costs an inverter.
+    factors = []
+    for inverted in (False, True):
+        for net in sorted(cone):
+            if net not in value:
+                continue
+            signature = ~value[net] & mask if inverted else value[net]
+            if target & ~signature & mask == 0 and signature != mask:
+                factors.append((net, inverted, signature))
+
+    def search(start, chosen, product):
+        if len(chosen) >= 2 and product == target:
+            return chosen
+        if len(chosen) == most:
+            return None
+        for index in range(start, len(factors)):
+            net, inverted, signature = factors[index]
+            narrower = product & signature
+            if narrower != product:
+                result = search(index + 1, chosen + [(net, inverted)], narrower)
+                if result is not None:
+                    return result
+        return None
+
+    return search(0, [], mask)
 
 
 def register_nets(netlist, seed):
@@ -728,6 +785,17 @@ def read_back(netlist, seed, status_net):
         sys.exit("eco_nets: FAIL no net of read_data[15]'s next-state cone takes the STATUS flag (%d carry bit 15 "
                  "of the read value, %d the load select; revision A's next state differs from the model in %d "
                  "of %d samples)" % (len(points), len(selects), count(state[d_net] ^ expected_a), READ_SAMPLES))
+    # A point at a buffer's input whose output net qualifies too is the same term one stage earlier, and the
+    # point nearer to D is kept.
+    qualified_nets = {entry[2] for entry in qualified}
+
+    def buffer_output(inst):
+        master, pins = netlist.insts[inst]
+        if not re.match(r'sg13g2_buf_\d+$', master):
+            return None
+        outputs = [net for direction, net in pins.values() if direction == 'OUTPUT']
+        return outputs[0] if len(outputs) == 1 else None
+    qualified = [entry for entry in qualified if buffer_output(entry[0]) not in qualified_nets]
     if len(qualified) > 1:
         sys.exit("eco_nets: FAIL %d nets of read_data[15]'s next-state cone take the STATUS flag: %s"
                  % (len(qualified), ', '.join('%s at %s/%s' % (net, inst, pin)
@@ -765,6 +833,9 @@ def main():
             for part in entry[1:]:
                 if part[0] == 'and':
                     parts.append('{and {%s} {%s}}' % (part[1], part[2]))
+                elif part[0] == 'product':
+                    parts.append('{product %s}' % ' '.join('{{%s} %d}' % (net, 1 if inverted else 0)
+                                                           for net, inverted in part[1]))
                 else:
                     parts.append('{net {%s} %d}' % (part[1], 1 if part[2] else 0))
             lines.append('set eco_lane(%s) {split %s}' % (name, ' '.join(parts)))

@@ -99,6 +99,22 @@ proc lane_source {name} {
             set nand [gate sg13g2_nand2_1 ${name}_[incr index] \
                 [list A [lane_net [lindex $part 1]] B [lane_net [lindex $part 2]]]]
             lappend parts [list $nand 1]
+        } elseif {[lindex $part 0] eq "product"} {
+            # Two to four nets, each through an inverter where it is taken inverted, into one NAND
+            set part_name ${name}_[incr index]
+            set pins {}
+            set input 0
+            foreach factor [lrange $part 1 end] {
+                lassign $factor factor_net factor_inverted
+                set net [lane_net $factor_net]
+                if {$factor_inverted} {
+                    set net [gate sg13g2_inv_1 ${part_name}_inv$input [list A $net]]
+                }
+                lappend pins [lindex {A B C D} $input] $net
+                incr input
+            }
+            set nand [gate sg13g2_nand${input}_1 $part_name $pins]
+            lappend parts [list $nand 1]
         } else {
             lappend parts [list [lane_net [lindex $part 1]] [lindex $part 2]]
         }
@@ -139,12 +155,16 @@ proc tap {net name} {
     return $output
 }
 
-# A lane's select, tapped only where its net is already at the fanout limit
+# A lane's select, tapped only where its net is already at the fanout limit, once for all its uses
 proc lane_net {name} {
-    global eco_max_fanout
+    global eco_max_fanout lane_taps
+    if {[info exists lane_taps($name)]} {
+        return $lane_taps($name)
+    }
     set net [existing_net $name]
     if {[llength [$net getITerms]] - 1 >= $eco_max_fanout} {
-        return [tap $net lane_$name]
+        set lane_taps($name) [tap $net lane_$name]
+        return $lane_taps($name)
     }
     return $net
 }

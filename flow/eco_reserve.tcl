@@ -63,7 +63,13 @@ if {[info exists ::env(ECO_NETS)]} {
             lappend taps [lindex $entry 1]
         } else {
             foreach part [lrange $entry 1 2] {
-                lappend taps {*}[lrange $part 1 end]
+                if {[lindex $part 0] eq "product"} {
+                    foreach factor [lrange $part 1 end] {
+                        lappend taps [lindex $factor 0]
+                    }
+                } else {
+                    lappend taps {*}[lrange $part 1 end]
+                }
             }
         }
     }
