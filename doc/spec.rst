@@ -494,7 +494,11 @@ chip top.
 The clock enters at the south edge. A trunk buffer drives one tap buffer in g
 for each cell band, and each band gets its own tree, so no clock branch crosses
 a macro row. The band taps are balanced with buffer chains ahead of them. Every
-leaf drives at most eight sinks.
+leaf drives at most eight sinks. Registers on port paths must stay within
+0.5 ns of their mean clock arrival, so after the last repair a leaf whose port
+registers come more than 0.3 ns before that mean gets two size-2 clock buffers
+ahead of them (flow/port_skew.tcl), and hold is repaired once more with a
+0.1 ns margin.
 
 The register clock arrival of revision A's final database in functional mode,
 from make clock-report on the flow's extraction (runs/16), is:

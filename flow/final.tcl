@@ -1,6 +1,6 @@
 # Mooring-QP final database, DEF, netlist and parasitics
 source flow/common.tcl
-read_stage 14_recovery
+read_stage 15_port_skew
 
 # Checks
 check_placement
@@ -51,6 +51,7 @@ write_spef $build/final_fast.spef
 # Figures
 puts $report [string trim [read [open $build/12_repair_last_report.txt]]]
 puts $report [string trim [read [open $build/14_recovery_report.txt]]]
+puts $report [string trim [read [open $build/15_port_skew_report.txt]]]
 write_stage_summary $report
 close $report
 puts [read [open $build/final_report.txt]]

@@ -36,7 +36,8 @@ global-route: $(B)/7_global_route.odb
 detail-route: $(B)/8_detail_route.odb
 route-repair: $(B)/9_route_repair.odb
 repair-eco: $(B)/10_repair_eco.odb
-repair-final: $(B)/11_repair_final.odb $(B)/12_repair_last.odb $(B)/13_shift_hold.odb $(B)/14_recovery.odb
+repair-final: $(B)/11_repair_final.odb $(B)/12_repair_last.odb $(B)/13_shift_hold.odb $(B)/14_recovery.odb \
+	$(B)/15_port_skew.odb
 final: $(B)/final.gds
 flow: final
 flow-ci: place check-targets
@@ -196,9 +197,20 @@ $(B)/14_recovery.odb: $(B)/14_recovery.stamp
 	$(call run_stage,REPAIR_FROM=13_shift_hold FLOW_STAGE=14_recovery $(OPENROAD_RUN) flow/recovery_repair.tcl,14_recovery)
 	@cat $(B)/14_recovery_report.txt
 
+# Registers on port paths clocked well before the others, and functional hold with the last margin
+$(B)/15_port_skew.stamp: flow/port_skew.tcl flow/settings/port_skew.tcl flow/extract.tcl flow/common.tcl \
+		flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) $(B)/14_recovery.odb FORCE
+	$(stamp)
+$(B)/15_port_skew.odb: $(B)/15_port_skew.stamp
+	$(call run_stage,FLOW_STAGE=14_recovery $(OPENROAD_RUN) flow/extract.tcl,14_recovery_extract)
+	$(call timing_reports,14_recovery)
+	@cat $(B)/14_recovery_timing.txt
+	$(call run_stage,REPAIR_FROM=14_recovery FLOW_STAGE=15_port_skew $(OPENROAD_RUN) flow/port_skew.tcl,15_port_skew)
+	@cat $(B)/15_port_skew_report.txt $(B)/15_port_skew_port_registers.txt
+
 # The final stage writes the database, DEF, netlist and parasitics, and KLayout streams the GDS from the DEF.
 $(B)/final.stamp: flow/final.tcl flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
-		$(B)/14_recovery.odb FORCE
+		$(B)/15_port_skew.odb FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,$(OPENROAD_RUN) flow/final.tcl,final)
