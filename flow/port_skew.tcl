@@ -121,25 +121,63 @@ close $report
 utl::info FLW 401 "port registers: [dict size $registers], mean arrival [format %.3f $mean] ns, $chains leaf nets\
 delayed by $port_skew_buffers x $port_skew_buffer"
 
-# Hold, then setup on the paths that the later clocks slowed
+# Hold, then slew and capacitance, then setup on the paths that the later clocks slowed
+# A hold buffer in front of a register across a macro row left its driver, a size-1 flop of lane 1, with
+# 0.46 pF of wire at sign-off, so the repair of slew and capacitance follows with the route repair's margin.
+# The new cells are legalised first, since the placer took some hold buffers far from where the repair put
+# them, and the wires they then drove slewed 3.1 ns into lane 1's registers.
+proc legalise_new {} {
+    global block before
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] ||
+            [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+# A hold buffer on a net that crosses a macro row had the whole net routed again, round the macro: lane 1's
+# product[19] then drove 0.46 pF and slewed 3.1 ns at its far loads. Nets longer than port_skew_hold_span are
+# held while hold is repaired, so that the buffers go on the short nets of the same paths.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    set x_low 1e12
+    set y_low 1e12
+    set x_high -1e12
+    set y_high -1e12
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x_low [expr {min($x_low, [$box xMin])}]
+        set y_low [expr {min($y_low, [$box yMin])}]
+        set x_high [expr {max($x_high, [$box xMax])}]
+        set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    if {$x_high > $x_low && ($x_high - $x_low) + ($y_high - $y_low) > $port_skew_hold_span * $dbu} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+utl::info FLW 402 "[llength $held_nets] nets over $port_skew_hold_span um held during the hold repair"
 repair_timing -hold -hold_margin $port_skew_hold_margin -skip_buffer_removal -verbose
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+legalise_new
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
 
 # Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] ||
-        [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-        continue
-    }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalise_new
 
 # Wires of changed cells
 set changed_nets [dict create]

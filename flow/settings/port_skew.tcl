@@ -7,9 +7,10 @@
 # port_skew_target before the mean gets port_skew_buffers clock buffers in series ahead of its clock pin, one
 # chain for each leaf net.
 set port_skew_target 0.30
-# The flow's functional SDC leaves the scan ports free, and sign-off's functional mode holds them by case
-# analysis, so their paths do not count.
-set port_skew_held_ports {test_mode scan_*}
+# The flow's functional SDC leaves test_mode and scan_en free, and sign-off's functional mode holds them by
+# case analysis, so their paths do not count. The chains' ends on scan_out count: run 25's end of chain 0,
+# u_sequencer.p_request[17], was 0.548 ns early at sign-off.
+set port_skew_held_ports {test_mode scan_en}
 set port_skew_buffer sg13g2_buf_2
 set port_skew_buffers 2
 
@@ -17,3 +18,5 @@ set port_skew_buffers 2
 # The sign-off command's extraction read lane 2's product[4] to weighted[4] 0.072 ns worse than the flow's at
 # the fast corner (a path from band 1 to band 2), where the flow's 0.03 ns margin left -0.022 ns.
 set port_skew_hold_margin 0.10
+# Half-perimeter of the nets held during that repair, in um
+set port_skew_hold_span 150
