@@ -67,91 +67,87 @@ come after the floorplan, so release 1.1 keeps that outline.
 
 Release 1.2 (commit 4401e59) is the signed-off release, and the table above
 gives its figures. Main is the next base of revisions A, B and B1, which
-recovers power with every other target held (specification, Power), with the
-AXI4-Lite interface's reset change. It is not a release. Revisions A and B
-of it are signed off, in the repository's own build; revision B1 is made and
-misses setup.
+recovers power with every other target held (specification, Power), with two
+changes to the AXI4-Lite interface's resets. It is not a release. Revision A
+of it is built again and signed off in the repository's own build (runs/25);
+revisions B and B1 are not yet made on it.
 
 Main has reached:
 
 - The AXI4-Lite interface sees both resets only at axil_clk edges (commit
-  23b768f). A master behind the interconnect that saw READY high at the edge
-  where rst_n had just cleared it lost its transfer, which was never answered.
-  Now READY is 0 from the first axil_clk edge after rst_n falls, every access
-  not yet answered then is answered SLVERR with read data 0 by the interface
-  itself, a rst_n pulse that no clk edge sees is still caught, and axil_rst_n
-  reaches the interface through its synchronous copy (interface, Resets). The
-  bench run reset_edge, a master that sees the port 6 ns late, fails on the
-  old RTL and passes on the new, and every frozen trace still matches.
-- Revision A with that change (runs/23, the build of commit 11652dd's
-  scripts with the RTL of 23b768f). One `make final`, `make handoff-views`
-  and `make signoff-run SIGNOFF_RECORD=--record` in the repository's build
-  gave `SIGNOFF PASS mooring_qp: 29 passed`, with setup +0.0307 ns and hold
-  +0.0512 ns. The command reads 30.410 mW, 23.270 mW of it without the macros
-  (goal 23.9). The macros count 15.617 mW (bound 15.7), so the block draws
-  38.89 mW, against 40.93 mW for release 1.2. `make own-checks` passed (the
-  B1 read-out after the finder change of 0dea0f1), and runs/signoff.csv holds
-  this run's figures.
-- The flow gained a last sizing stage on the routed database (14_recovery):
-  the fourth route repair pass had put size-1 fanout buffers into the core
-  reset tree, and repair_timing does not see recovery checks (-1.22 ns before
-  the stage, +0.63 ns after it). Global route also ends with a full route of
-  the repaired design, which must leave no overflow.
-- The measures of the power goal (runs/20 to runs/22): macros read only for a
-  used word, the stream-in write data and the word pipeline loaded only with a
-  used word, buf_2 tree leaves, the stream-in handshake beside its ports, and
-  power recovery sizing in the first route repair pass on its extraction.
-- Revision B on run 23's revision A (runs/24). `make eco` now buffers the
-  long nets on the saturation flag's paths in both passes of its repair: lane
-  logic on both sides of an SRAM had left the flag 0.755 ns short, one lane
-  term going round the macro through three wire buffers (3.4 ns). The ECO
-  changes 202 cells (194 added, 8 resized; limit 300), and
-  `make eco-signoff-run SIGNOFF_RECORD=--record` gave `SIGNOFF PASS
-  mooring_qp_eco: 30 passed`, with setup +0.1051 ns and hold +0.0516 ns
-  (30.435 mW in the command's figure, 23.291 mW without the macros; macros
-  counted 15.584 mW). `make eco-own-checks` passed (macro-count and
-  b1-needs-fails run again on their own), with the hand-off views now copied
-  whenever the final files' content differs.
+  23b768f): READY is 0 from the first axil_clk edge after rst_n falls, every
+  access not yet answered then is answered SLVERR with read data 0 by the
+  interface itself, and a rst_n pulse that no clk edge sees is still caught.
+  The bench run reset_edge, a master that sees the port 6 ns late, fails on
+  the RTL before it and passes on it.
+- BVALID and RVALID clear as soon as axil_rst_n falls and stay 0 through the
+  reset, also at power-up, and an access in flight or an answer not yet taken
+  is abandoned (commit 3168218; interface, Resets). The bench monitors check
+  both at 0 throughout every axil_rst_n again, and the new run reset_valid
+  (a two-cycle axil_rst_n with an answer waiting and with an access in
+  flight) fails on the RTL before it and passes on it. Revisions B and B1
+  keep their twelve runs without it, since they leave the interface as it is.
+- Revision A with both changes (runs/25, the build of commit 6412a0b).
+  `make final`, `make handoff-views` and
+  `make signoff-run SIGNOFF_RECORD=--record` gave
+  `SIGNOFF PASS mooring_qp: 29 passed`, with setup +0.0193 ns and hold
+  +0.0044 ns (lane 1's product[10] to weighted[10], from band 1 to band 2).
+  The command reads 30.010 mW, 22.870 mW of it without the macros (goal
+  23.9). runs/signoff.csv holds this run's figures for revision A. Of
+  `make own-checks`, the hand-off read-back, scan flush, reset simulation and
+  target check pass with their bad cases failing as they must; the spare
+  check fails (below).
+- The flow's last stage, 15_port_skew, runs on the routed database after the
+  last sizing: leaves whose registers on port paths come more than 0.3 ns
+  before those registers' mean get two clock buffers ahead of them, and hold
+  is repaired with 0.1 ns with every net over 150 um held. The first final
+  database of run 25 had failed the command's port skew (0.568 ns against
+  0.5) and hold (-0.022 ns on a path from band 1 to band 2).
+- Revision B's net finder takes a lane select as an AND of up to four nets
+  with stage1_project where synthesis leaves no single net for it, and the
+  STATUS read point nearest D past a buffer (commit 5339109). On run 25's
+  first revision A, make eco then placed its 148 cells.
+- Revision B1's choice of spare groups counts long wires as run 24's B1
+  measured them (1.798 ns at 264.6 um, a tap's driver by its drive
+  resistance), judges each new path against the cut net's arrival, and puts
+  the read select's MUX2 in a group of its own by the select nets (commit
+  2a36ea8). On run 24's revision B, outside the tree, it chose groups with
+  0.337 ns of margin, and a trial B1 to its final database read setup
+  +0.138 ns and hold +0.141 ns in the flow. The spare check now accepts an
+  input that the change's list names as kept on its own group's tie (the
+  MUX2's A0), and the B1 bad cases take their groups from the used list.
+- `make ci` passed 12 of 12 in a clean clone of 2a36ea8 with an empty HOME,
+  in 8 minutes 25 seconds.
 
 Open on main:
 
-- Revision B1 on the new base is made but misses setup. `make b1` on
-  runs/24's revision B now takes a read select of two nets (synthesis splits
-  the IRQ_ENABLE decode on this base; the read-back group's MUX2 forms their
-  AND), a read-back point whose net lies on Metal1 to Metal3 (the first
-  one's whole wire was on Metal4 and Metal5), avoids spare pins under held
-  Metal2 wires (flow/b1_access.py), and moves aside the Metal1 to Metal3
-  nets within 20 um of a used spare. Its route check then passed and it made
-  the final database and GDS (runs/24, commit ff8964a), but the flow reads
-  setup -0.827 ns at read_data[2]: the read-back point lies 264.6 um from
-  spare_south_04, and size-1 gates drive those wires (1.25 and 0.92 ns),
-  where the choice's cost model read 0.034 ns of margin. The sign-off command
-  on it gave `SIGNOFF FAIL mooring_qp_b1: 29 passed; failed: slack`, setup
-  -0.8662 ns on that path, 1 of 12,062 endpoints; equivalence, frozen,
-  gatesim, bench, routing, DRC and LVS pass (runs/24; runs/signoff.csv holds
-  this failing run's figures for revision B1). Its hand-off read-back stops on the setup miss,
-  and the spare check fails on the read-back MUX2, whose A0 the change leaves
-  on its tie-low by design but which the check holds to be off its tie as a
-  used spare.
+- The spare check fails on run 25's revision A: 7 spare flops sit on leaves
+  that now also drive a port skew buffer (spare_south_04_flop on
+  clknet_leaf_24_clknet_band_0 among them), where the spare plan wants leaves
+  that drive flops only. The port skew stage should take a leaf's spare flops
+  behind its buffers too.
+- Revision B on run 25's revision A is not made. make eco's route of the new
+  nets stalled at 63 to 64 violations, Metal5 shorts with the supply straps
+  over u_mem_m3: the flag's RESET_B comes from net15333, whose driver lies
+  398.6 um away across that macro row, and lane 1's event buffer crosses the
+  row too. The run was stopped. The reset copy should be taken within the
+  flag's band, or those nets kept off the macro grid's Metal5.
+- Revision B1 is therefore not made on the new base either, and none of the
+  three revisions of the new base is signed off together; issue items that
+  need revisions B and B1 signed off stay open.
 - No fresh-clone `make signoff` of the three revisions and no `--release`
-  run; release 1.3 is not named. Revision B is signed off in the
-  repository's build only, on run 23's revision A.
+  run; release 1.3 is not named.
 - Revision A places vector lane logic on both sides of SRAM u_mem_m2, so
-  some lane nets run round the macro (runs/24). Revision B's buffers make up
-  for it on the flag's paths; revision A's own worst setup path, +0.0307 ns
-  at sign-off, is a vector lane add too. Keeping each lane in one band is
+  some lane nets run round the macro (runs/24), and run 25's lane 1 and 2
+  product-to-weighted paths cross from band 1 to band 2. Keeping each lane in
+  one band is left for the next run of the base.
+- The root of the core reset tree carries hold delay cells, because the
+  interface takes core_reset_n as data. Taking it from core_held instead is
   left for the next run of the base.
-- The root of the core reset tree carries 1.44 ns of hold delay cells,
-  because the interface takes core_reset_n as data. Taking it from
-  core_held instead is left for the next run of the base.
-- `make b1-spare-check-fails` names the groups of release 1.2
-  (spare_south_03). On a base whose revision B1 uses other groups one of its
-  bad cases would no longer fail, and on runs/24's revision B1 it failed:
-  the check did not report the planted spare_south_03 fault.
 - The sign-off command takes an SRAM's enable pins as independent, so its
-  macro figure (7.14 mW) is not the macros' power. The block's power is the
-  command's figure without the macros plus the count, and the command's
-  total is given beside it.
+  macro figure is not the macros' power. The block's power is the command's
+  figure without the macros plus the count (make macro-count), and the
+  command's total is given beside it.
 
 ## Releases: what is closed and what is open
 
