@@ -95,8 +95,10 @@ Main has reached:
   The command reads 30.010 mW, 22.870 mW of it without the macros (goal
   23.9). runs/signoff.csv holds this run's figures for revision A. Of
   `make own-checks`, the hand-off read-back, scan flush, reset simulation and
-  target check pass with their bad cases failing as they must; the spare
-  check fails (below).
+  target check pass with their bad cases failing as they must, the counted
+  macros read 15.616 mW (bound 15.7 mW; the block draws 38.49 mW), and
+  revision B1's read-out on it finds groups with 0.326 ns of setup margin.
+  The spare check fails (below).
 - The flow's last stage, 15_port_skew, runs on the routed database after the
   last sizing: leaves whose registers on port paths come more than 0.3 ns
   before those registers' mean get two clock buffers ahead of them, and hold
