@@ -118,8 +118,8 @@ Main has reached:
   +0.138 ns and hold +0.141 ns in the flow. The spare check now accepts an
   input that the change's list names as kept on its own group's tie (the
   MUX2's A0), and the B1 bad cases take their groups from the used list.
-- `make ci` passed 12 of 12 in a clean clone of 2a36ea8 with an empty HOME,
-  in 8 minutes 25 seconds.
+- `make ci` passed 12 of 12 in a clean clone of 06907b3 with an empty HOME,
+  in 8 minutes 42 seconds (and of 2a36ea8 in 8 minutes 25 seconds).
 
 Open on main:
 
