@@ -383,9 +383,9 @@ Resets
 
 Both resets are asserted asynchronously and released inside the block through
 synchronizers. The core reset takes effect at once and ends two clk cycles
-after rst_n rises. The AXI4-Lite interface is outside the core reset, and it
-sees both resets only at axil_clk edges, so its outputs never change in the
-middle of an axil_clk cycle.
+after rst_n rises. The AXI4-Lite interface is outside the core reset and sees
+rst_n only at axil_clk edges, so the core reset never changes its outputs in
+the middle of an axil_clk cycle.
 
 rst_n alone returns the solver, both streams and every register of qp_regs to
 their reset values, including the stage offset, the valid flags, STATUS.sat
@@ -424,7 +424,7 @@ reset with the interface and must hold ARVALID, AWVALID and WVALID at 0 while
 axil_rst_n is low, as AXI requires. An access in flight and a response not yet
 taken when axil_rst_n falls are abandoned, so no B or R beat for them follows
 the reset, though a write whose handshake was complete before axil_rst_n fell
-may still take effect. A running solve goes on, and STATUS keeps its flags, so
+still takes effect. A running solve goes on, and STATUS keeps its flags, so
 irq reflects them again once the interface has left reset.
 
 In shift mode (test_mode and scan_en high) both synchronized resets are held

@@ -60,9 +60,7 @@ later. An access in flight may instead get its normal answer when rst_n falls
 in the second clk cycle of an axil_clk cycle, and a transfer taken after the
 reset is answered OKAY. The registers read back afterwards must hold their
 reset values (or the value of a write taken after the reset), and a missing
-answer fails the run 40 axil_clk cycles after the reset. On the RTL of 8c93830
-the run fails at its first step ("read of 0x10 seen taken at axil_clk edge 2
-was never answered").
+answer fails the run 40 axil_clk cycles after the reset.
 
 In reset_valid axil_rst_n is held for exactly two axil_clk cycles, the minimum
 that the interface allows. It falls 1 ns after an axil_clk edge and rises 1 ns
@@ -74,8 +72,9 @@ and READY rises with the release. In the other two the reset falls 1 ns after
 the edge that takes the access, with READY high. BVALID and RVALID must be low
 throughout the reset, also just before the release, and no B or R beat may
 come in the eight axil_clk edges after it. A read, a write and a read of TOL
-must then each be answered once with the right value. A write in flight may or
-may not take effect, so the first read accepts both values. The four cases run
+must then each be answered once with the right value. For the cases with a
+write in flight, the first read of TOL accepts both its old and its new value,
+so the run does not judge whether that write took effect. The four cases run
 again with that read presented in the first axil_clk cycle after the reset.
 
 The workload run gives the cycle figures of the specification's goals:

@@ -74,8 +74,8 @@ revisions B and B1 are not yet made on it.
 
 Main has reached:
 
-- The AXI4-Lite interface sees both resets only at axil_clk edges (commit
-  23b768f): READY is 0 from the first axil_clk edge after rst_n falls, every
+- The AXI4-Lite interface sees rst_n only at axil_clk edges, so the core reset
+  never changes its outputs in the middle of an axil_clk cycle (commit 23b768f): READY is 0 from the first axil_clk edge after rst_n falls, every
   access not yet answered then is answered SLVERR with read data 0 by the
   interface itself, and a rst_n pulse that no clk edge sees is still caught.
   The bench run reset_edge, a master that sees the port 6 ns late, fails on
