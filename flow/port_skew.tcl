@@ -105,6 +105,16 @@ foreach {net_name insts} $early {
             $net_name]
     }
     set location [list [expr {double($x) / [llength $insts] / $dbu}] [expr {double($y) / [llength $insts] / $dbu}]]
+    # Spare flops on the leaf go behind the chain too, so that their leaf still drives no buffer and the
+    # change that uses them finds them on a plain leaf.
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match $port_skew_spare_pattern [$inst getName]] &&
+            [[$inst getMaster] isSequential]} {
+            lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            puts $report [format "  %-56s spare    on %s" [$inst getName] $net_name]
+        }
+    }
     set net $net_name
     for {set index 0} {$index < $port_skew_buffers} {incr index} {
         set buffer_name port_skew_${chains}_$index

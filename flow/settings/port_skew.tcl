@@ -13,6 +13,8 @@ set port_skew_target 0.30
 set port_skew_held_ports {test_mode scan_en}
 set port_skew_buffer sg13g2_buf_2
 set port_skew_buffers 2
+# Spare flops on a delayed leaf move behind its chain with the port registers
+set port_skew_spare_pattern spare_*
 
 # Hold
 # The sign-off command's extraction read lane 2's product[4] to weighted[4] 0.072 ns worse than the flow's at
