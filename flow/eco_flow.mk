@@ -22,7 +22,7 @@ eco-handoff-views: $(E)/final.gds
 ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 eco-synth: $(E)/1_synth.v
 eco-place: $(E)/eco_place.odb
-eco-route: $(E)/eco_route.odb $(E)/eco_repair.odb
+eco-route: $(E)/eco_route.odb $(E)/eco_repair.odb $(E)/eco_repair2.odb
 eco-final: $(E)/final.odb
 
 define eco_stamp
@@ -102,8 +102,20 @@ $(E)/eco_repair.odb: $(E)/eco_repair.stamp
 		$(ECO_OPENROAD) flow/eco_route.tcl,eco_repair)
 	@cat $(E)/eco_repair_report.txt
 
+# A third pass: on run 26's revision A the second pass buffered the long nets of the paths it saw, and the
+# final extraction still read -0.319 ns at the flag through three size-1 wire buffers of lane 1's cost
+# select (product[5], 2.6 ns), which only that pass's own buffers had made the worst
+$(E)/eco_repair2.stamp: flow/eco_route.tcl flow/extract.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl \
+		$(FLOW_SDC) $(E)/eco_repair.odb FORCE
+	$(eco_stamp)
+$(E)/eco_repair2.odb: $(E)/eco_repair2.stamp
+	$(call eco_stage,FLOW_BUILD=$(E) FLOW_STAGE=eco_repair $(OPENROAD_RUN) flow/extract.tcl,eco_repair_extract)
+	$(call eco_stage,ECO_ROUTE_FROM=eco_repair ECO_ROUTE_STAGE=eco_repair2 ECO_ROUTE_SPEF=$(E)/eco_repair \
+		$(ECO_OPENROAD) flow/eco_route.tcl,eco_repair2)
+	@cat $(E)/eco_repair2_report.txt
+
 $(E)/final.stamp: flow/eco_final.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
-		$(E)/eco_repair.odb FORCE
+		$(E)/eco_repair2.odb FORCE
 	$(eco_stamp)
 $(E)/final.odb: $(E)/final.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_final.tcl,final)

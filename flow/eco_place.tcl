@@ -169,9 +169,13 @@ proc lane_net {name} {
     return $net
 }
 
-# A copy of a net in its buffer tree, nearest to a point, with room for one more load and two antenna
-# diodes. The flag's reset and scan enable are taken this way, because the nets of its neighbours may be
-# full: b_valid's reset net had eight loads on the new base, and the flag made it nine.
+# A copy of a net in its buffer tree, nearest to a point, with room for one more load and one antenna
+# diode. The flag's reset and scan enable are taken this way, because the nets of its neighbours may be
+# full: b_valid's reset net had eight loads on the new base, and the flag made it nine. A copy's distance is
+# that of its nearest pin, driver or load, since the new branch joins the net's wire there: in run 25 the
+# copy with the nearest driver and room for two diodes lay across u_mem_m3's macro row, 398.6 um from the
+# flag, while a copy with six loads has one 41.5 um from it, and the route of that branch over the SRAM
+# stalled at 64 Metal5 shorts with its supply grid.
 proc tree_copy {net x y} {
     global eco_max_fanout
     set root $net
@@ -189,29 +193,29 @@ proc tree_copy {net x y} {
         set copy [lindex $pending 0]
         set pending [lrange $pending 1 end]
         set loads 0
+        set nearest 1e9
         foreach iterm [$copy getITerms] {
+            set inst [$iterm getInst]
+            lassign [inst_centre $inst] pin_x pin_y
+            set nearest [expr {min($nearest, hypot($pin_x - $x, $pin_y - $y))}]
             if {[$iterm isOutputSignal]} {
                 continue
             }
             incr loads
-            set inst [$iterm getInst]
             if {[[$inst getMaster] getName] in $::buffer_cells} {
                 lappend pending [[$inst findITerm X] getNet]
             }
         }
-        set driver [net_driver $copy]
-        if {$driver eq "NULL" || $loads > $eco_max_fanout - 3} {
+        if {[net_driver $copy] eq "NULL" || $loads > $eco_max_fanout - 2} {
             continue
         }
-        lassign [inst_centre $driver] driver_x driver_y
-        set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
-        if {$distance < $best_distance} {
+        if {$nearest < $best_distance} {
             set best $copy
-            set best_distance $distance
+            set best_distance $nearest
         }
     }
     if {$best eq ""} {
-        utl::error FLW 206 "no copy of [$net getName] with [expr {$eco_max_fanout - 3}] loads or fewer"
+        utl::error FLW 206 "no copy of [$net getName] with [expr {$eco_max_fanout - 2}] loads or fewer"
     }
     return $best
 }
@@ -440,8 +444,15 @@ set flag_enable [tree_copy [[$next findITerm $scan_enable_pin] getNet] $leaf_x $
 puts $report [format "saturation flag    before %s in its chain, %.1f um from the leaf driver" [$next getName] $best]
 foreach {pin net} [list RESET_B $flag_reset $scan_enable_pin $flag_enable] {
     lassign [inst_centre [net_driver $net]] x y
-    puts $report [format "flag %-13s %s, %d loads, driver %.1f um from the leaf driver" $pin [$net getName] \
-        [expr {[llength [$net getITerms]] - 1}] [expr {hypot($x - $leaf_x, $y - $leaf_y)}]]
+    set nearest 1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $flag} {
+            lassign [inst_centre [$iterm getInst]] pin_x pin_y
+            set nearest [expr {min($nearest, hypot($pin_x - $leaf_x, $pin_y - $leaf_y))}]
+        }
+    }
+    puts $report [format "flag %-13s %s, %d loads, driver %.1f um and nearest pin %.1f um from the leaf driver" \
+        $pin [$net getName] [expr {[llength [$net getITerms]] - 1}] [expr {hypot($x - $leaf_x, $y - $leaf_y)}] $nearest]
 }
 
 # Placement

@@ -463,7 +463,45 @@ utl::info FLW 212 "[dict size $changed_nets] nets to route again"
 # route of the routed database takes exactly the nets without wires: the new ones and those destroyed above.
 # With the incremental route every new net was left unrouted, and the detailed router reported nothing
 # (runs/11).
-global_route -congestion_iterations $repair_congestion_iterations -allow_congestion
+# The SRAMs block Metal2 to Metal4 and carry the macro grid's Metal5 stripes. In run 25 the new nets from
+# lane 1's event buffer and from a reset copy below u_mem_m3 were led straight over that SRAM with overflow
+# after the five rounds of the repairs' incremental routes, and the detailed route stalled at 64 shorts with
+# its supply grid on Metal4 and Metal5. With eco_congestion_iterations rounds the global route leads both
+# round the SRAM's east end with no overflow, and any overflow left stops the stage. While the new nets are
+# routed, Metal4 and Metal5 over each SRAM, less eco_macro_edge at every side for the pins on its edge, are
+# obstructed as well; the obstructions are removed before the database is saved. Revision A has no wire
+# there.
+set obstructions_before [llength [$block getObstructions]]
+set macro_obstructions {}
+set edge [expr {round($eco_macro_edge * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach layer {Metal4 Metal5} {
+        set obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
+        # The macro grid's stripes and the SRAM's supply pins lie under it
+        $obstruction setExceptPGNetsObstruction
+        lappend macro_obstructions $obstruction
+    }
+}
+utl::info FLW 222 "[llength $macro_obstructions] routing obstructions over the SRAMs during the ECO route"
+utl::teeStringBegin
+global_route -congestion_iterations $eco_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $build/${stage}_congestion.rpt
+set text [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} {
+    if {[dict size $changed_nets] > 0} {
+        utl::error FLW 224 "no overflow total in the ECO's global route report"
+    }
+    set overflow 0
+}
+if {$overflow > 0} {
+    utl::error FLW 225 "the ECO's global route left an overflow of $overflow"
+}
+utl::info FLW 226 "ECO global route overflow $overflow"
 
 # Route
 filler_placement $filler_cells
@@ -519,6 +557,12 @@ foreach inst [$block getInsts] {
 set violations 0
 if {[file exists $build/${stage}_drc.rpt]} {
     set violations [regexp -all -line {^violation type:} [read [open $build/${stage}_drc.rpt]]]
+}
+foreach obstruction $macro_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+if {[llength [$block getObstructions]] != $obstructions_before} {
+    utl::error FLW 223 "[llength [$block getObstructions]] obstructions after the ECO route, $obstructions_before before it"
 }
 check_supplies
 check_constraints

@@ -31,3 +31,11 @@ set eco_flag_buffer sg13g2_buf_8
 # no cell of revision A. With no margin the second pass left the flag at +0.021 ns on its estimates, and the
 # final extraction read -0.053 ns through a new gate's wire (lane 1's event gates).
 set eco_setup_margin 0.15
+
+# Routing obstructions over the SRAMs during the ECO route keep this many um clear at each edge, in um, for
+# the wires at the SRAMs' edge pins
+set eco_macro_edge 5.0
+
+# Rounds of the ECO's global route. Its first route of the new nets took 14 rounds to clear the overflow
+# over u_mem_m3 on run 25's revision A.
+set eco_congestion_iterations 60
