@@ -1,7 +1,7 @@
 # Revision B final database, DEF, netlist, scan chains and parasitics
 source flow/common.tcl
 source flow/settings/eco.tcl
-read_stage eco_repair2
+read_stage eco_drive
 check_placement
 check_supplies
 set block [ord::get_db_block]
@@ -50,6 +50,7 @@ set report [open $build/final_report.txt w]
 puts $report [string trim [read [open $build/eco_route_report.txt]]]
 puts $report [string trim [read [open $build/eco_repair_report.txt]]]
 puts $report [string trim [read [open $build/eco_repair2_report.txt]]]
+puts $report [string trim [read [open $build/eco_drive_report.txt]]]
 close $report
 puts [read [open $build/final_report.txt]]
 write_stage_image final_layout layout

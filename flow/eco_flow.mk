@@ -22,7 +22,7 @@ eco-handoff-views: $(E)/final.gds
 ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 eco-synth: $(E)/1_synth.v
 eco-place: $(E)/eco_place.odb
-eco-route: $(E)/eco_route.odb $(E)/eco_repair.odb $(E)/eco_repair2.odb
+eco-route: $(E)/eco_route.odb $(E)/eco_repair.odb $(E)/eco_repair2.odb $(E)/eco_drive.odb
 eco-final: $(E)/final.odb
 
 define eco_stamp
@@ -114,8 +114,17 @@ $(E)/eco_repair2.odb: $(E)/eco_repair2.stamp
 		$(ECO_OPENROAD) flow/eco_route.tcl,eco_repair2)
 	@cat $(E)/eco_repair2_report.txt
 
+# Drivers of revision A that the new wires bring near their capacitance limit, sized up in place
+$(E)/eco_drive.stamp: flow/eco_drive.tcl flow/extract.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl \
+		flow/settings/eco_drive.tcl $(FLOW_SDC) $(E)/eco_repair2.odb FORCE
+	$(eco_stamp)
+$(E)/eco_drive.odb: $(E)/eco_drive.stamp
+	$(call eco_stage,FLOW_BUILD=$(E) FLOW_STAGE=eco_repair2 $(OPENROAD_RUN) flow/extract.tcl,eco_repair2_extract)
+	$(call eco_stage,ECO_DRIVE_FROM=eco_repair2 ECO_DRIVE_STAGE=eco_drive $(ECO_OPENROAD) flow/eco_drive.tcl,eco_drive)
+	@cat $(E)/eco_drive_report.txt
+
 $(E)/final.stamp: flow/eco_final.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
-		$(E)/eco_repair2.odb FORCE
+		$(E)/eco_drive.odb FORCE
 	$(eco_stamp)
 $(E)/final.odb: $(E)/final.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_final.tcl,final)
