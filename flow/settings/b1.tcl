@@ -2,10 +2,15 @@
 
 # Spare groups
 # b1_choose picks them by the read-out on the database that the change starts from. A part named here
-# (register, interrupt, read_back or flag) takes the given group instead, and the choice's report says so.
-# Release 1.2's groups were {register spare_south_03 interrupt spare_south_03 read_back spare_south_03
-# flag spare_south_06}.
-set b1_pinned_groups {}
+# (register, interrupt, read_back, flag or read_select) takes the given group instead, and the choice's
+# report says so. Release 1.2's groups were {register spare_south_03 interrupt spare_south_03 read_back
+# spare_south_03 flag spare_south_06}.
+# On run 26's revision B the choice put the read select in spare_south_04's MUX2 (773, 59 um), 60 um west of
+# the AXI4-Lite address decode that drives its selects, and the held route left a Metal2 spacing violation
+# after 48 iterations where u_axil_if.write_address[2], a held net moved aside for the new wires, meets the
+# VDD rail at (811.1, 64.4) um between them. The read select takes spare_south_05's MUX2 (943, 59 um),
+# east of the decode, instead.
+set b1_pinned_groups {read_select spare_south_05}
 
 # Search of the tap points by function
 # Vectors simulated at once; a reference function must be 1 in at least b1_min_hits of them. The read
