@@ -1129,38 +1129,44 @@ cells of the base, in metal only. Revisions A and B ship unchanged beside it.
 Cells
 ^^^^^
 
-The change uses ten spares of two groups. spare_south_03 lies about 70 um from
-the register unit's IRQ_ENABLE flops and the interrupt request flop, and
-spare_south_06 beside the STATUS read gate, where revision B's read buffer of
-the saturation flag ends.
+The change uses eleven spares of four groups, which the choice of flow/b1_choose.tcl
+takes by the read-out below (make b1-choose), with the read select pinned to
+spare_south_05 (flow/settings/b1.tcl). spare_g_00 lies in the channel between
+u_mem_p and u_mem_d, and its taps on the register unit's nets reach 56 to
+125 um;
+spare_south_04 holds the interrupt gates beside the interrupt request flop,
+spare_south_06 lies beside the STATUS read gate, where revision B's read buffer
+of the saturation flag ends, and spare_south_05's MUX2 lies east of the
+AXI4-Lite read decode.
 
 =========================== ======================================================================
 spare                       use
 =========================== ======================================================================
-spare_south_03_flop         IRQ_ENABLE.sat; D from the mux, RESET_B on the reset net of IRQ_ENABLE
+spare_g_00_flop             IRQ_ENABLE.sat; D from the mux, RESET_B on the reset net of IRQ_ENABLE
                             bits 0 and 1; CLK, SCE and SCD as before, Q in its chain with three
                             new loads
-spare_south_03_mux2         holds the bit while the write select of bits 0 and 1 is high, else
+spare_g_00_mux2             holds the bit while the write select of bits 0 and 1 is high, else
                             loads write data bit 2
-spare_south_03_nand2_0      !(sat enable & done)
+spare_south_04_nand2_0      !(sat enable & done)
 spare_south_06_buf2_0       the saturation flag, from the read buffer's net to the register unit
-spare_south_03_nand2_1      !(flag & idle), idle being the existing NOR of solving and sending
-spare_south_03_nor2_0       the saturation request, NOR of the two terms above
-spare_south_03_inv_0        the frame error term of the request, inverted
-spare_south_03_nor2_1       the request gate's frame error input: the frame error term and no
+spare_south_04_nand2_1      !(flag & idle), idle being the existing NOR of solving and sending
+spare_south_04_nor2_0       the saturation request, NOR of the two terms above
+spare_south_04_inv_0        the frame error term of the request, inverted
+spare_south_04_nor2_1       the request gate's frame error input: the frame error term and no
                             saturation request, which ORs the request into irq_request's D
-spare_south_03_inv_1        the CTRL.warm read term of read data bit 2, inverted
-spare_south_03_a21oi        that term's input to the read AND tree: the warm term and not
+spare_south_05_mux2         the read decode of address 2, the AND of its two nets (A0 kept on the
+                            group's tie)
+spare_g_00_inv_1            the CTRL.warm read term of read data bit 2, inverted
+spare_g_00_a21oi            that term's input to the read AND tree: the warm term and not
                             (address 2 & sat enable), which reads the bit back at 0x08
 =========================== ======================================================================
 
-The group's OAI gate would have saved one cell, but a held Metal2 wire of
-another net covers its output pin. The script finds every net by function
-(flow/b1_find.tcl): the hold mux of IRQ_ENABLE bit 0 gives the write select,
-the NAND pair under the interrupt request's D gives the done and frame error
-terms, the partner of IRQ_ENABLE bit 0 in its read gate gives the read decode
-of address 2, and the read gate of CTRL.warm must reach read data bit 2. It
-stops where the netlist does not have that structure.
+The script finds every net by function (flow/b1_find.tcl): the hold mux of
+IRQ_ENABLE bit 0 gives the write select, the NAND pair under the interrupt
+request's D gives the done and frame error terms, the read decode of address
+2 is found as the AND of at most two nets, and the read gate of CTRL.warm must
+reach read data bit 2. It stops where the netlist does not have that
+structure.
 
 Timing read-out
 ^^^^^^^^^^^^^^^
@@ -1170,34 +1176,36 @@ path is that of IRQ_ENABLE bits 0 and 1 (the write select from axil_clken),
 and we read that, the two endpoints whose logic changes and every tapped net
 on revision B's final database before the change (make b1-readout, the flow's
 extraction, each mode and corner in a run of its own). Worst setup at the slow
-corner and hold at the fast corner, functional mode:
+corner and hold at the fast corner, functional mode, with the reach and cost
+of the chosen spares:
 
 ====================================== ======== ====== ======= ========== ==========
 endpoint or tapped net                 setup    hold   loads   reach (um) tap cost
 ====================================== ======== ====== ======= ========== ==========
-IRQ_ENABLE bit 0 D                     1.667    0.293
-IRQ_ENABLE bit 1 D                     1.650    0.273
-irq_request D                          6.242    0.234
-read data bit 2 D                      0.595    0.266
-write select of bits 0 and 1           1.650    0.492  3       55         0.058
-write data bit 2                       15.987   0.220  3       101        0.106
-reset net of bits 0 and 1              4.471    1.138  5       71         0.075
-done                                   3.290    0.209  4       74         0.077
-idle (NOR of solving and sending)      3.591    0.584  1       311        0.327
-saturation flag, read buffer's net     6.230    0.478  2       32         0.033
-read decode of address 2               2.101    1.340  1       54         0.057
-frame error term of the request        7.332    0.234  1       62         0.065
-CTRL.warm read term                    1.741    1.010  1       42         0.044
+IRQ_ENABLE bit 0 D                     2.088    0.292
+IRQ_ENABLE bit 1 D                     2.012    0.261
+irq_request D                          6.251    0.383
+read data bit 2 D                      1.419    0.286
+write select of bits 0 and 1           2.012    0.464  3       125        0.380
+write data bit 2                       5.300    0.543  5       56         0.118
+reset net of bits 0 and 1              2.577    1.776  7       77         0.162
+done                                   1.986    0.250  4       40         0.083
+idle (NOR of solving and sending)      3.250    0.547  1       502        2.116
+saturation flag, read buffer's net     5.666    0.734  2       31         0.033
+read decode of address 2, first net    0.572    0.907  4       106        0.447
+read decode of address 2, second net   1.666    1.059  2       133        0.279
+frame error term of the request        6.515    0.383  1       47         0.144
+CTRL.warm read term                    1.926    1.150  1       222        0.949
 ====================================== ======== ====== ======= ========== ==========
 
-The write path has 1.65 ns against the 0.391 ns that a spare 100 um away
-costs, so the flop loads directly and no staging flop is needed. Read data bit
-2's worst path (0.595 ns) does not pass the CTRL.warm term, whose own paths
-keep 1.741 ns against two spare gates at 42 um. Every tapped net keeps more
-than its tap cost on every endpoint, and none is near the fanout limit of 8,
-so no spare buffer sits beside a driver. The idle net gains the longest
-branch, about 310 um, on a path with 3.6 ns. Hold is met on the new paths by
-the cells' own delay: the new flop's D path is bit 0's, which holds 0.29 ns.
+The write path has 2.01 ns against the 0.380 ns that the write select's
+125 um branch costs, so the flop loads directly and no staging flop is needed.
+Every tapped net keeps more than its tap cost on every endpoint; the closest
+is the first net of the address 2 decode, with 0.572 ns against 0.447 ns. The
+reset net of bits 0 and 1 reaches the fanout limit of 8 with the new flop. The
+idle net gains the longest branch, about 500 um, on a path with 3.25 ns. Hold
+is met on the new paths by the cells' own delay: the new flop's D path is bit
+0's, which holds 0.29 ns.
 
 Routing and masks
 ^^^^^^^^^^^^^^^^^
@@ -1205,20 +1213,21 @@ Routing and masks
 The router moves neighbouring wires and clock trunks on a routed design,
 whatever their wire type, so the change routes a held copy (make b1):
 
-1. b1_connect, on a copy of revision B's final database: only the ten used
-   spares and their six tie nets lose dont_touch, since the database refuses
+1. b1_connect, on a copy of revision B's final database: only the eleven used
+   spares and their tie nets lose dont_touch, since the database refuses
    to disconnect a dont_touch pin. The script checks that each used input is
    still on a tie and each output open, makes the connections above, and
    lists the spares used with every pin's net (b1_spares.txt) and the
    touched nets with their role.
 2. b1_hold, on the change's DEF: every net the change leaves alone becomes
    special wiring, box for box. Nets on Metal1 to Metal3 only whose wires
-   cross a used spare may be moved aside and are routed again whole (27 nets),
-   as are the new nets, the nets that lost a pin (the two cut terms and the
-   tie nets) and the tapped nets that lie on Metal1 to Metal3 (4). The four
-   tapped nets that reach Metal4 (the write select, write data bit 2, done and
-   the saturation flag's read net) keep their wiring as held wiring and gain
-   a branch: their new loads form a net of their own whose pin is cut out of
+   come within 20 um of a used spare or near a branch pin may be moved aside
+   and are routed again whole (461 nets on run 26's revision B), as are the new nets, the
+   nets that lost a pin (the two cut terms and the tie nets) and the tapped
+   nets that lie on Metal1 to Metal3 (4). The five tapped nets that reach
+   Metal4 (both nets of the address 2 decode, write data bit 2, done and the
+   saturation flag's read net) keep their wiring as held wiring and gain a
+   branch: their new loads form a net of their own whose pin is cut out of
    the nearest straight Metal2 or Metal3 piece of the tapped net.
 3. b1_route: global and detailed route of those nets on Metal1 to Metal3. The
    only violations the router may leave are the abutments of each branch pin
