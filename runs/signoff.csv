@@ -21,35 +21,35 @@ mooring_qp_b1,bench_forward_stage_cycles,32
 mooring_qp_b1,bench_iteration_cycles,1091
 mooring_qp_b1,bench_solve_cycles,17737
 mooring_qp_b1,bench_update_cycles,19833
-mooring_qp_b1,cell_area_um2,782669
+mooring_qp_b1,cell_area_um2,789509
 mooring_qp_b1,core_area_um2,2.79508e+06
 mooring_qp_b1,die_area_um2,2.89849e+06
-mooring_qp_b1,excepted_endpoints,24
+mooring_qp_b1,excepted_endpoints,28
 mooring_qp_b1,exceptions,6
-mooring_qp_b1,hold_slack_ns,0.051569
-mooring_qp_b1,logic_power_mw,23.2778
+mooring_qp_b1,hold_slack_ns,0.004888
+mooring_qp_b1,logic_power_mw,22.897
 mooring_qp_b1,max_delays_ns,8.695
 mooring_qp_b1,period_ns,8.695
-mooring_qp_b1,power_mw,30.406
-mooring_qp_b1,setup_slack_ns,-0.866189
-mooring_qp_b1,synth_cells,37422
-mooring_qp_b1,timed_endpoints,25844
-mooring_qp_b1,wire_length_um,3.46595e+06
+mooring_qp_b1,power_mw,30.0247
+mooring_qp_b1,setup_slack_ns,0.136431
+mooring_qp_b1,synth_cells,37930
+mooring_qp_b1,timed_endpoints,25812
+mooring_qp_b1,wire_length_um,3.58695e+06
 mooring_qp_eco,bench_forward_stage_cycles,32
 mooring_qp_eco,bench_iteration_cycles,1091
 mooring_qp_eco,bench_solve_cycles,17737
 mooring_qp_eco,bench_update_cycles,19833
-mooring_qp_eco,cell_area_um2,782669
+mooring_qp_eco,cell_area_um2,789509
 mooring_qp_eco,core_area_um2,2.79508e+06
 mooring_qp_eco,die_area_um2,2.89849e+06
-mooring_qp_eco,excepted_endpoints,24
+mooring_qp_eco,excepted_endpoints,28
 mooring_qp_eco,exceptions,6
-mooring_qp_eco,hold_slack_ns,0.051569
-mooring_qp_eco,logic_power_mw,23.291
+mooring_qp_eco,hold_slack_ns,0.004888
+mooring_qp_eco,logic_power_mw,22.9091
 mooring_qp_eco,max_delays_ns,8.695
 mooring_qp_eco,period_ns,8.695
-mooring_qp_eco,power_mw,30.4351
-mooring_qp_eco,setup_slack_ns,0.105111
-mooring_qp_eco,synth_cells,38029
-mooring_qp_eco,timed_endpoints,25841
-mooring_qp_eco,wire_length_um,3.46284e+06
+mooring_qp_eco,power_mw,30.0527
+mooring_qp_eco,setup_slack_ns,0.140071
+mooring_qp_eco,synth_cells,37824
+mooring_qp_eco,timed_endpoints,25809
+mooring_qp_eco,wire_length_um,3.58381e+06
