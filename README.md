@@ -68,14 +68,33 @@ come after the floorplan, so release 1.1 keeps that outline.
 Release 1.2 (commit 4401e59) is the signed-off release, and the table above
 gives its figures. Main is the next base of revisions A, B and B1, which
 recovers power with every other target held (specification, Power), with two
-changes to the AXI4-Lite interface's resets. It is not a release. Revision A
-of it is built again and signed off in the repository's own build (runs/25);
-revisions B and B1 are not yet made on it.
+changes to the AXI4-Lite interface's resets. It is not a release. All three
+revisions of it are built and signed off in the repository's own build, from
+the scripts of commit 7e67b52 (runs/26, runs/signoff.csv):
+
+| figure (sign-off command) | revision A | revision B | revision B1 |
+|---|---|---|---|
+| result | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| setup, slow corner | +0.0194 ns (MAC product_carry[0][15] to broadcast[1][41]) | +0.1401 ns (s_axis_tvalid to s_axis_tready) | +0.1364 ns (the same path) |
+| hold, worst corner and mode | +0.0044 ns (lane 1 product[10] to weighted[10]) | +0.0049 ns (the same path) | +0.0049 ns (the same path) |
+| power (workload, typical) | 30.027 mW, 22.887 mW without the macros | 30.053 mW, 22.909 mW | 30.025 mW, 22.897 mW |
+| cell area | 787,564 um2 | 789,509 um2 | 789,509 um2 |
+| frozen items | n/a | 0 changes each | 0 changes each, Metal4 and up included |
+
+The project's own checks: `make own-checks`, `make eco-own-checks` and `make
+b1-own-checks` pass on the three final databases, each bad case failing as it
+must: hand-off read-back, scan flush (5,342 flops; 5,343 with the flag),
+four-state reset simulation, target check, spare check (for revision B1 with
+its 11 used spares), macro count (15.616, 15.583 and 15.564 mW against
+15.7 mW), revision B's ECO count (191 cells changed of 300) and the flag's
+leaf and chain. Revision B1's mask list, a report, names Metal1, Via1,
+Metal2, Via2 and Metal3 only.
 
 Main has reached:
 
 - The AXI4-Lite interface sees rst_n only at axil_clk edges, so the core reset
-  never changes its outputs in the middle of an axil_clk cycle (commit 23b768f): READY is 0 from the first axil_clk edge after rst_n falls, every
+  never changes its outputs in the middle of an axil_clk cycle (commit
+  23b768f): READY is 0 from the first axil_clk edge after rst_n falls, every
   access not yet answered then is answered SLVERR with read data 0 by the
   interface itself, and a rst_n pulse that no clk edge sees is still caught.
   The bench run reset_edge, a master that sees the port 6 ns late, fails on
@@ -87,65 +106,46 @@ Main has reached:
   (a two-cycle axil_rst_n with an answer waiting and with an access in
   flight) fails on the RTL before it and passes on it. Revisions B and B1
   keep their twelve runs without it, since they leave the interface as it is.
-- Revision A with both changes (runs/25, the build of commit 6412a0b).
-  `make final`, `make handoff-views` and
-  `make signoff-run SIGNOFF_RECORD=--record` gave
-  `SIGNOFF PASS mooring_qp: 29 passed`, with setup +0.0193 ns and hold
-  +0.0044 ns (lane 1's product[10] to weighted[10], from band 1 to band 2).
-  The command reads 30.010 mW, 22.870 mW of it without the macros (goal
-  23.9). runs/signoff.csv holds this run's figures for revision A. Of
-  `make own-checks`, the hand-off read-back, scan flush, reset simulation and
-  target check pass with their bad cases failing as they must, the counted
-  macros read 15.616 mW (bound 15.7 mW; the block draws 38.49 mW), and
-  revision B1's read-out on it finds groups with 0.326 ns of setup margin.
-  The spare check fails (below).
 - The flow's last stage, 15_port_skew, runs on the routed database after the
   last sizing: leaves whose registers on port paths come more than 0.3 ns
-  before those registers' mean get two clock buffers ahead of them, and hold
-  is repaired with 0.1 ns with every net over 150 um held. The first final
-  database of run 25 had failed the command's port skew (0.568 ns against
-  0.5) and hold (-0.022 ns on a path from band 1 to band 2).
-- Revision B's net finder takes a lane select as an AND of up to four nets
-  with stage1_project where synthesis leaves no single net for it, and the
-  STATUS read point nearest D past a buffer (commit 5339109). On run 25's
-  first revision A, make eco then placed its 148 cells.
-- Revision B1's choice of spare groups counts long wires as run 24's B1
-  measured them (1.798 ns at 264.6 um, a tap's driver by its drive
-  resistance), judges each new path against the cut net's arrival, and puts
-  the read select's MUX2 in a group of its own by the select nets (commit
-  2a36ea8). On run 24's revision B, outside the tree, it chose groups with
-  0.337 ns of margin, and a trial B1 to its final database read setup
-  +0.138 ns and hold +0.141 ns in the flow. The spare check now accepts an
-  input that the change's list names as kept on its own group's tie (the
-  MUX2's A0), and the B1 bad cases take their groups from the used list.
-- `make ci` passed 12 of 12 in a clean clone of 06907b3 with an empty HOME,
-  in 8 minutes 42 seconds (and of 2a36ea8 in 8 minutes 25 seconds).
+  before those registers' mean get two clock buffers ahead of them, with the
+  leaf's spare flops, and hold is repaired with 0.1 ns with every net over
+  150 um held (commits 6412a0b, d5d7944).
+- Revision B's ECO takes the flag's reset from the reset copy with the nearest
+  pin, routes the new nets with 60 rounds of global route and no overflow
+  left, with Metal4 and Metal5 obstructed over the SRAMs, repairs in three
+  passes, and ends with a stage that sizes up in place any driver of revision
+  A that the new wires bring within 5% of its capacitance limit (commits
+  35b049f, 25b6e6f).
+- Revision B1 pins its read select to spare_south_05's MUX2, since the
+  choice's spare_south_04 left a Metal2 spacing violation in the held route
+  (commit 7e67b52). It uses eleven spares of spare_g_00, spare_south_04,
+  spare_south_05 and spare_south_06 (specification, Revision B1).
+- @CI@
 
 Open on main:
 
-- The spare check fails on run 25's revision A: 7 spare flops sit on leaves
-  that now also drive a port skew buffer (spare_south_04_flop on
-  clknet_leaf_24_clknet_band_0 among them), where the spare plan wants leaves
-  that drive flops only. The port skew stage should take a leaf's spare flops
-  behind its buffers too.
-- Revision B on run 25's revision A is not made. make eco's route of the new
-  nets stalled at 63 to 64 violations, Metal5 shorts with the supply straps
-  over u_mem_m3: the flag's RESET_B comes from net15333, whose driver lies
-  398.6 um away across that macro row, and lane 1's event buffer crosses the
-  row too. The run was stopped. The reset copy should be taken within the
-  flag's band, or those nets kept off the macro grid's Metal5.
-- Revision B1 is therefore not made on the new base either, and none of the
-  three revisions of the new base is signed off together; issue items that
-  need revisions B and B1 signed off stay open.
 - No fresh-clone `make signoff` of the three revisions and no `--release`
   run; release 1.3 is not named.
-- Revision A places vector lane logic on both sides of SRAM u_mem_m2, so
-  some lane nets run round the macro (runs/24), and run 25's lane 1 and 2
-  product-to-weighted paths cross from band 1 to band 2. Keeping each lane in
-  one band is left for the next run of the base.
-- The root of the core reset tree carries hold delay cells, because the
+- Hold at sign-off is thin on all three revisions (+0.0044, +0.0049 and
+  +0.0049 ns) on lane 1's product[10] to weighted[10], a path from band 1 to
+  band 2:
+  revision A places vector lane logic on both sides of SRAM u_mem_m2, so some
+  lane nets run round the macro, and the command's extraction reads the
+  cross-band wire later than the flow's. Keeping each lane in one band is
+  left for the next run of the base.
+- The root of the core reset tree carries hold delay cells (three
+  sg13g2_dlygate4sd3_1 after u_clock_reset.core_sync, 2 ns), because the
   interface takes core_reset_n as data. Taking it from core_held instead is
   left for the next run of the base.
+- Revision B's three repair passes reroute all of the ECO's nets each time,
+  and the global route of a routed database counts no wire of revision A, so
+  the ECO's route relies on the obstructions over the SRAMs and on the
+  channels round them having room.
+- Revision B1's choice predicted 0.082 ns of margin at read_data[2] for the
+  pinned read select, where the flow reads 0.812 ns or more through every
+  used spare after the change: the cost model is conservative, and with
+  less of it another choice could have been ranked first.
 - The sign-off command takes an SRAM's enable pins as independent, so its
   macro figure is not the macros' power. The block's power is the command's
   figure without the macros plus the count (make macro-count), and the
@@ -233,26 +233,33 @@ gates on existing nets (the RTL and test changes are the patches in eco/),
 and has its own sign-off configuration, signoff/mooring_qp_eco.toml, with the
 same locked limits and a [frozen] table. The ECO places the rounding taps
 and the saturation flag's logic beside the nets they read, puts the flag on
-an existing ungated clock leaf and splices it into the nearest chain, routes
-incrementally, repairs in both modes at both corners, and sizes up gates of
-revision A on the worst cycle B paths where the larger cell fits at the same
-origin, so that no cell of revision A moves (runs/11, runs/12). Both repair
-passes put a size-8 buffer beside each slow size-1 or size-2 driver of a long
-net on the saturation flag's paths, new or of revision A, which takes the
-net's loads (runs/24).
+an existing ungated clock leaf and splices it into the nearest chain, takes
+its reset and scan enable from the copy in their buffer trees with the
+nearest pin, routes the new nets with the SRAMs obstructed on Metal4 and
+Metal5 and no global route overflow allowed, repairs in both modes at both
+corners, and sizes up gates of revision A on the worst cycle B paths where
+the larger cell fits at the same origin, so that no cell of revision A moves
+(runs/11, runs/12, runs/26). Each of its three repair passes puts a size-8
+buffer beside each slow size-1 or size-2 driver of a long net on the
+saturation flag's paths, new or of revision A, which takes the net's loads
+(runs/24, runs/26). A last stage sizes up in place any driver of revision A
+that the new wires bring within 5% of its capacitance limit (runs/26).
 
 ## Revision B1
 
 Revision B1 is made by `make b1` on revision B's final database, in metal
 only (specification, Revision B1). It reads the slack of the paths it will
-touch first (`make b1-readout`), connects ten spares of the groups
-spare_south_03 and spare_south_06 to nets it finds by function, holds every
-other net as special wiring, routes the touched nets on Metal1 to Metal3,
-branches the four tapped nets that reach Metal4 off their own wires so that
-their Metal4 and Metal5 stay, and splices the routed wiring into revision B's
-DEF. Its sign-off configuration, signoff/mooring_qp_b1.toml, has the same
-locked limits and a [frozen] table that keeps revision B's base layers, clock
-tree, pins and outline and every layer from Metal4 up (runs/18). Software
+touch first (`make b1-readout`), chooses the spare groups by that read-out
+(`make b1-choose`, with the read select pinned in flow/settings/b1.tcl),
+connects the spares to nets it finds by function (on main, eleven spares of
+spare_g_00, spare_south_04, spare_south_05 and spare_south_06; release 1.2
+used ten of spare_south_03 and spare_south_06), holds every other net as
+special wiring, routes the touched nets on Metal1 to Metal3, branches the
+tapped nets that reach Metal4 off their own wires so that their Metal4 and
+Metal5 stay, and splices the routed wiring into revision B's DEF. Its
+sign-off configuration, signoff/mooring_qp_b1.toml, has the same locked
+limits and a [frozen] table that keeps revision B's base layers, clock tree,
+pins and outline and every layer from Metal4 up (runs/18, runs/26). Software
 finds the new bit by writing IRQ_ENABLE bit 2 and reading it back; revisions
 A and B read it as 0 (interface, Saturation interrupt).
 
