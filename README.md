@@ -121,7 +121,8 @@ Main has reached:
   choice's spare_south_04 left a Metal2 spacing violation in the held route
   (commit 7e67b52). It uses eleven spares of spare_g_00, spare_south_04,
   spare_south_05 and spare_south_06 (specification, Revision B1).
-- @CI@
+- `make ci` passed 12 of 12 through `.ci/run` in a clean clone of 2d66903
+  with an empty HOME, in 9 minutes 3 seconds.
 
 Open on main:
 
