@@ -288,8 +288,8 @@ through global placement with its target check, the sign-off command's early
 run on the placed database, and the project's own checks, and prints a count
 of the steps that passed and failed. The steps run in three lanes side by
 side: revision A's bench; the flow with the checks on its placed database;
-revisions B and B1 with the adder reach. In a clean clone of commit d62a5d6
-with an empty HOME, through `.ci/run`, it passed 12 of 12 steps in 8 minutes
+revisions B and B1 with the adder reach. In a clean clone of commit 2d66903
+with an empty HOME, through `.ci/run`, it passed 12 of 12 steps in 9 minutes
 (23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
