@@ -146,6 +146,20 @@ without the macros (goal 23.9)  22.887       22.909       22.897
 macros counted (bound 15.7 mW)  15.616       15.583       15.564
 =============================== ============ ============ ============
 
+Release bars
+------------
+
+``make release`` on the same build (``signoff run --release``, three runs in
+turn, 04:19 UTC end) gave
+
+    SIGNOFF PASS mooring_qp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mooring_qp_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mooring_qp_b1: 31 passed; not applicable: rebuilt, levels, faults
+
+The command notes that the kit's extra rules were not run (a release of over
+10,000 cells) and that density was not checked. No fresh-clone
+``make signoff`` was run.
+
 Open
 ----
 

@@ -126,8 +126,12 @@ Main has reached:
 
 Open on main:
 
-- No fresh-clone `make signoff` of the three revisions and no `--release`
-  run; release 1.3 is not named.
+- `make release` on the same build passed on all three configurations
+  (SIGNOFF PASS mooring_qp: 30 passed; mooring_qp_eco: 31 passed;
+  mooring_qp_b1: 31 passed). Its runs leave out the kit's extra rules, as
+  the command notes for a release of over 10,000 cells, and check no
+  density. No fresh-clone `make signoff` of the three revisions has been
+  run on main, and release 1.3 is not named.
 - Hold at sign-off is thin on all three revisions (+0.0044, +0.0049 and
   +0.0049 ns) on lane 1's product[10] to weighted[10], a path from band 1 to
   band 2:
