@@ -147,6 +147,10 @@ Open on main:
   and the global route of a routed database counts no wire of revision A, so
   the ECO's route relies on the obstructions over the SRAMs and on the
   channels round them having room.
+- flow/eco_drive.tcl repeats eco_route.tcl's SRAM obstructions and antenna
+  loop (the duplicates tool reports the pair). Moving them to one file
+  changes the inputs of every ECO stage, so it waits for the next run of the
+  ECO.
 - Revision B1's choice predicted 0.082 ns of margin at read_data[2] for the
   pinned read select, where the flow reads 0.812 ns or more through every
   used spare after the change: the cost model is conservative, and with
