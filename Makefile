@@ -16,6 +16,7 @@ include eco/b1/b1.mk
 include flow/b1_flow.mk
 include scripts/adder_reach.mk
 include scripts/power.mk
+include scripts/antenna.mk
 
 # CI: the bench with mutants and coverage of all three revisions, the flow through global placement with the
 # floorplan and scan targets, the early sign-off run on the placed database, and the project's own checks
@@ -25,7 +26,7 @@ include scripts/power.mk
 # threads. Each step runs even after a failure, its log is printed when all lanes are done, and the closing
 # line counts the steps that ran.
 CI_LANES := "signoff-function" \
-	"flow-ci signoff-early check-targets-fails scan-flush reset-x spare-check spare-check-fails" \
+	"flow-ci signoff-early check-targets-fails scan-flush reset-x spare-check spare-check-fails antenna-strict-fails" \
 	"eco-signoff-function b1-signoff-function adder-reach adder-reach-fails"
 CI_DIR := build/ci
 ci:
@@ -119,6 +120,7 @@ own-checks:
 		SPARE_STAGE=final SPARE_CHECK_DIR=$(CHECKS_BUILD)/final_spare_check
 	$(MAKE) macro-count macro-count-fails
 	$(MAKE) a-readout a-readout-fails
+	$(MAKE) antenna-strict antenna-strict-fails
 
 eco-own-checks:
 	$(MAKE) eco-handoff
@@ -126,11 +128,13 @@ eco-own-checks:
 	$(MAKE) spare-check SPARE_DB=build/eco/flow/final.odb SPARE_CHAINS=build/eco/flow/final_scan_chains.txt \
 		SPARE_STAGE=final SPARE_CHECK_DIR=$(CHECKS_BUILD)/eco_spare_check
 	$(MAKE) eco-macro-count eco-nets-fails b1-needs-fails
+	$(MAKE) eco-antenna-strict
 
 b1-own-checks:
 	$(MAKE) b1-handoff
 	$(MAKE) b1-scan-flush b1-reset-x b1-spare-check b1-spare-check-fails b1-mask-list
 	$(MAKE) b1-macro-count
+	$(MAKE) b1-antenna-strict
 
 # The masks in which revision B1's GDS differs from revision B's: a report, not a check
 .PHONY: b1-mask-list

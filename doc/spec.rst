@@ -463,6 +463,21 @@ wide, sits beside it. The matrix macros face the MAC band from both sides, M0
 over M2 and M1 over M3, so a lane's elements from either pair come from pins at
 the same x. Every macro has a 40 um halo.
 
+Every SRAM input has an antenna diode (sg13g2_antennanp) of its own in the
+first rows outside the halo, in line with its pin, and so does every
+standard-cell input that an SRAM output drives, beside the cell
+(flow/macro_diodes.tcl). The SRAM views give check_antennas the wire up to a
+pin but not the SRAM's own wire behind it, which takes up to 35% of the kit's
+cumulative antenna ratio on an address input (ANTENNAMAXAREACAR up to 70.2
+against 200). The diodes go in before the first global route, fixed on their
+sites, and each route repair stage adds one for a new cell on an SRAM output
+or for a pin whose diode a repair left on another net. The final stage of
+each revision stops if a pin has no diode of its own within 40 um beyond the
+halo (40 um of a cell's pin). make antenna-strict runs the kit's antenna deck
+on the GDS with a driver or diode counted only from the metal layer that
+joins it to the gate, which the kit's own deck does not do, with the metal
+and gates inside the SRAMs.
+
 The SRAMs block Metal2 and Metal4 over their whole area, so every net that
 crosses a macro row west of the east strip runs through the gap g between the
 two macros of the row. About 500 nets cross each matrix row, nearly 300 of them

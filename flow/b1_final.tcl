@@ -16,6 +16,9 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 check_placement
 check_supplies
+# Antenna diodes beside the SRAM pins and the cells that SRAM outputs drive
+source flow/macro_diodes.tcl
+check_macro_diodes $build/final_diodes.rpt
 
 # Antennas of the new wiring; no diode may be added
 utl::teeStringBegin

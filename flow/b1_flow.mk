@@ -99,7 +99,7 @@ $(B1F)/b1_routed.def: $(B1F)/b1_route.stamp
 	@cat $(B1F)/b1_route_check.log
 
 # The splice, and the final database, DEF, netlist, parasitics and timing
-$(B1F)/final.stamp: flow/b1_splice.py flow/b1_final.tcl flow/report_timing.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
+$(B1F)/final.stamp: flow/b1_splice.py flow/b1_final.tcl flow/macro_diodes.tcl flow/report_timing.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
 		$(B1F)/b1_routed.def FORCE
 	$(b1_stamp)
 $(B1F)/final.odb: $(B1F)/final.stamp

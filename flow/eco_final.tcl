@@ -4,6 +4,9 @@ source flow/settings/eco.tcl
 read_stage eco_drive
 check_placement
 check_supplies
+# Antenna diodes beside the SRAM pins and the cells that SRAM outputs drive
+source flow/macro_diodes.tcl
+check_macro_diodes $build/final_diodes.rpt
 set block [ord::get_db_block]
 
 # Scan chains, traced from each scan output back to its scan input

@@ -123,7 +123,7 @@ $(E)/eco_drive.odb: $(E)/eco_drive.stamp
 	$(call eco_stage,ECO_DRIVE_FROM=eco_repair2 ECO_DRIVE_STAGE=eco_drive $(ECO_OPENROAD) flow/eco_drive.tcl,eco_drive)
 	@cat $(E)/eco_drive_report.txt
 
-$(E)/final.stamp: flow/eco_final.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
+$(E)/final.stamp: flow/eco_final.tcl flow/macro_diodes.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
 		$(E)/eco_drive.odb FORCE
 	$(eco_stamp)
 $(E)/final.odb: $(E)/final.stamp

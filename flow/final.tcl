@@ -5,6 +5,9 @@ read_stage 15_port_skew
 # Checks
 check_placement
 check_supplies
+# Antenna diodes beside the SRAM pins and the cells that SRAM outputs drive
+source flow/macro_diodes.tcl
+check_macro_diodes $build/final_diodes.rpt
 set report [open $build/final_report.txt w]
 if {[report_reserved_leaf $report] eq ""} {
     close $report

@@ -2,6 +2,18 @@
 source flow/common.tcl
 read_stage 6_cts
 read_wire_rc
+
+# Antenna diodes at the SRAMs, before the first route and the first parasitics estimate (see the antennas
+# below), their supply pins joined at the end of the stage. A pin whose diode a round leaves out of reach
+# gets another in the next.
+source flow/macro_diodes.tcl
+for {set round 1} {$round <= $macro_diode_rounds} {incr round} {
+    if {[llength [place_macro_diodes macro_diode]] == 0} {
+        break
+    }
+    detailed_placement
+}
+
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
@@ -89,6 +101,17 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     estimate_parasitics -global_routing
     utl::info FLW 85 "antenna round $round: $electrical slew and capacitance violations repaired"
 }
+# The repairs' new cells on SRAM outputs get their diodes here, where no resizer step follows: diodes that
+# odb adds after a parasitics estimate leave the resizer's parasitics out of date, and its next repair stops
+# with EST-0104. The cells are legal by now, and a diode takes free sites where there are any within reach,
+# so that legalisation moves no cell away from its diode.
+for {set round 1} {$round <= $macro_diode_rounds} {incr round} {
+    if {[llength [place_macro_diodes macro_diode free_first]] == 0} {
+        break
+    }
+    route_changes
+}
+estimate_parasitics -global_routing
 check_placement
 global_connect
 set antennas [antenna_nets]
@@ -97,6 +120,10 @@ if {$antennas || $electrical} {
     utl::error FLW 86 "$antennas antenna nets and $electrical slew or capacitance violations after $antenna_rounds rounds"
 }
 check_antennas -report_file $build/7_global_route_antennas.rpt
+if {[catch {check_macro_diodes $build/7_global_route_diodes.rpt} message]} {
+    save_stage 7_global_route_violations
+    error $message
+}
 
 # Full route of the repaired design, whose guides detailed routing follows
 set overflow [route_and_count 7_global_route_final -verbose]

@@ -189,6 +189,11 @@ repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
 # Only new and resized cells move
 legalise_new
 
+# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net,
+# on free sites once the new cells are legal, so that no cell moves for them
+source flow/macro_diodes.tcl
+place_macro_diodes macro_diode free
+
 # Wires of changed cells
 set changed_nets [dict create]
 set added 0

@@ -137,6 +137,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net,
+# on free sites once the new cells are legal, so that no cell moves for them
+source flow/macro_diodes.tcl
+place_macro_diodes macro_diode free
+
 # Wires of changed cells
 set changed_nets [dict create]
 foreach inst [$block getInsts] {

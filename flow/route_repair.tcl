@@ -358,6 +358,11 @@ foreach inst $locked {
 }
 utl::info FLW 334 "[llength $locked] unchanged cells held in place while legalising"
 
+# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net,
+# on free sites once the new cells are legal, so that no cell moves for them
+source flow/macro_diodes.tcl
+place_macro_diodes macro_diode free
+
 # Wires of changed cells
 # Every net on a new, moved or resized cell loses its wire, so the router routes it again.
 set changed_nets [dict create]

@@ -86,7 +86,7 @@ def classify(name, master):
         return "macro", master
     if re.fullmatch(r"FILLER_\d+_\d+", name) and re.fullmatch(r"sg13g2_fill_\d+", master):
         return "filler", master
-    if re.fullmatch(r"ANTENNA_\d+", name) and master == "sg13g2_antennanp":
+    if re.fullmatch(r"(ANTENNA|macro_diode)_\d+", name) and master == "sg13g2_antennanp":
         return "antenna", master
     match = re.fullmatch(r"spare_(mac|vector|r|south|east|g)_\d+_(\w+)", name)
     if match:

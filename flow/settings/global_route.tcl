@@ -25,3 +25,12 @@ set route_setup_margin 0.3
 set route_weak_slew 1.2
 set weak_driver_buffer sg13g2_buf_8
 set strong_drivers {sg13g2_buf_8 sg13g2_buf_16}
+
+# Antenna diodes at the SRAMs (flow/macro_diodes.tcl): a diode beside every SRAM input, within
+# macro_diode_reach um of the pin beyond the halo, and beside every cell input that an SRAM output drives,
+# within cell_diode_reach um of the pin. On the placed database, legalisation took 1,700 of the 1,982 SRAM
+# pins' diodes to within 20 um beyond the halo and all but two to within 40 um; the rows along the pin
+# edges also hold the tie cells and the write data drivers.
+set macro_diode_reach 40.0
+set cell_diode_reach 40.0
+set macro_diode_rounds 3
