@@ -167,6 +167,13 @@ make adder-reach             proves by SAT queries that no one- or two-beat row 
 make adder-reach-fails       runs that proof on a mutation that a beat reaches, which must be
                              reported as reachable, and with one second a query, which must end
                              undecided
+make antenna-strict          runs the kit's KLayout antenna deck on revision A's GDS, made strict
+                             at run time so that a driver or diode counts only from the metal
+                             layer that joins it to the gate, with the metal and gates inside
+                             the SRAMs; fails on any marker (eco-antenna-strict and
+                             b1-antenna-strict on revisions B and B1)
+make antenna-strict-fails    runs that check on one gate under a 20 x 20 um Metal1 plate
+                             (tests/cases/antenna_bad.py), which it must fail at Metal1
 ============================ ==================================================================
 
 The first four have a target (scan-flush-fails, reset-x-fails,

@@ -131,7 +131,7 @@ $(B)/8_detail_route.odb: $(B)/8_detail_route.stamp
 	@cat $(B)/8_detail_route_report.txt
 
 # Repair with extracted parasitics, and the nets it touched routed again
-$(B)/9_route_repair.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+$(B)/9_route_repair.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/diode_legalise.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
 		$(FLOW_SDC) $(B)/8_detail_route.odb FORCE
 	$(stamp)
 $(B)/9_route_repair.odb: $(B)/9_route_repair.stamp
@@ -142,7 +142,7 @@ $(B)/9_route_repair.odb: $(B)/9_route_repair.stamp
 	@cat $(B)/9_route_repair_report.txt
 
 # The same repair once more on the repaired database, whose new nets the first pass timed on estimates
-$(B)/10_repair_eco.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+$(B)/10_repair_eco.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/diode_legalise.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
 		$(FLOW_SDC) $(B)/9_route_repair.odb FORCE
 	$(stamp)
 $(B)/10_repair_eco.odb: $(B)/10_repair_eco.stamp
@@ -154,7 +154,7 @@ $(B)/10_repair_eco.odb: $(B)/10_repair_eco.stamp
 
 # A third pass, because the second pass's reroutes are timed on estimates too, and the final extraction read
 # the stream-in tready path 0.07 ns short after it (runs/15)
-$(B)/11_repair_final.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+$(B)/11_repair_final.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/diode_legalise.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
 		$(FLOW_SDC) $(B)/10_repair_eco.odb FORCE
 	$(stamp)
 $(B)/11_repair_final.odb: $(B)/11_repair_final.stamp
@@ -165,7 +165,7 @@ $(B)/11_repair_final.odb: $(B)/11_repair_final.stamp
 	@cat $(B)/11_repair_final_report.txt
 
 # A fourth pass for what the third pass's reroutes left: a size-1 driver over its capacitance limit
-$(B)/12_repair_last.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+$(B)/12_repair_last.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/diode_legalise.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
 		$(FLOW_SDC) $(B)/11_repair_final.odb FORCE
 	$(stamp)
 $(B)/12_repair_last.odb: $(B)/12_repair_last.stamp
@@ -176,7 +176,7 @@ $(B)/12_repair_last.odb: $(B)/12_repair_last.stamp
 	@cat $(B)/12_repair_last_report.txt
 
 # Shift-mode hold on the routed database, which the repair passes above do not time
-$(B)/13_shift_hold.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+$(B)/13_shift_hold.stamp: flow/route_repair.tcl flow/macro_diodes.tcl flow/diode_legalise.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
 		$(FLOW_SDC) $(B)/12_repair_last.odb FORCE
 	$(stamp)
 $(B)/13_shift_hold.odb: $(B)/13_shift_hold.stamp
@@ -187,7 +187,7 @@ $(B)/13_shift_hold.odb: $(B)/13_shift_hold.stamp
 	@cat $(B)/13_shift_hold_report.txt
 
 # Recovery checks on the routed database, which repair_timing does not repair
-$(B)/14_recovery.stamp: flow/recovery_repair.tcl flow/macro_diodes.tcl flow/settings/recovery.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
+$(B)/14_recovery.stamp: flow/recovery_repair.tcl flow/macro_diodes.tcl flow/diode_legalise.tcl flow/settings/recovery.tcl flow/extract.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) \
 		$(FLOW_SDC) $(B)/13_shift_hold.odb FORCE
 	$(stamp)
 $(B)/14_recovery.odb: $(B)/14_recovery.stamp
@@ -198,7 +198,7 @@ $(B)/14_recovery.odb: $(B)/14_recovery.stamp
 	@cat $(B)/14_recovery_report.txt
 
 # Registers on port paths clocked well before the others, and functional hold with the last margin
-$(B)/15_port_skew.stamp: flow/port_skew.tcl flow/macro_diodes.tcl flow/settings/port_skew.tcl flow/extract.tcl flow/common.tcl \
+$(B)/15_port_skew.stamp: flow/port_skew.tcl flow/macro_diodes.tcl flow/diode_legalise.tcl flow/settings/port_skew.tcl flow/extract.tcl flow/common.tcl \
 		flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) $(B)/14_recovery.odb FORCE
 	$(stamp)
 $(B)/15_port_skew.odb: $(B)/15_port_skew.stamp

@@ -189,10 +189,10 @@ repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
 # Only new and resized cells move
 legalise_new
 
-# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net,
-# on free sites once the new cells are legal, so that no cell moves for them
+# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net
 source flow/macro_diodes.tcl
-place_macro_diodes macro_diode free
+source flow/diode_legalise.tcl
+place_diodes_after_route
 
 # Wires of changed cells
 set changed_nets [dict create]

@@ -137,10 +137,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net,
-# on free sites once the new cells are legal, so that no cell moves for them
+# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net
 source flow/macro_diodes.tcl
-place_macro_diodes macro_diode free
+source flow/diode_legalise.tcl
+place_diodes_after_route
 
 # Wires of changed cells
 set changed_nets [dict create]

@@ -358,10 +358,10 @@ foreach inst $locked {
 }
 utl::info FLW 334 "[llength $locked] unchanged cells held in place while legalising"
 
-# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net,
-# on free sites once the new cells are legal, so that no cell moves for them
+# Antenna diodes for new cells on SRAM outputs, and for SRAM pins whose diode a repair put on another net
 source flow/macro_diodes.tcl
-place_macro_diodes macro_diode free
+source flow/diode_legalise.tcl
+place_diodes_after_route
 
 # Wires of changed cells
 # Every net on a new, moved or resized cell loses its wire, so the router routes it again.

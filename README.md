@@ -339,6 +339,7 @@ configuration there (runs/19); `make release` runs the three in turn.
 | `make power-gate`, `make power-gate-fails` | a database's power on the workload's simulated gate-level activity (GATE_DB, GATE_SPEF), and the analysis on a cut SAIF file |
 | `make a-readout`, `make a-readout-fails`, `make port-enables` | revision B1's taps found by function and their read-out on a revision A database, the finder on two planted faults, and the slack of the clock-gate enables that the stream ports drive |
 | `make b1-choose`, `make b1-needs` and their `-fails` targets | revision B1's spare groups chosen by the read-out, and the read-out endpoints' needs on revision B's database, which `make b1` runs first |
+| `make antenna-strict`, `make eco-antenna-strict`, `make b1-antenna-strict`, `make antenna-strict-fails` | the kit's antenna deck, made strict at run time (a driver or diode counts only from the metal that joins it), on each revision's GDS, and the check on a one-gate bad case |
 | `make macro-count`, `make eco-macro-count`, `make b1-macro-count`, `make macro-count-fails` | the macros' counted power of each revision against 15.7 mW, and the check on two bad logs |
 | `make power-enable-estimate`, `make power-enable-measure` | the saving of the stream-in write data and word pipeline enables, estimated on a power run before them and measured on one after |
 | `make signoff` | everything, then `signoff run` on signoff/mooring_qp.toml, signoff/mooring_qp_eco.toml and signoff/mooring_qp_b1.toml |
