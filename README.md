@@ -81,7 +81,18 @@ the scripts of commit 7e67b52 (runs/26, runs/signoff.csv):
 | cell area | 787,564 um2 | 789,509 um2 | 789,509 um2 |
 | frozen items | n/a | 0 changes each | 0 changes each, Metal4 and up included |
 
-The project's own checks: `make own-checks`, `make eco-own-checks` and `make
+Those figures are from before the SRAM antenna diodes. Measured on the GDS
+with the metal and gates inside the SRAMs, and with a driver or diode counted
+only from the metal that joins it, each of run 26's three revisions had two
+SRAM address inputs over the cumulative antenna limit of 200 on Metal4
+(u_matrix_mem.u_mem_m1 A_ADDR[7] at 227, u_mem_r A_ADDR[4] at 222), which
+neither check_antennas nor the sign-off command shows. Since commits e68acd8
+and f460890 the flow puts an antenna diode beside every SRAM input and every
+cell input that an SRAM output drives (specification, Floorplan), and `make
+antenna-strict` runs that measure on the GDS. Run 27 builds the revisions
+again with the diodes (runs/27).
+
+The project's own checks on run 26: `make own-checks`, `make eco-own-checks` and `make
 b1-own-checks` pass on the three final databases, each bad case failing as it
 must: hand-off read-back, scan flush (5,342 flops; 5,343 with the flag),
 four-state reset simulation, target check, spare check (for revision B1 with
@@ -125,6 +136,11 @@ Main has reached:
   with an empty HOME, in 9 minutes 3 seconds.
 
 Open on main:
+
+- Run 27, which builds revisions A, B and B1 again with the SRAM antenna diodes, is in progress; its
+  record (runs/27) gives what has been made so far. Release 1.2's GDS was
+  made without these diodes and has not been measured by the strict antenna
+  check.
 
 - `make release` on the same build passed on all three configurations
   (SIGNOFF PASS mooring_qp: 30 passed; mooring_qp_eco: 31 passed;
