@@ -64,10 +64,47 @@ route repair 3      04:52        -0.011
 route repair 4      05:08        +0.074
 =================== ============ ==================================
 
+shift-mode hold     05:35        +0.074, shift hold at fast +0.028
+recovery            05:39        +0.074
+port skew           06:07        +0.074; 93 cells added, 1 diode
+final               06:08        +0.074, hold +0.029 (shift, fast)
+=================== ============ ==================================
+
 The slack in each row is that of the stage's database as the next stage's
-timing reports read it. The stages from shift-mode hold on, revision A's
-sign-off and strict antenna check, and revisions B and B1 are not yet run in
-this record.
+timing reports read it. Revision A's final database has 54,047 cells and
+801,148 um2 of cell area (run 26: 51,631 and 787,564 um2), and its final
+stage found a diode of its own beside each of the 2,430 pins. The detailed
+route took 1 hour 43 minutes, against 44 minutes in run 25, most of it in its
+four antenna rounds.
+
+Revision A's strict antenna check
+---------------------------------
+
+make antenna-strict on revision A's final GDS (19 minutes at 3 threads)
+found no marker at any SRAM pin, and eight gates of four standard cells over
+200, each on a net that check_antennas passes:
+
+- _49376_/B1 on p_read_data[12], 200.6 at Metal4 (driven by a weak-driver
+  buffer);
+- hold14373/A on net15973, 203.5 at Metal4, and hold14553/A on net13371,
+  201.2 at Metal3, hold delay cells in the south band;
+- hold15106/A on the input s_axis_tdata[25], 200.1 at Metal5, a net with no
+  driver inside the block.
+
+The check therefore fails on revision A. The four are below the 220 that the
+kit's measure allows to stand, and above the technology LEF's 200.
+
+Revision A's sign-off
+---------------------
+
+make signoff-a-side SIGNOFF_RECORD=--record (sign-off at 6 threads, beside
+the strict check and revision B's ECO) failed parasitics on one net of the
+49,824 loaded: net9531, a size-1 buffer (place9531) driving eight nand2
+inputs in the vector band, which the command's extraction gives partial
+parasitics (several of its pins without capacitance in the SPEF). The
+command's routing, LVS, antenna, electrical, slack and other checks passed. The
+cause was not found in this run. The failed run rewrote runs/signoff.csv,
+which is kept at run 26's figures.
 
 Strict antenna check of a probe
 -------------------------------

@@ -137,10 +137,19 @@ Main has reached:
 
 Open on main:
 
-- Run 27, which builds revisions A, B and B1 again with the SRAM antenna diodes, is in progress; its
-  record (runs/27) gives what has been made so far. Release 1.2's GDS was
-  made without these diodes and has not been measured by the strict antenna
-  check.
+- Run 27 (runs/27) built revision A again with the SRAM antenna diodes,
+  from the scripts of f460890: flow final setup +0.074 ns, hold +0.029 ns,
+  54,047 cells, 801,148 um2, a diode of its own beside each of the 2,430
+  pins. `make antenna-strict` on its GDS finds no marker at any SRAM pin,
+  and fails on four standard-cell gates at 200.1 to 203.5 against 200
+  (p_read_data[12] at _49376_, two hold delay cells in the south band, the
+  input s_axis_tdata[25]), each on a net that check_antennas passes. Its
+  sign-off run failed parasitics on one net, net9531 in the vector band,
+  whose pins the command's extraction leaves partly without parasitics; the
+  cause is not yet found. Revisions B and B1 have not been made again on it,
+  so run 26's B and B1 above still carry the two SRAM antenna faults.
+  Release 1.2's GDS was made without these diodes and has not been measured
+  by the strict antenna check.
 
 - `make release` on the same build passed on all three configurations
   (SIGNOFF PASS mooring_qp: 30 passed; mooring_qp_eco: 31 passed;
