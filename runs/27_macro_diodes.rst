@@ -100,23 +100,12 @@ Revision A's sign-off
 make signoff-a-side SIGNOFF_RECORD=--record (sign-off at 6 threads, beside
 the strict check and revision B's ECO) failed parasitics on one net of the
 49,824 loaded: net9531, a size-1 buffer (place9531) driving eight nand2
-inputs in the vector band, which the command's extraction gives partial
-parasitics (several of its pins without capacitance in the SPEF). The
-command's routing, LVS, antenna, electrical, slack and other checks passed. The
-cause was not found in this run. The failed run rewrote runs/signoff.csv,
-which is kept at run 26's figures.
-
-Strict antenna check of a probe
--------------------------------
-
-The detailed route stage's database, streamed to GDS by hand in the same way
-as the final stage does it, gave in the strict check (13 minutes at 4
-threads) no marker at any SRAM pin, and six gates of three cells over 200:
-
-- _49448_/B1 on p_read_data[0], 251.0 at Metal3, the one net that
-  check_antennas also still found after the stage's four antenna rounds; the
-  route repair stages repair such nets;
-- _49376_/B1 on p_read_data[12], 200.6 at Metal4, driven by a weak-driver
-  buffer, which check_antennas passes;
-- hold15106/A on the input s_axis_tdata[25], 200.1 at Metal5, a net with no
-  driver inside the block.
+inputs in the vector band. In the command's SPEF of the slow corner the net's
+resistors form two parts: _44140_/A and _44144_/A are joined to each other
+but not to the driver and the other six loads. The command's routing, LVS,
+antenna, electrical, slack, corners, power, IR, gate-level simulation and
+the other checks that finished passed. The run was stopped by hand during
+its DRC, together with revision B's ECO (in its route stage), to free the
+machine, so it printed no SIGNOFF line and recorded nothing; runs/signoff.csv
+keeps run 26's figures. The cause of the split is not yet found, and
+revisions B and B1 are not made again in this record.

@@ -145,8 +145,9 @@ Open on main:
   (p_read_data[12] at _49376_, two hold delay cells in the south band, the
   input s_axis_tdata[25]), each on a net that check_antennas passes. Its
   sign-off run failed parasitics on one net, net9531 in the vector band,
-  whose pins the command's extraction leaves partly without parasitics; the
-  cause is not yet found. Revisions B and B1 have not been made again on it,
+  whose resistors in the command's SPEF form two parts; the cause is not yet
+  found, and the run was stopped during its DRC, so it has no SIGNOFF line.
+  Revisions B and B1 have not been made again on it,
   so run 26's B and B1 above still carry the two SRAM antenna faults.
   Release 1.2's GDS was made without these diodes and has not been measured
   by the strict antenna check.
