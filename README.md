@@ -132,8 +132,10 @@ Main has reached:
   choice's spare_south_04 left a Metal2 spacing violation in the held route
   (commit 7e67b52). It uses eleven spares of spare_g_00, spare_south_04,
   spare_south_05 and spare_south_06 (specification, Revision B1).
-- `make ci` passed 12 of 12 through `.ci/run` in a clean clone of 2d66903
-  with an empty HOME, in 9 minutes 3 seconds.
+- `make ci` passed 13 of 13 through `.ci/run` in a clean clone of b638c5b
+  with an empty HOME, in 16 minutes 32 seconds, the strict antenna check's
+  bad case among the steps; the machine was running revision A's sign-off
+  DRC during its first minute.
 
 Open on main:
 
@@ -319,12 +321,13 @@ It runs the sign-off command on the bench, coverage and mutants of all three
 revisions, the proof that the upper-adder mutant survivor cannot be reached
 (`make adder-reach` and its bad cases), the flow
 through global placement with its target check, the sign-off command's early
-run on the placed database, and the project's own checks, and prints a count
+run on the placed database, and the project's own checks (the strict
+antenna check on its bad case among them), and prints a count
 of the steps that passed and failed. The steps run in three lanes side by
 side: revision A's bench; the flow with the checks on its placed database;
-revisions B and B1 with the adder reach. In a clean clone of commit 2d66903
-with an empty HOME, through `.ci/run`, it passed 12 of 12 steps in 9 minutes
-(23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
+revisions B and B1 with the adder reach. In a clean clone of commit b638c5b
+with an empty HOME, through `.ci/run`, it passed 13 of 13 steps in 16.5
+minutes (9 minutes for the 12 steps of commit 2d66903 on an idle machine; 23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
 revision B's, writes the hand-off views of all three, runs the sign-off
