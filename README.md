@@ -134,8 +134,7 @@ Main has reached:
   spare_south_05 and spare_south_06 (specification, Revision B1).
 - `make ci` passed 13 of 13 through `.ci/run` in a clean clone of b638c5b
   with an empty HOME, in 16 minutes 32 seconds, the strict antenna check's
-  bad case among the steps; the machine was running revision A's sign-off
-  DRC during its first minute.
+  bad case among the steps.
 
 Open on main:
 
@@ -327,7 +326,7 @@ of the steps that passed and failed. The steps run in three lanes side by
 side: revision A's bench; the flow with the checks on its placed database;
 revisions B and B1 with the adder reach. In a clean clone of commit b638c5b
 with an empty HOME, through `.ci/run`, it passed 13 of 13 steps in 16.5
-minutes (9 minutes for the 12 steps of commit 2d66903 on an idle machine; 23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
+minutes (9 minutes for the 12 steps of commit 2d66903 on an earlier machine; 23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
 revision B's, writes the hand-off views of all three, runs the sign-off
