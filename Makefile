@@ -26,7 +26,7 @@ include scripts/antenna.mk
 # threads. Each step runs even after a failure, its log is printed when all lanes are done, and the closing
 # line counts the steps that ran.
 CI_LANES := "signoff-function" \
-	"flow-ci signoff-early check-targets-fails scan-flush reset-x spare-check spare-check-fails antenna-strict-fails" \
+	"flow-ci signoff-early check-targets-fails scan-flush reset-x spare-check spare-check-fails antenna-strict-fails wire-order-fails" \
 	"eco-signoff-function b1-signoff-function adder-reach adder-reach-fails"
 CI_DIR := build/ci
 ci:

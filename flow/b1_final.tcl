@@ -3,6 +3,9 @@ source flow/common.tcl
 source flow/settings/b1.tcl
 read_kit
 read_def $build/b1_spliced.def
+# Nets that the extractor would take in parts, written again as one tree (flow/wire_order_find.tcl)
+source flow/wire_order.tcl
+wire_order_apply $build/wire_order_encoding.tcl
 set block [ord::get_db_block]
 set file [open $build/b1_dont_touch.txt]
 foreach line [split [string trim [read $file]] \n] {

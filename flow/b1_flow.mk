@@ -99,14 +99,19 @@ $(B1F)/b1_routed.def: $(B1F)/b1_route.stamp
 	@cat $(B1F)/b1_route_check.log
 
 # The splice, and the final database, DEF, netlist, parasitics and timing
-$(B1F)/final.stamp: flow/b1_splice.py flow/b1_final.tcl flow/macro_diodes.tcl flow/report_timing.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
+$(B1F)/final.stamp: flow/b1_splice.py flow/b1_final.tcl flow/macro_diodes.tcl flow/wire_order.tcl flow/wire_order_find.tcl flow/wire_order.py flow/report_timing.tcl flow/common.tcl $(B1_SETTINGS) $(FLOW_SDC) \
 		$(B1F)/b1_routed.def FORCE
 	$(b1_stamp)
 $(B1F)/final.odb: $(B1F)/final.stamp
 	$(call b1_stage,python3 flow/b1_splice.py $(B1F)/b1_connect.def $(B1F)/b1_routed.def $(B1F)/b1_routed_nets.txt \
 		$(B1F)/b1_branches.txt $(B1F)/b1_spliced.def,b1_splice)
 	@cat $(B1F)/b1_splice.log
+	$(call b1_stage,WIRE_ORDER_FROM=$(B1F)/b1_spliced.def $(B1_OPENROAD) flow/wire_order_find.tcl,wire_order_find)
+	@grep 'FLW-0433' $(B1F)/wire_order_find.log
 	$(call b1_stage,$(B1_OPENROAD) flow/b1_final.tcl,final)
+	$(call b1_stage,python3 flow/wire_order.py same $(B1F)/b1_spliced.def $(B1F)/final.def $(B1F)/wire_order_nets.txt,wire_order_same)
+	$(call b1_stage,python3 flow/wire_order.py check $(B1F)/final_slow.spef,wire_order_check)
+	@cat $(B1F)/wire_order_same.log $(B1F)/wire_order_check.log
 	@for mode in func shift; do for corner in slow fast; do \
 		echo "b1: final timing, $$mode $$corner"; \
 		FLOW_BUILD=$(B1F) FLOW_STAGE=final FLOW_MODE=$$mode FLOW_CORNERS=$$corner $(OPENROAD_RUN) flow/report_timing.tcl \

@@ -2,6 +2,9 @@
 source flow/common.tcl
 source flow/settings/eco.tcl
 read_stage eco_drive
+# Nets that the extractor would take in parts, written again as one tree (flow/wire_order_find.tcl)
+source flow/wire_order.tcl
+wire_order_apply $build/wire_order_encoding.tcl
 check_placement
 check_supplies
 # Antenna diodes beside the SRAM pins and the cells that SRAM outputs drive

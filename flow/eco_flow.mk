@@ -123,11 +123,16 @@ $(E)/eco_drive.odb: $(E)/eco_drive.stamp
 	$(call eco_stage,ECO_DRIVE_FROM=eco_repair2 ECO_DRIVE_STAGE=eco_drive $(ECO_OPENROAD) flow/eco_drive.tcl,eco_drive)
 	@cat $(E)/eco_drive_report.txt
 
-$(E)/final.stamp: flow/eco_final.tcl flow/macro_diodes.tcl flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
+$(E)/final.stamp: flow/eco_final.tcl flow/macro_diodes.tcl flow/wire_order.tcl flow/wire_order_find.tcl flow/wire_order.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) flow/settings/eco.tcl $(FLOW_SDC) \
 		$(E)/eco_drive.odb FORCE
 	$(eco_stamp)
 $(E)/final.odb: $(E)/final.stamp
+	$(call eco_stage,WIRE_ORDER_FROM=eco_drive $(ECO_OPENROAD) flow/wire_order_find.tcl,wire_order_find)
+	@grep 'FLW-0433' $(E)/wire_order_find.log
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_final.tcl,final)
+	$(call eco_stage,python3 flow/wire_order.py same $(E)/wire_order_in.def $(E)/final.def $(E)/wire_order_nets.txt,wire_order_same)
+	$(call eco_stage,python3 flow/wire_order.py check $(E)/final_slow.spef,wire_order_check)
+	@cat $(E)/wire_order_same.log $(E)/wire_order_check.log
 	$(call eco_timing_reports,final)
 	@cat $(E)/final_timing.txt
 $(E)/final.gds: $(E)/final.odb

@@ -1,6 +1,9 @@
 # Mooring-QP final database, DEF, netlist and parasitics
 source flow/common.tcl
 read_stage 15_port_skew
+# Nets that the extractor would take in parts, written again as one tree (flow/wire_order_find.tcl)
+source flow/wire_order.tcl
+wire_order_apply $build/wire_order_encoding.tcl
 
 # Checks
 check_placement

@@ -24,7 +24,7 @@ FLOW_SDC := constraints/mooring_qp_func.sdc constraints/mooring_qp_shift.sdc
 RTL_FILES = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST) 2>/dev/null)
 
 .PHONY: synth scan floorplan pdn place cts global-route detail-route route-repair repair-eco repair-final final flow flow-ci check-targets \
-	check-targets-fails FORCE
+	check-targets-fails wire-order-fails FORCE
 
 synth: $(B)/1_synth.v
 scan: $(B)/2_scan.odb
@@ -209,11 +209,16 @@ $(B)/15_port_skew.odb: $(B)/15_port_skew.stamp
 	@cat $(B)/15_port_skew_report.txt $(B)/15_port_skew_port_registers.txt
 
 # The final stage writes the database, DEF, netlist and parasitics, and KLayout streams the GDS from the DEF.
-$(B)/final.stamp: flow/final.tcl flow/macro_diodes.tcl flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
+$(B)/final.stamp: flow/final.tcl flow/macro_diodes.tcl flow/wire_order.tcl flow/wire_order_find.tcl flow/wire_order.py flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
 		$(B)/15_port_skew.odb FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp
+	$(call run_stage,WIRE_ORDER_FROM=15_port_skew $(OPENROAD_RUN) flow/wire_order_find.tcl,wire_order_find)
+	@grep 'FLW-0433' $(B)/wire_order_find.log
 	$(call run_stage,$(OPENROAD_RUN) flow/final.tcl,final)
+	$(call run_stage,python3 flow/wire_order.py same $(B)/wire_order_in.def $(B)/final.def $(B)/wire_order_nets.txt,wire_order_same)
+	$(call run_stage,python3 flow/wire_order.py check $(B)/final_slow.spef,wire_order_check)
+	@cat $(B)/wire_order_same.log $(B)/wire_order_check.log
 	$(call timing_reports,final)
 	@cat $(B)/final_report.txt $(B)/final_timing.txt
 $(B)/final.gds: $(B)/final.odb
@@ -237,6 +242,26 @@ check-targets-fails: $(B)/5_place.odb
 		grep -q "^check_targets: FAIL $$fault" $(B)/check_targets_bad.log || \
 		{ echo "flow: check_targets missed the $$fault fault"; exit 1; }; done
 	@echo "flow: check_targets failed on the bad case, as it must"
+
+# The bad cases of the wire order (tests/cases/wire_order_bad) must each fail for their own reason.
+WIRE_ORDER_BAD := tests/cases/wire_order_bad
+wire-order-fails:
+	@mkdir -p $(B)/wire_order_bad
+	@if python3 flow/wire_order.py check $(WIRE_ORDER_BAD)/split.spef > $(B)/wire_order_bad/check.log 2>&1; then \
+	  echo "wire-order-fails: FAIL check passed a split net"; exit 1; fi; \
+	grep -q "1 of 2 nets extract in parts: n_split$$" $(B)/wire_order_bad/check.log || \
+	  { cat $(B)/wire_order_bad/check.log; echo "wire-order-fails: FAIL check failed for another reason"; exit 1; }
+	@if python3 flow/wire_order.py same $(WIRE_ORDER_BAD)/before.def $(WIRE_ORDER_BAD)/after.def \
+	  $(WIRE_ORDER_BAD)/moved_nets.txt > $(B)/wire_order_bad/same.log 2>&1; then \
+	  echo "wire-order-fails: FAIL same passed a moved wire"; exit 1; fi; \
+	grep -q "n_moved: the wiring in .* differs" $(B)/wire_order_bad/same.log || \
+	  { cat $(B)/wire_order_bad/same.log; echo "wire-order-fails: FAIL same failed for another reason"; exit 1; }
+	@if python3 flow/wire_order.py encode $(WIRE_ORDER_BAD)/before.def $(WIRE_ORDER_BAD)/open_terms.txt \
+	  $(B)/wire_order_bad/open.tcl > $(B)/wire_order_bad/encode.log 2>&1; then \
+	  echo "wire-order-fails: FAIL encode wrote an open net"; exit 1; fi; \
+	grep -q "n_open: the wiring itself is open" $(B)/wire_order_bad/encode.log || \
+	  { cat $(B)/wire_order_bad/encode.log; echo "wire-order-fails: FAIL encode failed for another reason"; exit 1; }
+	@echo "wire-order-fails: PASS check, same and encode each failed on their bad case"
 
 FORCE:
 
