@@ -1,6 +1,6 @@
 # Mooring-QP final database, DEF, netlist and parasitics
 source flow/common.tcl
-read_stage 15_port_skew
+read_stage 16_leaf_fanout
 # Nets that the extractor would take in parts, written again as one tree (flow/wire_order_find.tcl)
 source flow/wire_order.tcl
 wire_order_apply $build/wire_order_encoding.tcl
@@ -58,6 +58,7 @@ write_spef $build/final_fast.spef
 puts $report [string trim [read [open $build/12_repair_last_report.txt]]]
 puts $report [string trim [read [open $build/14_recovery_report.txt]]]
 puts $report [string trim [read [open $build/15_port_skew_report.txt]]]
+puts $report [string trim [read [open $build/16_leaf_fanout_report.txt]]]
 write_stage_summary $report
 close $report
 puts [read [open $build/final_report.txt]]

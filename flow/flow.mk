@@ -37,7 +37,7 @@ detail-route: $(B)/8_detail_route.odb
 route-repair: $(B)/9_route_repair.odb
 repair-eco: $(B)/10_repair_eco.odb
 repair-final: $(B)/11_repair_final.odb $(B)/12_repair_last.odb $(B)/13_shift_hold.odb $(B)/14_recovery.odb \
-	$(B)/15_port_skew.odb
+	$(B)/15_port_skew.odb $(B)/16_leaf_fanout.odb
 final: $(B)/final.gds
 flow: final
 flow-ci: place check-targets
@@ -208,12 +208,19 @@ $(B)/15_port_skew.odb: $(B)/15_port_skew.stamp
 	$(call run_stage,REPAIR_FROM=14_recovery FLOW_STAGE=15_port_skew $(OPENROAD_RUN) flow/port_skew.tcl,15_port_skew)
 	@cat $(B)/15_port_skew_report.txt $(B)/15_port_skew_port_registers.txt
 
+# Clock leaves that an SRAM clock pin's antenna diode takes over the fanout limit give up a spare flop
+$(B)/16_leaf_fanout.stamp: flow/leaf_fanout.tcl flow/settings/leaf_fanout.tcl flow/common.tcl $(SETTINGS_9) $(B)/15_port_skew.odb FORCE
+	$(stamp)
+$(B)/16_leaf_fanout.odb: $(B)/16_leaf_fanout.stamp
+	$(call run_stage,REPAIR_FROM=15_port_skew FLOW_STAGE=16_leaf_fanout $(OPENROAD_RUN) flow/leaf_fanout.tcl,16_leaf_fanout)
+	@cat $(B)/16_leaf_fanout_report.txt
+
 # The final stage writes the database, DEF, netlist and parasitics, and KLayout streams the GDS from the DEF.
 $(B)/final.stamp: flow/final.tcl flow/macro_diodes.tcl flow/wire_order.tcl flow/wire_order_find.tcl flow/wire_order.py flow/stream.py flow/common.tcl flow/report_timing.tcl $(SETTINGS_9) $(FLOW_SDC) \
-		$(B)/15_port_skew.odb FORCE
+		$(B)/16_leaf_fanout.odb FORCE
 	$(stamp)
 $(B)/final.odb: $(B)/final.stamp
-	$(call run_stage,WIRE_ORDER_FROM=15_port_skew $(OPENROAD_RUN) flow/wire_order_find.tcl,wire_order_find)
+	$(call run_stage,WIRE_ORDER_FROM=16_leaf_fanout $(OPENROAD_RUN) flow/wire_order_find.tcl,wire_order_find)
 	@grep 'FLW-0433' $(B)/wire_order_find.log
 	$(call run_stage,$(OPENROAD_RUN) flow/final.tcl,final)
 	$(call run_stage,python3 flow/wire_order.py same $(B)/wire_order_in.def $(B)/final.def $(B)/wire_order_nets.txt,wire_order_same)
