@@ -396,7 +396,9 @@ report_stage_timing ${stage}_before
 # (runs/11), so the new wires are left to the drivers chosen in eco_place.tcl.
 set_max_fanout $eco_max_fanout [current_design]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+# No pin swaps: a new cell's inputs on revision A's nets are held, and OpenROAD's swap of two inputs does
+# not ask whether the nets are dont_touch (ODB-0372 at eco_lane1_change/B on revision A's _27362_).
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 
 # The repair's buffers take the ECO's prefix, so that every new cell is named eco_*
