@@ -8,15 +8,15 @@ mooring_qp,core_area_um2,2.79508e+06
 mooring_qp,die_area_um2,2.89849e+06
 mooring_qp,excepted_endpoints,28
 mooring_qp,exceptions,6
-mooring_qp,hold_slack_ns,0.030872
-mooring_qp,logic_power_mw,22.9639
+mooring_qp,hold_slack_ns,0.030867
+mooring_qp,logic_power_mw,22.9664
 mooring_qp,max_delays_ns,8.695
 mooring_qp,period_ns,8.695
-mooring_qp,power_mw,30.1082
-mooring_qp,setup_slack_ns,0.043039
+mooring_qp,power_mw,30.1107
+mooring_qp,setup_slack_ns,0.042792
 mooring_qp,synth_cells,37824
 mooring_qp,timed_endpoints,25804
-mooring_qp,wire_length_um,3.61644e+06
+mooring_qp,wire_length_um,3.61655e+06
 mooring_qp_b1,bench_forward_stage_cycles,32
 mooring_qp_b1,bench_iteration_cycles,1091
 mooring_qp_b1,bench_solve_cycles,17737
