@@ -396,10 +396,15 @@ report_stage_timing ${stage}_before
 # (runs/11), so the new wires are left to the drivers chosen in eco_place.tcl.
 set_max_fanout $eco_max_fanout [current_design]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+# The timing repair runs inside an incremental global route. Without it, the third pass (eco_repair2)
+# crashed in its setup repair: sizing a cell marked its nets dirty for a global router that had not been
+# started (grt::GlobalRouter::addDirtyNet from dbInst::swapMaster, signal 11), the same on a second run.
 # No pin swaps: a new cell's inputs on revision A's nets are held, and OpenROAD's swap of two inputs does
 # not ask whether the nets are dont_touch (ODB-0372 at eco_lane1_change/B on revision A's _27362_).
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+global_route -end_incremental -congestion_iterations $repair_congestion_iterations -allow_congestion
 
 # The repair's buffers take the ECO's prefix, so that every new cell is named eco_*
 foreach inst [$block getInsts] {
