@@ -71,8 +71,8 @@ final               06:08        +0.074, hold +0.029 (shift, fast)
 =================== ============ ==================================
 
 The slack in each row is that of the stage's database as the next stage's
-timing reports read it. Revision A's final database has 54,047 cells and
-801,148 um2 of cell area (run 26: 51,631 and 787,564 um2), and its final
+timing reports read it. Revision A's final database has 54,141 cells and
+802,400 um2 of cell area (run 26: 51,631 and 787,564 um2), and its final
 stage found a diode of its own beside each of the 2,430 pins. The detailed
 route took 1 hour 43 minutes, against 44 minutes in run 25, most of it in its
 four antenna rounds.

@@ -34,4 +34,5 @@ run,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),GR 
 24,"revision B on run 23's revision A (make eco with the flag path buffers, build of c75673c's scripts); revision B1 made on it (ff8964a's scripts), flow setup -0.827 ns at read_data[2]",+0.143 (B final; sign-off +0.1051; B1 final -0.827),0.000 (B),+0.047 (B final; sign-off hold +0.0516),0,0,51175,782669,24_revision_b_flag_paths.rst
 25,"revision A with the BVALID and RVALID reset change to its final database and sign-off (build of 6412a0b's scripts, the port skew stage added); make eco stopped in its route",+0.045 (final; sign-off +0.0193),0.000,+0.042 (final; sign-off hold +0.0044),0,0,51624,787504,25_valid_reset_base.rst
 26,"revisions A (port skew stage with the spare flops), B (make eco with the nearest reset copy, obstructed SRAMs, three repair passes and the drive stage) and B1 (read select pinned) of the next base, each signed off (build of 7e67b52 and 917fd2a)",+0.046 (A final; sign-off A +0.0194 B +0.1401 B1 +0.1364),0.000,+0.040 (B final; sign-off hold +0.0044 A +0.0049 B and B1),0,0,51815 (B; A 51631),789509 (B; A 787564),26_next_base_abb1.rst
-27,"revision A with antenna diodes beside every SRAM input and every cell input that an SRAM output drives, to its final database, strict antenna check and a sign-off run stopped during DRC after a parasitics failure (build of f460890); revisions B and B1 not made",+0.074 (final),0.000,+0.029 (final),0,0,54047,801148,27_macro_diodes.rst
+27,"revision A with antenna diodes beside every SRAM input and every cell input that an SRAM output drives, to its final database, strict antenna check and a sign-off run stopped during DRC after a parasitics failure (build of f460890); revisions B and B1 not made",+0.074 (final),0.000,+0.029 (final),0,0,54141,802400,27_macro_diodes.rst
+28,"revision A with the SRAM antenna diodes, its split net written as one tree and a spare flop moved off a clock leaf that a diode took over the fanout limit, signed off; revisions B and B1 being made again (build of 081ad71)",+0.074 (A final; sign-off A +0.0428),0.000,+0.028 (A final; sign-off hold +0.0309),0,0,54141,802400,28_wire_order.rst

@@ -68,29 +68,37 @@ come after the floorplan, so release 1.1 keeps that outline.
 Release 1.2 (commit 4401e59) is the signed-off release, and the table above
 gives its figures. Main is the next base of revisions A, B and B1, which
 recovers power with every other target held (specification, Power), with two
-changes to the AXI4-Lite interface's resets. It is not a release. All three
-revisions of it are built and signed off in the repository's own build, from
-the scripts of commit 7e67b52 (runs/26, runs/signoff.csv):
+changes to the AXI4-Lite interface's resets and an antenna diode beside every
+SRAM input and every cell input that an SRAM output drives (specification,
+Floorplan). It is not a release.
 
-| figure (sign-off command) | revision A | revision B | revision B1 |
+Revision A with the diodes is signed off in the repository's own build, from
+the scripts of commit 081ad71 (runs/28, runs/signoff.csv). Revisions B and B1
+are being made again on it; the B and B1 columns below are run 26's, on the
+base before the diodes (scripts of commit 7e67b52), and carry the two SRAM
+antenna faults named after the table.
+
+| figure (sign-off command) | revision A (run 28) | revision B (run 26) | revision B1 (run 26) |
 |---|---|---|---|
 | result | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
-| setup, slow corner | +0.0194 ns (MAC product_carry[0][15] to broadcast[1][41]) | +0.1401 ns (s_axis_tvalid to s_axis_tready) | +0.1364 ns (the same path) |
-| hold, worst corner and mode | +0.0044 ns (lane 1 product[10] to weighted[10]) | +0.0049 ns (the same path) | +0.0049 ns (the same path) |
-| power (workload, typical) | 30.027 mW, 22.887 mW without the macros | 30.053 mW, 22.909 mW | 30.025 mW, 22.897 mW |
-| cell area | 787,564 um2 | 789,509 um2 | 789,509 um2 |
+| setup, slow corner | +0.0428 ns (MAC product_sum[0][13] to broadcast[1][20]) | +0.1401 ns (s_axis_tvalid to s_axis_tready) | +0.1364 ns (the same path) |
+| hold, worst corner and mode | +0.0309 ns (shift, fast: spare_r_06_flop to MAC product_carry[1][12]) | +0.0049 ns (lane 1 product[10] to weighted[10]) | +0.0049 ns (the same path) |
+| power (workload, typical) | 30.111 mW, 22.966 mW without the macros | 30.053 mW, 22.909 mW | 30.025 mW, 22.897 mW |
+| cell area | 802,400 um2 (54,141 cells) | 789,509 um2 | 789,509 um2 |
 | frozen items | n/a | 0 changes each | 0 changes each, Metal4 and up included |
 
-Those figures are from before the SRAM antenna diodes. Measured on the GDS
-with the metal and gates inside the SRAMs, and with a driver or diode counted
-only from the metal that joins it, each of run 26's three revisions had two
-SRAM address inputs over the cumulative antenna limit of 200 on Metal4
-(u_matrix_mem.u_mem_m1 A_ADDR[7] at 227, u_mem_r A_ADDR[4] at 222), which
-neither check_antennas nor the sign-off command shows. Since commits e68acd8
-and f460890 the flow puts an antenna diode beside every SRAM input and every
-cell input that an SRAM output drives (specification, Floorplan), and `make
-antenna-strict` runs that measure on the GDS. Run 27 builds the revisions
-again with the diodes (runs/27).
+Measured on the GDS with the metal and gates inside the SRAMs, and with a
+driver or diode counted only from the metal that joins it, each of run 26's
+three revisions had two SRAM address inputs over the cumulative antenna limit
+of 200 on Metal4 (u_matrix_mem.u_mem_m1 A_ADDR[7] at 227, u_mem_r A_ADDR[4]
+at 222), which neither check_antennas nor the sign-off command shows. Since
+commits e68acd8 and f460890 the flow puts a diode of its own beside each of
+those 2,430 pins, and `make antenna-strict` measures on the GDS. On run 28's
+revision A it finds no marker at any SRAM pin and four standard-cell gates
+over 200, none over 220 (below).
+
+On run 28's revision A, `make own-checks` passes every check but the
+strict antenna one, each bad case failing as it must (runs/28).
 
 The project's own checks on run 26: `make own-checks`, `make eco-own-checks` and `make
 b1-own-checks` pass on the three final databases, each bad case failing as it
@@ -103,6 +111,17 @@ Metal2, Via2 and Metal3 only.
 
 Main has reached:
 
+- Each final stage writes again as one tree any net that the extractor would
+  take in parts (commit 726946e; runs/28). The extractor orders each net's
+  routing before it extracts, and on net9531 of revision A that order was
+  two trees, so the sign-off command's parasitics check failed on a net
+  whose wiring is whole. flow/wire_order.py rewrites such nets from the same
+  shapes and checks the final DEF and SPEF; `make wire-order-fails` runs its
+  bad cases.
+- Stage 16_leaf_fanout moves a spare flop off any clock leaf that an SRAM
+  clock pin's diode takes over the fanout limit of 8 (commit 081ad71): on
+  revision A, spare_mac_11_flop left clknet_leaf_72_clknet_band_2 (nine
+  loads with u_mem_m3's clock diode) for a leaf 121.7 um away.
 - The AXI4-Lite interface sees rst_n only at axil_clk edges, so the core reset
   never changes its outputs in the middle of an axil_clk cycle (commit
   23b768f): READY is 0 from the first axil_clk edge after rst_n falls, every
@@ -138,20 +157,23 @@ Main has reached:
 
 Open on main:
 
-- Run 27 (runs/27) built revision A again with the SRAM antenna diodes,
-  from the scripts of f460890: flow final setup +0.074 ns, hold +0.029 ns,
-  54,047 cells, 801,148 um2, a diode of its own beside each of the 2,430
-  pins. `make antenna-strict` on its GDS finds no marker at any SRAM pin,
-  and fails on four standard-cell gates at 200.1 to 203.5 against 200
-  (p_read_data[12] at _49376_, two hold delay cells in the south band, the
-  input s_axis_tdata[25]), each on a net that check_antennas passes. Its
-  sign-off run failed parasitics on one net, net9531 in the vector band,
-  whose resistors in the command's SPEF form two parts; the cause is not yet
-  found, and the run was stopped during its DRC, so it has no SIGNOFF line.
-  Revisions B and B1 have not been made again on it,
-  so run 26's B and B1 above still carry the two SRAM antenna faults.
-  Release 1.2's GDS was made without these diodes and has not been measured
-  by the strict antenna check.
+- Revision A's strict antenna check (`make antenna-strict`, run 28) fails on
+  four standard-cell gates at 200.1 to 203.5 against the technology LEF's
+  200, each on a net that check_antennas passes: _49376_/B1 on
+  p_read_data[12] (200.6, Metal4), the hold delay cells hold14373 (203.5,
+  Metal4) and hold14553 (201.2, Metal3) in the south band, and hold15106 on
+  the input s_axis_tdata[25] (200.1, Metal5). The measure lets a ratio up to
+  220 stand; no diode has been added beside them. No SRAM pin has a marker.
+- Revisions B and B1 are being made again on run 28's revision A. Revision
+  B's ECO needed two changes for the new base (commits 5f60433 and
+  f268eff): setup repair without pin swaps, and the timing repair inside an
+  incremental global route. Until they are signed off, run 26's B and B1
+  above are the latest, and they carry the two SRAM antenna faults.
+- Revision B's ECO route writes its incremental global routes' congestion
+  reports under garbled names into the working folder; they are deleted by
+  hand and never committed. The cause is not looked into.
+- Release 1.2's GDS was made without the SRAM diodes and has not been
+  measured by the strict antenna check.
 
 - `make release` on the same build passed on all three configurations
   (SIGNOFF PASS mooring_qp: 30 passed; mooring_qp_eco: 31 passed;
@@ -159,10 +181,11 @@ Open on main:
   the command notes for a release of over 10,000 cells, and check no
   density. No fresh-clone `make signoff` of the three revisions has been
   run on main, and release 1.3 is not named.
-- Hold at sign-off is thin on all three revisions (+0.0044, +0.0049 and
-  +0.0049 ns) on lane 1's product[10] to weighted[10], a path from band 1 to
-  band 2:
-  revision A places vector lane logic on both sides of SRAM u_mem_m2, so some
+- Hold at sign-off was thin on all three revisions of run 26 (+0.0044,
+  +0.0049 and +0.0049 ns) on lane 1's product[10] to weighted[10], a path
+  from band 1 to band 2; run 28's revision A holds +0.0309 ns, its worst on a
+  shift path at the fast corner, and B and B1 are not yet measured on it.
+  Revision A places vector lane logic on both sides of SRAM u_mem_m2, so some
   lane nets run round the macro, and the command's extraction reads the
   cross-band wire later than the flow's. Keeping each lane in one band is
   left for the next run of the base.
