@@ -476,7 +476,12 @@ each revision stops if a pin has no diode of its own within 40 um beyond the
 halo (40 um of a cell's pin). make antenna-strict runs the kit's antenna deck
 on the GDS with a driver or diode counted only from the metal layer that
 joins it to the gate, which the kit's own deck does not do, with the metal
-and gates inside the SRAMs.
+and gates inside the SRAMs. A diode's pin is one load in the kit's Liberty,
+so a clock leaf that drives an SRAM's clock pin among eight sinks would be
+one over the fanout limit of 8 with the pin's diode: the stage after the
+port skew repair (16_leaf_fanout) moves a spare flop off such a leaf to the
+nearest ungated leaf with room within 150 um, and stops if the leaf has
+none.
 
 The SRAMs block Metal2 and Metal4 over their whole area, so every net that
 crosses a macro row west of the east strip runs through the gap g between the

@@ -174,6 +174,12 @@ make antenna-strict          runs the kit's KLayout antenna deck on revision A's
                              b1-antenna-strict on revisions B and B1)
 make antenna-strict-fails    runs that check on one gate under a 20 x 20 um Metal1 plate
                              (tests/cases/antenna_bad.py), which it must fail at Metal1
+make wire-order-fails        runs flow/wire_order.py's three checks on their bad cases
+                             (tests/cases/wire_order_bad): a SPEF net whose resistors leave a
+                             pin apart, a wire that ends short in the later DEF, and a net of
+                             two pieces that do not meet; each must fail. The final stages run
+                             the first two on every revision (all nets extract whole; the
+                             rewritten nets keep their wiring)
 ============================ ==================================================================
 
 The first four have a target (scan-flush-fails, reset-x-fails,

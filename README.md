@@ -151,9 +151,10 @@ Main has reached:
   choice's spare_south_04 left a Metal2 spacing violation in the held route
   (commit 7e67b52). It uses eleven spares of spare_g_00, spare_south_04,
   spare_south_05 and spare_south_06 (specification, Revision B1).
-- `make ci` passed 13 of 13 through `.ci/run` in a clean clone of b638c5b
-  with an empty HOME, in 16 minutes 32 seconds, the strict antenna check's
-  bad case among the steps.
+- `make ci` passed 14 of 14 through `.ci/run` in a clean clone of f5221f0
+  with an empty HOME, in 16 minutes 45 seconds (beside revision B's ECO at
+  7 threads), the strict antenna check's and the wire order's bad cases
+  among the steps.
 
 Open on main:
 
@@ -344,11 +345,11 @@ revisions, the proof that the upper-adder mutant survivor cannot be reached
 (`make adder-reach` and its bad cases), the flow
 through global placement with its target check, the sign-off command's early
 run on the placed database, and the project's own checks (the strict
-antenna check on its bad case among them), and prints a count
+antenna check and the wire order on their bad cases among them), and prints a count
 of the steps that passed and failed. The steps run in three lanes side by
 side: revision A's bench; the flow with the checks on its placed database;
-revisions B and B1 with the adder reach. In a clean clone of commit b638c5b
-with an empty HOME, through `.ci/run`, it passed 13 of 13 steps in 16.5
+revisions B and B1 with the adder reach. In a clean clone of commit f5221f0
+with an empty HOME, through `.ci/run`, it passed 14 of 14 steps in 16.75
 minutes (9 minutes for the 12 steps of commit 2d66903 on an earlier machine; 23 minutes with the steps in turn at commit 60d1ab4). `make signoff`
 rebuilds revision A from a clean checkout to GDS, makes revision B by the ECO
 on revision A's final database and revision B1 by the metal-only change on
