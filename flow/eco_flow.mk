@@ -78,7 +78,7 @@ eco-nets-fails: $(E)/eco_nets.tcl
 		echo "eco-nets-fails: FAIL eco_nets did not fail for want of the read value"; exit 1; }
 	@echo "eco-nets-fails: PASS eco_nets found no point for the flag with TOL's bit 15 read from bit 14"
 
-$(E)/eco_place.stamp: flow/eco_place.tcl flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl $(B)/final.odb $(E)/eco_nets.tcl FORCE
+$(E)/eco_place.stamp: flow/eco_place.tcl flow/wire_order.tcl flow/wire_order.py flow/common.tcl $(SETTINGS_9) flow/settings/eco.tcl $(B)/final.odb $(B)/final.def $(E)/eco_nets.tcl FORCE
 	$(eco_stamp)
 $(E)/eco_place.odb: $(E)/eco_place.stamp
 	$(call eco_stage,$(ECO_OPENROAD) flow/eco_place.tcl,eco_place)

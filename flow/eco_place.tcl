@@ -5,6 +5,9 @@ source flow/common.tcl
 source flow/settings/eco.tcl
 read_kit
 read_db $::env(ECO_START)
+# Nets that revision A's final stage wrote as one tree go back to plain paths before the ECO routes
+source flow/wire_order.tcl
+wire_order_unmark $::env(ECO_START_DIR)/final.def $build/eco_start_wire_order
 source $::env(ECO_NETS)
 set block [ord::get_db_block]
 set added {}

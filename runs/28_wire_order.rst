@@ -117,3 +117,40 @@ technology LEF's 200: a listed miss.
 
 runs/28_layout.png is revision A's final database as the final stage draws
 it (build/flow/final_layout.png of this build, copied).
+
+Revision B
+----------
+
+make eco on the build of f268eff (7 threads) reached its final database
+(54,339 cells, 804,676 um2), with 0 router violations and 0 antenna nets in
+every pass, and is not signed off. Two faults, both recorded here from that
+build:
+
+- Setup: the flow's final extraction reads -0.180 ns, and the sign-off
+  command -0.1963 ns, on one endpoint, vector lane 2's product[5] to the
+  saturation flag. The flag's cone taps lane 2's product after revision A's
+  hold delay cell hold15195 (0.65 ns, between eco_flag_buffer_24 and
+  eco_flag_buffer_25), and the reserved leaf clknet_leaf_66_clknet_band_2
+  (a buf_2) clocks the flag 0.63 ns before the launching flop's gated leaf.
+  Run 26's revision B, on the base before the diodes, signed off at
+  +0.1401 ns.
+- Routing: net9531 is open in revision B. Its wire, written as one tree by
+  revision A's final stage, was routed again in the ECO's first pass, and
+  the router's result lost the branch to _44123_/A and _44120_/B (the
+  sign-off command's routing check: _44123_/A does not reach _44137_/A; its
+  parasitics check: the net's SPEF lists six of its eight loads). The
+  detailed router does not take a net's junctions back as written. Revision
+  B's first stage now writes such nets back as plain paths from revision
+  A's final DEF before anything is routed (flow/wire_order.py plain, in
+  eco_place.tcl); on revision A's final database that gave net9531 its
+  router form again, its wiring unchanged. The find step of the final stages
+  now also names a net whose extraction leaves a pin out altogether, and on
+  revision B's final database it named net9531 and stopped, since no via
+  lands in the two pins' boxes. Revision B has not been made again with
+  these changes.
+
+The sign-off command on that build (make eco-signoff-run, 8 threads, no
+record) failed slack, parasitics and routing as above; its other checks
+that had finished by then passed, frozen items included (7 of 7). make
+eco-antenna-strict (5 threads) found no marker at any SRAM pin and the same
+four gates as revision A's, at the same ratios. Revision B1 was not made.

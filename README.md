@@ -74,9 +74,9 @@ Floorplan). It is not a release.
 
 Revision A with the diodes is signed off in the repository's own build, from
 the scripts of commit 081ad71 (runs/28, runs/signoff.csv). Revisions B and B1
-are being made again on it; the B and B1 columns below are run 26's, on the
-base before the diodes (scripts of commit 7e67b52), and carry the two SRAM
-antenna faults named after the table.
+are not yet made on it (open items below); the B and B1 columns are run
+26's, on the base before the diodes (scripts of commit 7e67b52), and carry
+the two SRAM antenna faults named after the table.
 
 | figure (sign-off command) | revision A (run 28) | revision B (run 26) | revision B1 (run 26) |
 |---|---|---|---|
@@ -165,11 +165,21 @@ Open on main:
   Metal4) and hold14553 (201.2, Metal3) in the south band, and hold15106 on
   the input s_axis_tdata[25] (200.1, Metal5). The measure lets a ratio up to
   220 stand; no diode has been added beside them. No SRAM pin has a marker.
-- Revisions B and B1 are being made again on run 28's revision A. Revision
-  B's ECO needed two changes for the new base (commits 5f60433 and
-  f268eff): setup repair without pin swaps, and the timing repair inside an
-  incremental global route. Until they are signed off, run 26's B and B1
-  above are the latest, and they carry the two SRAM antenna faults.
+- Revisions B and B1 are not yet made on run 28's revision A. Revision B's
+  ECO needed two changes for the new base (commits 5f60433 and f268eff):
+  setup repair without pin swaps, and the timing repair inside an
+  incremental global route. With them it reached its final database, which
+  misses setup by 0.1963 ns at the sign-off command (vector lane 2's
+  product[5] to the saturation flag, through revision A's hold delay cell
+  hold15195 and to a flag clocked 0.63 ns early by the reserved leaf) and
+  leaves net9531 open: the ECO's router lost the branch to two pins of the
+  net that revision A's final stage had written as one tree. The ECO now
+  writes such nets back as plain paths before it routes; it has not been
+  run with that change, and the flag path is not yet mended (runs/28). Its
+  strict antenna check found no SRAM pin over the limit and the same four
+  gates as revision A's. Until B and B1 are signed off on the new base, run
+  26's B and B1 above are the latest, and they carry the two SRAM antenna
+  faults.
 - Revision B's ECO route writes its incremental global routes' congestion
   reports under garbled names into the working folder; they are deleted by
   hand and never committed. The cause is not looked into.
