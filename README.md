@@ -73,8 +73,9 @@ SRAM input and every cell input that an SRAM output drives (specification,
 Floorplan). It is not a release.
 
 Revision A with the diodes is signed off in the repository's own build, from
-the scripts of commit 081ad71 (runs/28, runs/signoff.csv). Revisions B and B1
-are not yet made on it (open items below); the B and B1 columns are run
+the scripts of commit 081ad71 (runs/28, runs/signoff.csv); the final stage
+run again with the scripts of commit 4df9656 wrote the same DEF and netlist
+byte for byte. Revisions B and B1 are not yet made on it (open items below); the B and B1 columns are run
 26's, on the base before the diodes (scripts of commit 7e67b52), and carry
 the two SRAM antenna faults named after the table.
 
