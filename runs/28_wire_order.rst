@@ -150,7 +150,8 @@ build:
   these changes.
 
 The sign-off command on that build (make eco-signoff-run, 8 threads, no
-record) failed slack, parasitics and routing as above; its other checks
-that had finished by then passed, frozen items included (7 of 7). make
+record) failed slack, parasitics and routing as above, and LVS on the same
+open (net9531 in three pieces, the smallest with _44120_/B); every other
+check that had finished passed, frozen items included (7 of 7). make
 eco-antenna-strict (5 threads) found no marker at any SRAM pin and the same
 four gates as revision A's, at the same ratios. Revision B1 was not made.
